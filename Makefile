@@ -1,0 +1,136 @@
+# Mangaba-DFE build
+
+DESIGN := mangaba_dfe
+BUILD ?= build/mangaba_dfe
+CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_THREADS ?= 4
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.ONESHELL:
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SHARED = $(wildcard flow/settings.tcl)
+STAMPS := $(BUILD)/stamps
+
+.PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
+	bench mutants signoff test clean FORCE
+all: gds
+
+# Synthesis
+$(STAMPS)/synth: FORCE
+	@scripts/content_stamp $@ --text "$(SYNTH_RUN)" $(SYNTH_INPUTS) design.json $(RTL_FILES) $(SDC_FILES)
+
+$(BUILD)/1_synth.v $(BUILD)/1_synth.sdc &: $(STAMPS)/synth
+	mkdir -p $(BUILD)/logs
+	time $(SYNTH_RUN) 2>&1 | tee $(BUILD)/logs/1_synth.log
+	test -s $(BUILD)/1_synth.v -a -s $(BUILD)/1_synth.sdc
+
+synth: $(BUILD)/1_synth.v
+
+# Layout stages, each from the database of the one before
+define layout_stage
+$(STAMPS)/$(2): FORCE $(BUILD)/$(3)
+	@scripts/content_stamp $$@ --text "$$(PNR_RUN)" flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(BUILD)/$(3)
+
+$(BUILD)/$(2).odb: $(STAMPS)/$(2)
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	time BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $$(PNR_RUN) flow/$(1).tcl 2>&1 \
+		| tee $(BUILD)/logs/$(2).log
+	test -s $$@
+endef
+
+$(eval $(call layout_stage,floorplan,2_floorplan,1_synth.v))
+$(eval $(call layout_stage,pdn,3_pdn,2_floorplan.odb))
+$(eval $(call layout_stage,scan,4_scan,3_pdn.odb))
+$(eval $(call layout_stage,gpl,5_gpl,4_scan.odb))
+$(eval $(call layout_stage,stitch,6_stitch,5_gpl.odb))
+$(eval $(call layout_stage,dpl,7_dpl,6_stitch.odb))
+$(eval $(call layout_stage,cts,8_cts,7_dpl.odb))
+$(eval $(call layout_stage,grt,9_grt,8_cts.odb))
+$(eval $(call layout_stage,drt,10_drt,9_grt.odb))
+$(eval $(call layout_stage,fill,11_fill,10_drt.odb))
+
+# Final views
+$(STAMPS)/12_final: FORCE $(BUILD)/11_fill.odb
+	@scripts/content_stamp $@ --text "$(PNR_RUN)" flow/final.tcl $(FLOW_SHARED) $(SDC_FILES) $(BUILD)/11_fill.odb
+
+$(BUILD)/12_final.odb $(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_final.gds &: $(STAMPS)/12_final
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	time BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $(PNR_RUN) flow/final.tcl 2>&1 \
+		| tee $(BUILD)/logs/12_final.log
+	test -s $(BUILD)/12_final.odb -a -s $(BUILD)/12_final.def -a -s $(BUILD)/12_final.v -a -s $(BUILD)/12_final.gds
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+place: $(BUILD)/5_gpl.odb
+stitch: $(BUILD)/6_stitch.odb
+dpl: $(BUILD)/7_dpl.odb
+cts: $(BUILD)/8_cts.odb
+route: $(BUILD)/10_drt.odb
+fill: $(BUILD)/11_fill.odb
+final: $(BUILD)/12_final.odb
+gds: $(BUILD)/12_final.gds
+
+# Export the stitched placement for the early checks and the equivalence proof
+$(BUILD)/6_stitch.def $(BUILD)/6_stitch.v &: $(BUILD)/6_stitch.odb
+	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $< $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v \
+		> $(BUILD)/export_stitch.tcl
+	$(PNR_RUN) $(BUILD)/export_stitch.tcl 2>&1 | tee $(BUILD)/logs/6_stitch_export.log
+
+ci-flow: $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v
+
+# Prove the stitched netlist equal to the RTL
+equiv: $(BUILD)/6_stitch.v
+	time $(EQUIV_RUN) $< $(BUILD)/equiv 2>&1 | tee $(BUILD)/logs/equiv.log
+
+# Constraints and taps on the stitched placement
+early: $(BUILD)/6_stitch.def
+	time signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early -j $(SIGNOFF_THREADS)
+
+check-floorplan: $(BUILD)/6_stitch.odb
+	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
+		| tee $(BUILD)/logs/check_floorplan.log
+
+# Testbench, coverage and mutants
+bench:
+	time signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_THREADS)
+
+mutants:
+	time signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_THREADS)
+
+# Full sign-off from the final views
+signoff: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
+	time signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
+
+# Run every part of the test even when one fails, and count them. A part whose input failed is counted as failed.
+TEST_PARTS := bench mutants ci-flow equiv early check-floorplan
+test:
+	@passed=0; failed=0
+	declare -A status
+	declare -A needs=([mutants]=bench [equiv]=ci-flow [early]=ci-flow [check-floorplan]=ci-flow)
+	for part in $(TEST_PARTS); do
+	  need=$${needs[$$part]:-}
+	  if [ -n "$$need" ] && [ "$${status[$$need]}" != passed ]; then
+	    echo "test: $$part FAILED, not run because $$need failed"
+	    status[$$part]=failed; failed=$$((failed + 1)); continue
+	  fi
+	  start=$$(date +%s)
+	  if $(MAKE) --no-print-directory $$part; then
+	    status[$$part]=passed; passed=$$((passed + 1)); verdict=passed
+	  else
+	    status[$$part]=failed; failed=$$((failed + 1)); verdict=FAILED
+	  fi
+	  echo "test: $$part $$verdict in $$(( $$(date +%s) - start )) s"
+	done
+	echo "$$passed passed, $$failed failed"
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)
