@@ -1,0 +1,26 @@
+# Tool commands and flags
+
+# Synthesis
+SYNTH ?= gatesyn
+SYNTH_THREADS ?= 4
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_INPUTS := $(SYNTH_SCRIPT)
+SYNTH_RUN = BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) SDC_FILE=constraints/func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route
+PNR ?= laypnr
+PNR_THREADS ?= 8
+PNR_FLAGS = -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_RUN = $(PNR) $(PNR_FLAGS)
+
+# Simulation
+SIM ?= poppy
+SIM_RUN = $(SIM) sim
+
+# Equivalence
+EQUIV_THREADS ?= 4
+EQUIV_WALL ?= 1800
+EQUIV_INPUTS := tools/equiv.sh
+EQUIV_RUN = DESIGN=$(DESIGN) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
+	EQUIV_HINTS=$(BUILD)/synth_stages tools/equiv.sh
