@@ -1,0 +1,169 @@
+# Shared stage steps
+
+source [file join [file dirname [info script]] settings.tcl]
+file mkdir $report_dir
+set_thread_count $flow_threads
+
+# Read the kit views for both corners
+proc read_kit_views {{with_lef 1}} {
+    global tech_lef cell_lef kit_dir macro_masters corner_libs
+    if {$with_lef} {
+        read_lef $tech_lef
+        read_lef $cell_lef
+        foreach master $macro_masters {
+            read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+        }
+    }
+    define_corners {*}[dict keys $corner_libs]
+    dict for {corner files} $corner_libs {
+        lassign $files cell_lib macro_suffix
+        read_liberty -corner $corner $cell_lib
+        foreach master $macro_masters {
+            read_liberty -corner $corner $kit_dir/sg13g2_sram/lib/$master$macro_suffix
+        }
+    }
+}
+
+# Read constraints and fail on a line that matches nothing
+proc read_constraints {sdc_file} {
+    tee -variable ::sdc_log [list read_sdc $sdc_file]
+    set misses {}
+    foreach line [split $::sdc_log "\n"] {
+        if {[regexp -nocase {not found|no match|does nothing|left out|unknown|cannot|error} $line]} {
+            lappend misses $line
+        }
+    }
+    if {[llength $misses] > 0} {
+        error "unmatched constraints in $sdc_file:\n[join $misses \n]"
+    }
+    puts "constraints read: $sdc_file"
+}
+
+# Load the previous stage
+proc load_stage {previous} {
+    global build_dir
+    read_kit_views 0
+    read_db $build_dir/$previous.odb
+    read_constraints $build_dir/1_synth.sdc
+}
+
+# Find the macros of one master
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return [lsort -command compare_macro_index $found]
+}
+
+# Order macros by the first index in their hierarchical name
+proc macro_index {inst} {
+    if {[regexp {\[(\d+)\]} [$inst getName] -> index]} {
+        return $index
+    }
+    return 0
+}
+proc compare_macro_index {a b} {
+    return [expr {[macro_index $a] - [macro_index $b]}]
+}
+
+# Connect every supply pin to the two supply nets
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+    add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+    global_connect
+}
+
+# Run the stage checks, write the reports and fail on a fault
+proc finish_stage {stage {placed 1}} {
+    global build_dir report_dir
+    set faults {}
+    set block [ord::get_db_block]
+
+    # Check supply pins
+    connect_supplies
+    set open_supplies 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+                incr open_supplies
+                if {$open_supplies <= 10} {
+                    puts "unconnected supply pin: [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$open_supplies > 0} {
+        lappend faults "$open_supplies unconnected supply pins"
+    }
+
+    # Check macro placement
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            lappend faults "macro $name not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "macro $name outside the core"
+        }
+        foreach other [$block getInsts] {
+            if {$other eq $inst || ![[$other getMaster] isBlock]} {
+                continue
+            }
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                lappend faults "macro $name overlaps [$other getName]"
+            }
+        }
+        set grid [[ord::get_db_tech] getManufacturingGrid]
+        if {[$inst getLocation] ne "" && ([lindex [$inst getLocation] 0] % $grid || [lindex [$inst getLocation] 1] % $grid)} {
+            lappend faults "macro $name off the manufacturing grid"
+        }
+    }
+
+    # Check placement legality
+    if {$placed} {
+        if {[catch {check_placement -verbose -report_file_name $report_dir/$stage.placement.rpt} message]} {
+            lappend faults "illegal placement: $message"
+        }
+    }
+
+    # Check constraints
+    tee -file $report_dir/$stage.setup_check.rpt {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
+    tee -variable ::setup_log -quiet {check_setup -unconstrained_endpoints}
+    if {[regexp {(\d+) unconstrained endpoint} $::setup_log -> count] && $count > 0} {
+        lappend faults "$count unconstrained endpoints"
+    }
+
+    # Report timing at the slow corner
+    if {$placed} {
+        estimate_parasitics -placement
+    }
+    tee -file $report_dir/$stage.timing.rpt {report_checks -path_delay max -corner slow -group_path_count 10 -format full -fields {slew capacitance fanout} -digits 3}
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set summary [open $report_dir/$stage.summary.rpt w]
+    puts $summary "worst setup slack (slow): [format %.3f $worst] ns"
+    close $summary
+    puts "$stage: worst setup slack at slow [format %.3f $worst] ns"
+
+    if {[llength $faults] > 0} {
+        puts "$stage failed:"
+        foreach fault $faults {
+            puts "  $fault"
+        }
+        exit 1
+    }
+    write_db $build_dir/$stage.odb
+    puts "$stage written"
+}

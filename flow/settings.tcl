@@ -1,0 +1,94 @@
+# Layout settings
+
+# Design and kit
+set design        $::env(DESIGN)
+set build_dir     $::env(BUILD_DIR)
+set report_dir    $build_dir/reports
+set flow_threads  $::env(FLOW_THREADS)
+set kit_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set buffer_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+set table_master  RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_master   RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_masters [list $buffer_master $table_master $bank_master]
+set corner_libs [dict create \
+    slow [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib] \
+    fast [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib]]
+set site_name     CoreSite
+set site_width    0.48
+set row_height    3.78
+
+# Floorplan: outline
+# The outline is frozen with the RTL. frozen_cell_area is the standard-cell area of
+# the frozen netlist by the plan's definition (scan flops, clock gates and ties in,
+# tree and repair buffers, fill and taps out), and the core is sized so that it
+# fills target_utilization of the core area left beside the macros.
+set frozen_cell_area    650000.0
+set target_utilization  0.50
+set utilization_margin  0.02
+set aspect_ratio        2.0
+set core_margin_x       10.08
+set core_margin_y       11.34
+
+# Floorplan: macro rows
+set west_strip          170.0
+set macro_gap           2.88
+set tap_row_gap         0.0
+set table_east_margin   0.0
+set halo_pin_side       5.0
+set halo_other_sides    10.0
+set capture_strip       20.0
+set row_min_width       10.0
+set capture_strip_density 40
+# Soft blockages over channel mouths, as {x1 y1 x2 y2} lists in core coordinates
+set channel_mouth_blockages {}
+
+# Floorplan: pins
+set horizontal_pin_layer Metal3
+set vertical_pin_layer   Metal2
+set pin_pitch            1.92
+set pin_size_along       0.48
+set pin_size_depth       2.0
+
+# Tracks
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set rail_width          0.44
+set strap_m5_width      2.2
+set strap_m5_pitch      40.0
+set strap_tm1_width     6.0
+set strap_tm1_pitch     100.0
+
+# Scan
+set scan_chain_count    8
+set scan_pclk_chain     7
+set scan_cell_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_band_height    30.0
+set scan_output_buffer  sg13g2_buf_2
+
+# Scan enable stays free in the layout constraints, so that shift paths get hold repair
+set ::env(FLOW_SCAN_FREE) 1
+
+# Global placement
+set place_density       0.60
+set place_seed          1
+
+# Detailed placement
+set max_displacement    {200 40}
+
+# Routing
+set signal_layers       Metal1-Metal5
+set clock_layers        Metal2-Metal5
+set layer_adjustments   {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Clock tree
+set cts_max_fanout      8
+set cts_buffer          sg13g2_buf_8
