@@ -75,8 +75,8 @@ set_false_path -hold -from [get_ports presetn]
 
 # Bound the APB request into the core by one core period and drop its hold check. It is held until
 # acknowledged and enters the clk domain through a two-flop synchronizer.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_registers.u_request_sync.meta*]
-set_false_path -hold -from [get_clocks pclk] -to [get_cells u_registers.u_request_sync.meta*]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_cells u_registers.u_req_sync.meta*]
+set_false_path -hold -from [get_clocks pclk] -to [get_cells u_registers.u_req_sync.meta*]
 
 # Bound the held address, write data and direction by one core period and drop their hold check. They are
 # loaded before the request rises and stay unchanged until the acknowledge returns, so the core reads them only once stable.
@@ -90,12 +90,12 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get
 set_false_path -hold -from [get_clocks clk] -to [get_cells u_registers.u_ack_sync.meta*]
 
 # Bound the read data and error by one core period and drop their hold check. The core loads them
-# only before the acknowledge rises, so they are stable whenever the synchronized acknowledge selects them.
-set held_core [get_cells {u_registers.read_data* u_registers.read_error*}]
+# only as the acknowledge rises, so they are stable whenever the synchronized acknowledge selects them.
+set held_core [get_cells {u_registers.answer_rdata* u_registers.answer_error*}]
 set_max_delay $core_period -ignore_clock_latency -from $held_core -to [get_clocks pclk]
 set_false_path -hold -from $held_core -to [get_clocks pclk]
 
 # Bound the core reset state into the APB domain by one core period and drop its hold check. It enters
-# the pclk domain through a two-flop synchronizer and is stretched there over three pclk periods.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_registers.u_core_reset_sync.meta*]
-set_false_path -hold -from [get_clocks clk] -to [get_cells u_registers.u_core_reset_sync.meta*]
+# the pclk domain through a two-flop synchronizer and rises late enough that pclk sees every core reset.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_cells u_registers.u_core_up_sync.meta*]
+set_false_path -hold -from [get_clocks clk] -to [get_cells u_registers.u_core_up_sync.meta*]

@@ -81,7 +81,7 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 # APB handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.request"]
+from = ["u_registers.req"]
 reason = "the APB request is held until acknowledged and enters the core through a two-flop synchronizer"
 
 [[crossing]]
@@ -91,8 +91,8 @@ reason = "the core acknowledge follows the request and enters the APB domain thr
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stable"]
-reason = "the core reset state enters the APB domain through a two-flop synchronizer and is stretched there over three pclk periods"
+from = ["u_registers.core_up"]
+reason = "the core reset state enters the APB domain through a two-flop synchronizer and rises late enough that pclk sees every core reset for three of its periods"
 
 [[crossing]]
 scheme = "qualified"
@@ -101,8 +101,8 @@ reason = "the held address, write data and direction are loaded before the reque
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.read_data", "u_registers.read_error"]
-reason = "the read data and error are loaded only before the acknowledge rises and taken in the APB domain only after the synchronized acknowledge"
+from = ["u_registers.answer_rdata", "u_registers.answer_error"]
+reason = "the read data and error are loaded only as the acknowledge rises and taken in the APB domain only after the synchronized acknowledge"
 
 # Reset pins
 [[crossing]]
