@@ -51,8 +51,11 @@ foreach macro $macros {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
-# Keep pads, antenna diodes and fill out of the logic
-set_dont_use {sg13g2_IOPad* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold}
+# Keep antenna diodes, fill and bus keepers out of the logic
+set_dont_use {sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold}
+
+# Allow the test-enabled clock gate, which the library marks dont_use, because every gate wrapper places it
+unset_dont_use sg13g2_slgcp_1
 
 # Keep every register as written, storing its source value
 set_design_rules -same_polarity
@@ -85,6 +88,15 @@ report_worst_slack -max > $build_dir/reports/synth_slack.rpt
 report_tns -max >> $build_dir/reports/synth_slack.rpt
 
 write_netlist $build_dir/1_synth.v
+
+# Record cells and worst slack of this run
+set cell_count [llength [get_cells *]]
+set slack [format %.3f [worst_slack -max]]
+set summary [open $build_dir/reports/synth_summary.txt w]
+puts $summary "cells $cell_count"
+puts $summary "worst_slack_ns $slack"
+close $summary
+puts "synth: $cell_count cells, worst slack $slack ns"
 
 # Write the constraints as used, with their shared part inlined
 set channel [open $sdc_file]
