@@ -15,7 +15,7 @@ include tools/tools.mk
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SHARED = $(wildcard flow/settings.tcl)
+FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl)
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
@@ -47,13 +47,13 @@ endef
 
 $(eval $(call layout_stage,floorplan,2_floorplan,1_synth.v))
 $(eval $(call layout_stage,pdn,3_pdn,2_floorplan.odb))
-$(eval $(call layout_stage,scan,4_scan,3_pdn.odb))
-$(eval $(call layout_stage,gpl,5_gpl,4_scan.odb))
-$(eval $(call layout_stage,stitch,6_stitch,5_gpl.odb))
-$(eval $(call layout_stage,dpl,7_dpl,6_stitch.odb))
+$(eval $(call layout_stage,scan_swap,4_scan,3_pdn.odb))
+$(eval $(call layout_stage,global_place,5_gpl,4_scan.odb))
+$(eval $(call layout_stage,scan_stitch,6_stitch,5_gpl.odb))
+$(eval $(call layout_stage,detail_place,7_dpl,6_stitch.odb))
 $(eval $(call layout_stage,cts,8_cts,7_dpl.odb))
-$(eval $(call layout_stage,grt,9_grt,8_cts.odb))
-$(eval $(call layout_stage,drt,10_drt,9_grt.odb))
+$(eval $(call layout_stage,global_route,9_grt,8_cts.odb))
+$(eval $(call layout_stage,detail_route,10_drt,9_grt.odb))
 $(eval $(call layout_stage,fill,11_fill,10_drt.odb))
 
 # Final views
