@@ -1,0 +1,1046 @@
+Mangaba-DFE specification
+=========================
+
+Mangaba-DFE equalizes the 8-VSB symbol stream of an ATSC mobile/handheld receiver. Symbols enter
+on the west edge, wait 24 segments in the group buffer while the burst trainer fits a set of taps
+to each training sequence, and leave on the east edge as soft symbols and decisions from an
+equalizer with 32 feedforward and ``FB_TAPS`` feedback taps. Between two trained sequences the
+live taps move in sixteen equal steps from one estimate to the next. The block runs on ``clk`` at
+100 MHz and takes one symbol every 9 cycles. Its registers sit behind an APB slave on ``pclk``.
+
+This document fixes the units, their ports, the slot schedule and the arithmetic. The ports and
+registers seen from outside, with their reset and collision rules, are in the interface
+specification (``doc/interface.rst``). The reference model (``model/dfe_model.py``) implements
+every rule below at the level of one slot, and it is the arbiter wherever the RTL and this text
+seem to differ. ``FB_TAPS`` is a parameter of the top level and of every unit that depends on it,
+default 96, legal 72 to 104.
+
+
+Number formats and arithmetic
+-----------------------------
+
+All values are two's complement. ``a >>> k`` is an arithmetic shift right (floor division by 2^k).
+``satN(v)`` clamps ``v`` to the range of an N-bit signed number. Intermediate results are formed
+without overflow, so only the named saturations ever take effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Quantity
+     - Width
+     - Definition
+   * - Sample ``x``
+     - 10
+     - ``in_symbol``. An 8-VSB level ``L`` is nominally the sample ``16 * L``.
+   * - Decision ``d``
+     - 3
+     - Code 0 to 7 for the level ``L(d) = 2 * d - 7``.
+   * - Level in the table
+     - 3
+     - Same code as a decision.
+   * - Estimate ``E``
+     - 14
+     - Unity gain is 2048.
+   * - Live tap
+     - 18
+     - 14 integer and 4 fraction bits. The multiply uses ``live >>> 4``.
+   * - Working tap ``W``
+     - 16
+     - 14 bits and 2 guard bits, unity 8192. Filtering uses ``W >>> 2``.
+   * - Step
+     - 15
+     - ``E_next - E_previous``, exact.
+
+Taps are indexed as follows. ``f_k`` (k = 0 to 31) multiplies the sample ``x[n + 18 - k]``, so
+``f_0`` takes the newest sample and ``f_18`` is the main tap. ``b_j`` (j = 1 to ``FB_TAPS``)
+multiplies the level of decision ``d[n - j]``.
+
+Equalizer sum
+~~~~~~~~~~~~~
+
+For the decided symbol ``n``::
+
+   acc = sum(k = 0..31) f_k * x[n + 18 - k] + sum(j = 1..FB_TAPS) b_j * 16 * L(d[n - j])
+   y   = sat10((acc + 1024) >>> 11)
+   d   = min(max((y >>> 5) + 4, 0), 7)
+
+``f_k`` and ``b_j`` are the integer parts (``live >>> 4``) of the live taps in use for that symbol
+(see the tap update timing). ``y`` is ``out_soft`` and ``d`` is ``out_decision``. The slicer
+thresholds are the multiples of 32 between the eight nominal levels. A sample with index below 0
+reads as 0 and a decision with index below 0 reads as code 0 (level -7), which are the values
+that the delay lines hold after the datapath starts. The live taps after start are
+``f_18 = 2048 << 4`` and every other tap 0.
+
+Trainer arithmetic
+~~~~~~~~~~~~~~~~~~
+
+A run over one training sequence of ``count`` symbols ``P = O, O + 1, ..., O + count - 1`` makes
+``count + D`` training passes, with ``D = 2``. Pass ``i`` reads every working tap, uses it, and
+writes it back. For ``i < count``::
+
+   yt_i = sat10((sum(k) (W_fk >>> 2) * x[O + i + 18 - k]
+                 + sum(j) (W_bj >>> 2) * 16 * K[i - j] + 1024) >>> 11)
+   e_i  = yt_i - 16 * K[i]
+
+``K[m]`` is the known level of symbol ``m`` of the sequence (from the table) and ``W`` the value
+read in pass ``i``. ``e_i`` is 11 bits and needs no saturation. In pass ``i`` every tap is written
+back as::
+
+   W <- sat16(W - ((e_(i-D) * r + (1 << (mu - 1))) >>> mu))   when FB_TAPS <= i - D < count
+   W <- W                                                    otherwise
+
+with ``r = x[O + i - D + 18 - k]`` for ``f_k`` and ``r = 16 * K[i - D - j]`` for ``b_j``, and
+``mu`` the trainer step (``TRAIN_STEP``, legal 4 to 15, default 11). The updates of the first
+``FB_TAPS`` symbols are held because their feedback regressor reaches back before the sequence.
+For the same reason ``yt_i`` and ``e_i`` with ``i < FB_TAPS`` are never used. The RTL must gate a
+held update with a multiplexer, not a zero factor, so that samples written before the datapath
+started (unknown in four-state simulation) never reach a working tap. Passes ``count`` to
+``count + D - 1`` compute no error and only apply the last ``D`` updates.
+
+After the last training pass the estimate pass forms every estimate as::
+
+   E = sat14((W + 2) >>> 2)
+
+The working taps are not changed by the estimate pass. They are carried from one sequence to the
+next and across groups, and are set to the start values (``W_f18 = 8192``, all others 0) when the
+datapath starts. A tap position that no lane uses (cycle 8 of the feedforward lanes, feedback
+indices above ``FB_TAPS``) holds 0 in every set.
+
+Interpolation
+~~~~~~~~~~~~~
+
+A load sets a live tap to ``E << 4``. An add sets it to ``live + step``, with the 15-bit step
+sign-extended to 18 bits. Because every bracket starts with a load and adds at most 16 times, the
+live value stays between ``16 * E_previous`` and ``16 * E_next`` and never overflows.
+
+
+Slots
+-----
+
+Each accepted symbol starts a slot of 9 ``clk`` cycles, numbered 0 to 8. Cycle 0 of a slot is the
+cycle in which the framer's ``slot_start`` is high. The ``in_valid`` pin was high two cycles
+earlier (cycle -2), because the pins are registered once at the edge and the framer registers
+``slot_start``. A symbol is accepted when ``run`` is high, the datapath is not in its start cycle,
+and at least 9 cycles have passed since the previous accepted ``in_valid``. An ``in_valid`` closer
+than 9 cycles to the previous accepted one is dropped and sets ``STATUS.spacing_error``. Cycles
+between slots (the front end delivers 9 or 10 cycles apart) are idle for the slot logic, but every
+pipeline that a slot starts runs on at a fixed offset in ``clk`` cycles from its cycle 0. A later
+slot starts at least 9 cycles later, so two slots never need one pipeline stage in the same cycle.
+
+Symbols are counted from the datapath start. The symbol accepted in slot ``w`` has index ``w``
+(24 bits, wrapping). The slot of symbol ``w`` decides symbol ``n = w - 24 * seg_length`` and takes
+the sample ``x[n + 18]`` into the equalizer. The output latency is therefore exactly
+``24 * seg_length`` symbols plus a fixed pipeline (see the output timing), and the equalizer sees
+18 samples after the decided one, which lets the feedforward taps cancel a pre-echo.
+
+Cycle schedule of one slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A memory request in cycle ``c`` is registered by its unit, reaches the macro at the edge that ends
+cycle ``c + 1``, is captured in a flop at the macro's DOUT at the edge that ends ``c + 2``, and is
+on the unit's ``read_data`` in cycle ``c + 3``. A write requested in cycle ``c`` lands at the edge
+that ends ``c + 1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - ``slot_start``. The framer presents the symbol and its position. The equalizer shifts in the
+       sample read in the previous slot and starts its lanes. Interpolator slots 0 and 1 start
+       their lane updates (see below).
+   * - 1
+     - Buffer write request of a completed word (the word's sixth sample arrived in this slot).
+   * - 3
+     - Buffer read request of the equalizer (read-ahead word for the next slot). Data in cycle 6.
+   * - 5
+     - Buffer read request of the trainer (replay word). Data in cycle 8.
+   * - 0 to 8
+     - Passes: one tap-bank row read on port A per cycle, and its write on port B at most 6 cycles
+       later.
+   * - 13
+     - The equalizer decides the symbol (slicer output registered).
+   * - 14
+     - ``out_valid`` and the other output pins are high for this slot's symbol for one cycle.
+
+Only these three requests reach the buffer banks, each in its own cycle, so no buffer access
+waits or collides. The macro at the write address is written at the edge that ends cycle 2, the
+equalizer's read reaches its macro at the end of cycle 4 and the trainer's at the end of cycle 6.
+The cycles for the equalizer's lanes and the decision are the equalizer's own and are given in
+its section. The output latency measured at the pins is 16 ``clk`` cycles after the slot of the
+symbol ``24 * seg_length`` later, that is 24 segments plus 16 cycles (under 2 symbol periods).
+
+
+Units and interfaces
+--------------------
+
+Hierarchy and instance names
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top module is ``mangaba_dfe`` with the parameter ``FB_TAPS``. It contains only the instances
+below and their wiring (no logic beyond tie cells for ``scan_out``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Instance
+     - Module
+     - Contents
+   * - ``u_core_reset``
+     - ``dfe_reset_sync``
+     - ``rst_n`` to the core reset ``core_rst_n`` on ``clk``
+   * - ``u_apb_reset``
+     - ``dfe_reset_sync``
+     - ``presetn`` to ``apb_rst_n`` on ``pclk``
+   * - ``u_framer``
+     - ``dfe_framer``
+     - input registers, slot timing, position counters, packing, fill counter
+   * - ``u_buffer``
+     - ``dfe_group_buffer``
+     - ``bank[0..3].u_ram`` (``dfe_sram_1p_1024x64``), capture registers, read mux
+   * - ``u_table``
+     - ``dfe_known_table``
+     - ``ram`` (``dfe_sram_1p_512x64``), capture register
+   * - ``u_trainer``
+     - ``dfe_trainer``
+     - run control, replay, two trainer halves of four lanes each
+   * - ``u_banks``
+     - ``dfe_tap_banks``
+     - ``ram[0..3].u_ram`` (``dfe_sram_2p_256x32``), request and capture registers
+   * - ``u_interp``
+     - ``dfe_interpolator``
+     - output-side control: read-ahead flags, brackets, estimate records, step passes
+   * - ``u_equalizer``
+     - ``dfe_equalizer``
+     - lanes with live taps, adder tree, slicer, output registers
+   * - ``u_registers``
+     - ``dfe_registers``
+     - APB slave, crossing, register file, table access
+   * - ``u_test``
+     - ``dfe_test_port``
+     - memory test port registers, BIST enable sequencing, read-back register
+
+Each memory wrapper names its macro ``u_macro``, so the nine macros are
+``u_buffer.bank[i].u_ram.u_macro`` (i = 0 to 3), ``u_table.ram.u_macro`` and
+``u_banks.ram[i].u_ram.u_macro`` (i = 0 to 3). ``bank`` and ``ram`` in the buffer and tap banks
+are generate blocks. The wrappers, ``dfe_clock_gate``, ``dfe_sync`` and ``dfe_reset_sync`` are
+the only modules that instantiate kit cells.
+
+Every unit on ``clk`` has the inputs ``clk``, ``rst_n`` (connected to ``core_rst_n``) and
+``scan_en``. They are not repeated in the tables. Directions are seen from the unit. Unless a row
+says otherwise, a signal is registered in the driving unit, and a slot-level value is valid from
+cycle 0 of the slot until cycle 0 of the next slot.
+
+Wrappers
+~~~~~~~~
+
+``dfe_sram_1p_1024x64`` and ``dfe_sram_1p_512x64`` have the ports ``clk``, ``men``, ``wen``,
+``ren``, ``addr``, ``din[63:0]``, ``dout[63:0]``, ``bist_en``, ``bist_men``, ``bist_wen``,
+``bist_ren``, ``bist_addr``, ``bist_din[63:0]``, ``bist_bm[63:0]`` (``addr`` and ``bist_addr`` 10
+and 9 bits). ``dfe_sram_2p_256x32`` has the same set for each port with the prefixes ``a_`` and
+``b_`` (8-bit addresses, 32-bit data) and one ``bist_en``. ``dout`` is the macro's DOUT, not
+registered. The wrappers tie ``A_DLY`` and ``B_DLY`` to 1, the functional bit masks to all ones,
+and the BIST clocks to ``clk``.
+
+``dfe_clock_gate`` has ``clk``, ``enable``, ``scan_en`` and ``gated_clk`` (``sg13g2_slgcp_1``).
+``dfe_sync`` has the parameter ``RESET_VALUE`` and the ports ``clk``, ``rst_n``, ``d``, ``q``
+(two flops). ``dfe_reset_sync`` has ``clk``, ``rst_n_in``, ``scan_mode`` and ``rst_n_out``
+(asserts at once, releases after two edges, passes ``rst_n_in`` through in scan mode).
+
+dfe_registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``pclk``, ``prst_n``
+     - 1
+     - in
+     - APB clock and the synchronized APB reset ``apb_rst_n``
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``
+     - 1, 1, 1, 12, 32
+     - in
+     - APB request (from the pins)
+   * - ``prdata``, ``pready``, ``pslverr``
+     - 32, 1, 1
+     - out
+     - APB response (to the pins, from flops)
+   * - ``run``
+     - 1
+     - out
+     - ``CTRL.run`` in the core domain
+   * - ``start``
+     - 1
+     - out
+     - high for exactly the first cycle in which ``run`` is high (the datapath start)
+   * - ``table_valid``
+     - 1
+     - out
+     - ``CTRL.table_valid``
+   * - ``seg_length``
+     - 11
+     - out
+     - live copy of ``SEG_LENGTH``, follows the register only while ``run`` is low
+   * - ``train_step``
+     - 4
+     - out
+     - live copy of ``TRAIN_STEP``, follows the register only while ``run`` is low
+   * - ``track_step``
+     - 4
+     - out
+     - ``TRACK_STEP``, unused in the base revision
+   * - ``sync_error_event``, ``spacing_error_event``
+     - 1
+     - in
+     - one-cycle pulses from the framer that set the sticky status bits
+   * - ``filled``
+     - 1
+     - in
+     - framer: the fill is complete
+   * - ``bist_active``, ``bist_entry``
+     - 1
+     - in
+     - test port: BIST is enabled; one-cycle pulse when ``mbist_en`` rises
+   * - ``sequences_trained``, ``sequences_lost``
+     - 16, 16
+     - in
+     - trainer counters for ``SEQ_COUNT``
+   * - ``table_read``, ``table_write``
+     - 1
+     - out
+     - one-cycle table request (only while ``run`` is low and BIST is not active)
+   * - ``table_addr``, ``table_wdata``
+     - 9, 64
+     - out
+     - address and write data of the request
+   * - ``table_rdata``, ``table_rdata_valid``
+     - 64, 1
+     - in
+     - read data, valid in cycle ``c + 3`` for a read in cycle ``c``
+
+``bist_entry`` clears ``run`` and ``table_valid`` in the cycle after it is seen. The APB crossing
+and the register rules are in the interface specification.
+
+dfe_framer
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``in_valid``, ``in_symbol``, ``in_seg_sync``, ``in_group_start``
+     - 1, 10, 1, 1
+     - in
+     - the pins, registered in the framer as the first flops behind them
+   * - ``run``, ``start``, ``seg_length``
+     - 1, 1, 11
+     - in
+     - from ``dfe_registers``
+   * - ``slot_start``
+     - 1
+     - out
+     - cycle 0 of a slot
+   * - ``symbol_sample``
+     - 10
+     - out
+     - the accepted sample
+   * - ``symbol_index``
+     - 24
+     - out
+     - index ``w`` of the accepted symbol
+   * - ``symbol_seg_start``, ``symbol_group_start``
+     - 1, 1
+     - out
+     - the framer's segment start and group start for this symbol (see the framer rules)
+   * - ``group_index``
+     - 24
+     - out
+     - index of the symbol that started the current group (``GS``), valid while ``in_group``
+   * - ``group_count``
+     - 8
+     - out
+     - number of group starts since the datapath start, wrapping, including this symbol's
+   * - ``in_group``
+     - 1
+     - out
+     - a group start has been seen since the datapath start
+   * - ``group_broken``
+     - 1
+     - out
+     - a misplaced sync was seen since the current group started (this symbol's included)
+   * - ``symbol_address``, ``symbol_position``
+     - 12, 3
+     - out
+     - buffer word and position (0 to 5) at which this symbol is stored
+   * - ``write_enable``, ``write_address``, ``write_data``
+     - 1, 12, 64
+     - out
+     - buffer write request in cycle 1
+   * - ``ahead_read``, ``ahead_address``
+     - 1, 12
+     - out
+     - equalizer read-ahead request in cycle 3 (see the group buffer)
+   * - ``ahead_position``
+     - 3
+     - out
+     - position of the read-ahead sample in that word
+   * - ``decide_valid``
+     - 1
+     - out
+     - the decided symbol ``n = w - 24 * seg_length`` is 0 or more (output enabled)
+   * - ``decide_index``
+     - 24
+     - out
+     - ``n``, wrapping
+   * - ``filled``
+     - 1
+     - out
+     - level, set with the first ``decide_valid`` after the start
+   * - ``sync_error_event``, ``spacing_error_event``
+     - 1
+     - out
+     - one-cycle pulses
+
+dfe_group_buffer
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``write_enable``, ``write_address``, ``write_data``
+     - 1, 12, 64
+     - in
+     - framer, cycle 1
+   * - ``ahead_read``, ``ahead_address``
+     - 1, 12
+     - in
+     - framer, cycle 3
+   * - ``trainer_read``, ``trainer_read_address``
+     - 1, 12
+     - in
+     - trainer, cycle 5
+   * - ``read_data``, ``read_valid``
+     - 64, 1
+     - out
+     - capture register of the last read bank, through the bank mux, valid in ``c + 3``
+       (``read_valid`` only for functional reads)
+   * - ``busy``
+     - 1
+     - out
+     - a functional request is in flight (to the test port)
+   * - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``
+     - 1, 4, 4, 4
+     - in
+     - test port, per bank
+   * - ``bist_addr``, ``bist_wdata``, ``bist_wmask``
+     - 10, 64, 64
+     - in
+     - test port, shared
+
+The bank is address bits 11:10 and the macro address bits 9:0. A BIST read is captured in the same
+capture register and appears on ``read_data``.
+
+dfe_known_table
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``table_read``, ``table_write``, ``table_addr``, ``table_wdata``
+     - 1, 1, 9, 64
+     - in
+     - register block (only while ``run`` is low)
+   * - ``trainer_table_read``, ``trainer_table_address``
+     - 1, 9
+     - in
+     - trainer (only while ``run`` is high)
+   * - ``read_data``, ``read_valid``
+     - 64, 1
+     - out
+     - valid in ``c + 3``; connected to ``table_rdata`` and the trainer
+   * - ``busy``
+     - 1
+     - out
+     - a functional request is in flight
+   * - ``bist_en``, ``bist_men``, ``bist_wen``, ``bist_ren``
+     - 1, 1, 1, 1
+     - in
+     - test port
+   * - ``bist_addr``, ``bist_wdata``, ``bist_wmask``
+     - 9, 64, 64
+     - in
+     - test port, shared (address bits 8:0)
+
+The two functional users never overlap because the register block only passes table accesses
+while ``run`` is low and the trainer only reads while ``run`` is high. An assertion in the unit
+checks that no cycle has both.
+
+dfe_trainer
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``run``, ``start``, ``seg_length``, ``train_step``
+     - 1, 1, 11, 4
+     - in
+     - from ``dfe_registers``
+   * - ``slot_start``, ``symbol_index``, ``symbol_group_start``, ``group_index``,
+       ``group_count``, ``in_group``, ``group_broken``, ``symbol_address``,
+       ``symbol_position``
+     - as framer
+     - in
+     - from ``dfe_framer``
+   * - ``pass_allow``
+     - 1
+     - in
+     - interpolator, valid in cycle 0: a pass may start in this slot
+   * - ``step_busy``
+     - 1
+     - in
+     - interpolator: its step passes of the last estimate are not finished
+   * - ``trainer_read``, ``trainer_read_address``
+     - 1, 12
+     - out
+     - buffer replay read, cycle 5
+   * - ``buffer_data``
+     - 64
+     - in
+     - ``u_buffer.read_data``, taken in cycle 8
+   * - ``trainer_table_read``, ``trainer_table_address``
+     - 1, 9
+     - out
+     - table read
+   * - ``table_data``
+     - 64
+     - in
+     - ``u_table.read_data``
+   * - ``trainer_read``, ``trainer_read_address`` (banks)
+     - 1, 8
+     - out
+     - tap-bank port A (named ``bank_read``, ``bank_read_address`` in the unit)
+   * - ``trainer_write``, ``trainer_write_address``, ``trainer_write_data`` (banks)
+     - 1, 8, 128
+     - out
+     - tap-bank port B (named ``bank_write``, ``bank_write_address``, ``bank_write_data``)
+   * - ``bank_data``
+     - 128
+     - in
+     - ``u_banks.read_data``
+   * - ``estimate_done``
+     - 1
+     - out
+     - one-cycle pulse after the estimate pass's last write
+   * - ``estimate_set``
+     - 1
+     - out
+     - estimate set (0 or 1) just written
+   * - ``estimate_start``, ``estimate_first``
+     - 24, 24
+     - out
+     - index of the sequence's segment start ``S = GS + s * L`` and first symbol ``O``
+   * - ``estimate_group``, ``estimate_count``
+     - 8, 14
+     - out
+     - ``group_count`` of the sequence and its ``count``
+   * - ``sequences_trained``, ``sequences_lost``
+     - 16, 16
+     - out
+     - counters, cleared at the start, wrapping
+
+Inside the unit, the trainer's bank ports are called ``bank_read``, ``bank_read_address``,
+``bank_write``, ``bank_write_address`` and ``bank_write_data``. At the top they connect to
+``trainer_read``, ``trainer_read_address``, ``trainer_write``, ``trainer_write_address`` and
+``trainer_write_data`` of ``u_banks``. The buffer replay port keeps the names ``trainer_read`` and
+``trainer_read_address`` at ``u_buffer``, and is called ``replay_read`` and ``replay_address`` in
+the trainer.
+
+dfe_tap_banks
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``trainer_read``, ``trainer_read_address``
+     - 1, 8
+     - in
+     - port A row read by the trainer
+   * - ``trainer_write``, ``trainer_write_address``, ``trainer_write_data``
+     - 1, 8, 128
+     - in
+     - port B row write by the trainer
+   * - ``interp_read``, ``interp_read_address``
+     - 1, 8
+     - in
+     - port A row read by the interpolator
+   * - ``interp_write``, ``interp_write_address``, ``interp_write_data``
+     - 1, 8, 128
+     - in
+     - port B row write by the interpolator (step passes)
+   * - ``read_data``, ``read_valid``
+     - 128, 1
+     - out
+     - port A capture register, valid in ``c + 3``
+   * - ``b_read_data``
+     - 128
+     - out
+     - port B capture register (BIST reads only)
+   * - ``bist_en``
+     - 1
+     - in
+     - test port
+   * - ``a_bist_men``, ``a_bist_wen``, ``a_bist_ren``, ``b_bist_men``, ``b_bist_wen``,
+       ``b_bist_ren``
+     - 4 each
+     - in
+     - test port, per bank
+   * - ``a_bist_addr``, ``a_bist_din``, ``a_bist_bm``, ``b_bist_addr``, ``b_bist_din``,
+       ``b_bist_bm``
+     - 8, 32, 32
+     - in
+     - test port, shared (the low bits of the test port's buses)
+   * - ``busy``
+     - 1
+     - out
+     - a functional request is in flight
+
+A row is 128 bits: bits ``16c + 15 : 16c`` hold column ``c`` (0 to 7), and column ``c`` is stored
+in bank ``c / 2``, bits 15:0 for even ``c`` and 31:16 for odd ``c``. Each port has one user per
+cycle (assertions in the unit). A row is never read on port A in the cycle in which port B writes
+it.
+
+dfe_interpolator
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``start``, ``seg_length``
+     - 1, 11
+     - in
+     - from ``dfe_registers``
+   * - ``slot_start``, ``decide_valid``, ``decide_index``, ``ahead_read``, ``ahead_position``
+     - as framer
+     - in
+     - from ``dfe_framer``
+   * - ``buffer_data``
+     - 64
+     - in
+     - ``u_buffer.read_data``, taken in cycle 6 of a slot with ``ahead_read``
+   * - ``estimate_done``, ``estimate_set``, ``estimate_start``, ``estimate_first``,
+       ``estimate_group``, ``estimate_count``
+     - as trainer
+     - in
+     - from ``dfe_trainer``
+   * - ``pass_allow``, ``step_busy``
+     - 1, 1
+     - out
+     - to the trainer
+   * - ``interp_read``, ``interp_read_address``
+     - 1, 8
+     - out
+     - tap-bank port A
+   * - ``interp_write``, ``interp_write_address``, ``interp_write_data``
+     - 1, 8, 128
+     - out
+     - tap-bank port B (step passes)
+   * - ``bank_data``
+     - 128
+     - in
+     - ``u_banks.read_data``
+   * - ``slot_valid``, ``slot_sample``
+     - 1, 10
+     - out
+     - to the equalizer in cycle 0: shift the sample ``x[n + 18]`` in
+   * - ``slot_output``, ``slot_seg_sync``, ``slot_group_start``, ``slot_training``
+     - 1 each
+     - out
+     - to the equalizer in cycle 0: the decided symbol is output, and its three flags
+   * - ``update_valid``, ``update_half``, ``update_load``, ``update_values``
+     - 1, 1, 1, 120
+     - out
+     - live tap writes (see the tap update timing)
+
+dfe_equalizer
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``start``
+     - 1
+     - in
+     - clears the delay lines and sets the live taps to their start values
+   * - ``slot_valid``, ``slot_sample``, ``slot_output``, ``slot_seg_sync``,
+       ``slot_group_start``, ``slot_training``
+     - 1, 10, 1, 1, 1, 1
+     - in
+     - interpolator, cycle 0
+   * - ``update_valid``, ``update_half``, ``update_load``, ``update_values``
+     - 1, 1, 1, 120
+     - in
+     - interpolator
+   * - ``out_valid``, ``out_soft``, ``out_decision``, ``out_seg_sync``, ``out_group_start``,
+       ``out_training``
+     - 1, 10, 3, 1, 1, 1
+     - out
+     - the output pins, straight from flops, in cycle 14
+   * - ``run``
+     - 1
+     - in
+     - ``out_valid`` is low while ``run`` is low
+
+dfe_test_port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - Port
+     - Width
+     - Dir
+     - Meaning
+   * - ``mbist_en``, ``mbist_select``, ``mbist_addr``, ``mbist_wdata``, ``mbist_wmask``,
+       ``mbist_men``, ``mbist_wen``, ``mbist_ren``
+     - 1, 4, 10, 64, 64, 1, 1, 1
+     - in
+     - the pins, registered in the unit as the first flops behind them
+   * - ``mbist_rdata``
+     - 64
+     - out
+     - the pin, from the read-back register
+   * - ``functional_busy``
+     - 1
+     - in
+     - OR of the ``busy`` outputs of the buffer, table and tap banks
+   * - ``bist_en``
+     - 1
+     - out
+     - BIST_EN of all nine macros
+   * - ``bist_men``, ``bist_wen``, ``bist_ren``
+     - 13 each
+     - out
+     - per macro port, in ``mbist_select`` order (see below)
+   * - ``bist_addr``, ``bist_wdata``, ``bist_wmask``
+     - 10, 64, 64
+     - out
+     - shared by all macro ports (the tap banks take bits 7:0 and 31:0)
+   * - ``buffer_data``, ``table_data``, ``bank_a_data``, ``bank_b_data``
+     - 64, 64, 128, 128
+     - in
+     - the capture registers of the units
+   * - ``bist_active``, ``bist_entry``
+     - 1, 1
+     - out
+     - to ``dfe_registers``
+
+The macro ports are numbered as ``mbist_select``: 0 to 3 buffer banks, 4 the table, 5 + 2b port A
+and 6 + 2b port B of tap bank ``b``. Values 13 to 15 select nothing.
+
+
+Framer
+------
+
+The framer tracks the position of every accepted symbol from the flags. ``in_group_start``
+implies a segment start, so a symbol that carries it is treated as if ``in_seg_sync`` were also
+high. After the datapath start the framer is unlocked, stores no segment starts and has no group.
+
+For each accepted symbol, with ``sync = in_seg_sync or in_group_start``:
+
+#. If ``sync`` is high, the symbol starts a segment. If the framer was locked and expected a
+   position other than 0, ``sync_error_event`` pulses, and the current group becomes broken
+   unless this symbol also starts a group. The framer is locked from now on.
+#. If ``sync`` is low and the framer is locked and expects position 0, the symbol starts a segment
+   by count (a missing sync is filled in and is no error).
+#. Otherwise the symbol starts no segment.
+#. The expected position of the next symbol is this symbol's position plus 1, wrapping to 0 at
+   ``seg_length``. A symbol that starts a segment has position 0.
+#. If ``in_group_start`` is high, the symbol starts a group: ``group_count`` increments,
+   ``group_index`` becomes the symbol's index, ``in_group`` is set and ``group_broken`` is
+   cleared.
+
+``symbol_seg_start`` and ``symbol_group_start`` are the results of these rules. They, not the
+pins, are stored in the buffer and reach ``out_seg_sync`` and ``out_group_start``.
+
+Group buffer
+------------
+
+The buffer is a ring of 4096 words of 64 bits. The symbol with index ``w`` is stored in word
+``(w / 6) mod 4096`` (counting from the datapath start, not from the 24-bit index, which wraps at
+a different point) at position ``w mod 6``. The framer keeps this word address and position as
+counters. A word holds:
+
+========== ==========================================================================
+Bits       Content
+========== ==========================================================================
+10p+9:10p  sample at position ``p`` (p = 0 to 5)
+62:60      position of a segment start in this word, or 7 for none
+63         that segment start is also a group start
+========== ==========================================================================
+
+If a word holds two segment starts, which only a misplaced sync can cause, the later one is kept.
+The framer packs the samples into a register and requests the write in cycle 1 of the slot that
+receives position 5.
+
+The equalizer's read-ahead in slot ``w`` fetches the sample ``a = w + 1 - 24 * seg_length + 18``
+that it will shift in at the start of the next slot. ``ahead_read`` is high when ``a >= 0``, with
+``ahead_address = ((w + 1) / 6 - 4 * seg_length + 3) mod 4096`` and ``ahead_position =
+(w + 1) mod 6``. The read pointer therefore trails the write pointer by ``4 * seg_length - 3``
+words. At ``seg_length`` 1024 the read is 3 words ahead of the word being written, so the
+write in cycle 1 never meets the read. The trainer's replay reads data at most ``8 * seg_length``
+symbols old, well inside the ring.
+
+The fill counter counts accepted symbols from the start and saturates at ``24 * seg_length``.
+``decide_valid`` is high in a slot when the count before the slot has reached
+``24 * seg_length``, which is the slot of symbol ``24 * seg_length``. Before it, ``out_valid``
+stays low, and the equalizer's decision history does not shift. The equalizer's sample line starts
+to shift 18 slots earlier, with sample 0.
+
+Known-symbol table
+------------------
+
+The table holds, for one group, a list of training sequences in order of their first symbol.
+Each entry is a header word followed by ``ceil(count / 21)`` level words.
+
+======== ============================================================================
+Bits     Header word
+======== ============================================================================
+7:0      ``s``, segment in the group (0 is the group's first segment)
+17:8     ``f``, first symbol within that segment, less than ``seg_length``
+31:18    ``count``, number of training symbols; 0 ends the list
+63:32    0
+======== ============================================================================
+
+Level word ``m`` of an entry holds the levels of sequence symbols ``21m`` to ``21m + 20``, symbol
+``21m + q`` in bits ``3q + 2 : 3q``. Bit 63 is 0. Levels beyond ``count`` in the last word are
+ignored. The list also ends at the end of the table (address 511).
+
+A sequence starts at symbol ``O = GS + s * seg_length + f``, where ``GS`` is the index of the
+group's start symbol, and it may run on into later segments. The table is legal when every
+entry meets these limits, with ``L = seg_length``:
+
+* ``s * L + f >= 4``, so that the first header of a group is in effect before its first symbol.
+* Entries are in increasing order of ``O``, and each sequence starts at least ``8 * L`` symbols
+  after the previous one, also across a group boundary, so that the trainer is free again.
+* ``count`` (``c``) is at least 1 and ``c + 36 + T(c + 5) <= 8 * L - f``, where
+  ``T(N) = 2 * N + 5 * (ceil(2 * N / (L - 5)) + 1)`` bounds the slots that ``N`` passes and the
+  two free slots between owners need, with at most 5 slots per segment lost to reserved slots and
+  pass alignment. The left side counts from symbol ``O``: 24 slots until ready, 8 of priming,
+  the passes, and 4 until the estimate is in effect in the prefetch slot of the segment
+  ``8 * L`` symbols after the sequence's segment start, where the bracket that ends at this
+  sequence is decided.
+* The sequence, plus 23 symbols, ends before the next group starts.
+
+Updates happen only when ``count > FB_TAPS``. Some maximum counts at ``f = 0``:
+
+=============== ===============
+``seg_length``  largest count
+=============== ===============
+6               none
+32              60
+48              102
+64              143
+832             2191
+1024            2703
+=============== ===============
+
+At segment lengths below about 50 no sequence can be long enough to update a tap with
+``FB_TAPS`` 96, and at 6 the table must be empty (a first header with count 0), so such lengths
+run with held taps. A table that breaks these limits cannot hang the block, but
+its estimates and the time they become valid are not specified.
+
+Burst trainer
+-------------
+
+Run control
+~~~~~~~~~~~
+
+The trainer works through the table once per group. Its states are: idle (no group, or the list
+of the group is finished), waiting for the first symbol of the current header, collecting the
+sequence, and running. The header pointer returns to 0 at every group start.
+
+* Event slots. A group start (while idle, waiting or collecting), a lost sequence, and the end of
+  the estimate pass each happen in a slot. The next header takes effect in the second slot after
+  that event slot. A header with ``count`` 0, or a pointer past 511, makes the trainer idle until
+  the next group start.
+* When a header takes effect in slot ``h`` and its first symbol ``O`` has an index below that of
+  slot ``h``, the sequence is lost. Otherwise the trainer waits for it.
+* In the slot that receives symbol ``O`` the trainer records the word and position of that symbol.
+  In the slot that receives symbol ``O + count + 23`` the sequence is ready (every sample that the
+  replay needs, up to ``x[O + count + 17]``, is then in a written word). The run starts in the
+  next slot.
+* A group start while waiting or collecting loses the sequence, and the header pointer returns to
+  0 for the new group. A group start during a run does not disturb the run. The header pointer
+  returns to 0 at its end.
+* A misplaced sync (``group_broken``) while waiting or collecting loses the sequence, and the
+  trainer stays idle until the next group start. During a run it does not disturb the run, but the
+  trainer goes idle at its end.
+* ``sequences_lost`` counts lost sequences, ``sequences_trained`` counts estimate passes.
+
+Run timing
+~~~~~~~~~~
+
+A run primes its sample and level lines during 8 slots (buffer and table reads only), then makes
+its passes. Each pass takes two slots. A pass may start in slot ``t`` only when ``pass_allow`` is
+high, which means that none of the slots ``t``, ``t + 1`` and ``t + 2`` is reserved by the
+interpolator. A pass's writes run on into slot ``t + 2``. Passes of one owner follow each other
+back to back where allowed. In order, a run makes:
+
+#. ``count + D`` training passes (trainer),
+#. one estimate pass (trainer): reads the working set on port A and writes ``E`` into the estimate
+   set ``estimate_set``, which alternates from one estimate to the next and is 0 for the first
+   after the start,
+#. two step passes (interpolator), the first starting no earlier than slot ``t + 3`` when the
+   estimate pass takes the slots ``t`` and ``t + 1``: for the rows 0 to 8 and then 9 to 17, each pass reads the new estimate's row
+   and the other estimate set's row on port A and writes their difference into the step set of
+   the other estimate. The step is written as 0 when the other estimate is not valid.
+
+When the second step pass takes the slots ``u`` and ``u + 1``, the new estimate, its window and
+its valid bit take effect in slot ``u + 3``, and the first training pass of the next run starts no
+earlier than that slot. Slot ``t + 2`` after the estimate pass is an event slot, so the trainer
+fetches the next header while the step passes run.
+
+Tap banks
+---------
+
+A tap set is 18 rows. Row ``r = 9h + t`` and column ``c`` hold the tap that equalizer lane
+``8h + c`` uses in cycle ``t`` of its slot. Lanes 0 to 3 are the feedforward lanes: lane ``l``
+holds ``f_(8l + t)`` for ``t`` below 8 (cycle 8 unused). Lanes 4 to ``3 + ceil(FB_TAPS / 9)`` are
+the feedback lanes: lane ``4 + m`` holds ``b_(9m + t + 1)`` where that index is at most
+``FB_TAPS``. Remaining positions are 0.
+
+======== ======= ==================================================================
+Set      Rows    Content (16 bits per tap)
+======== ======= ==================================================================
+WORK     0-17    working taps ``W``
+EST0     32-49   estimate set 0, ``E`` sign-extended
+EST1     64-81   estimate set 1
+STEP0    96-113  step of the bracket that starts at estimate set 0, sign-extended
+STEP1    128-145 step of the bracket that starts at estimate set 1
+======== ======= ==================================================================
+
+The trainer writes the 18 WORK rows with the start values in the first two slots after the
+start, on port B. Port use is fixed by slot: in reserved slots only the interpolator reads port A,
+and the trainer neither reads nor writes. Elsewhere, passes own the ports, and the interpolator
+writes port B only in its step passes.
+
+Tap interpolator
+----------------
+
+Output segments and reserved slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolator receives the read-ahead word in cycle 6 and keeps the sample and the two flags
+of the symbols ``n + 1`` to ``n + 19`` in a line, so it knows the segment starts 18 slots ahead. A
+decided symbol ``n >= 0`` whose stored flag says segment start opens an output segment, unless
+the symbol before it opened one (a one-symbol segment after a misplaced sync is ignored). Call
+this slot the segment's slot 0 and the next one its slot 1, and the slot before it the prefetch
+slot. These three slots are reserved. ``pass_allow`` is high in slot ``t`` when none of ``t``,
+``t + 1`` and ``t + 2`` is reserved.
+
+Estimate records and brackets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each estimate set has a record in flops: valid, ``S`` (segment start index), group, ``O`` and
+``count``. All records are invalid after the start. At each segment's prefetch slot the
+interpolator decides the segment's action from the records in effect in that slot, with ``n``
+the first symbol of the segment:
+
+#. Load, when a set ``X`` is valid with ``S_X = n`` and the other set is valid with the same group
+   and ``S = n + 16 * seg_length``. The lanes load ``E_X``. A bracket is active with 16 adds to
+   come, using step set ``X``.
+#. Otherwise add, when a bracket is active. The lanes add the step. After the sixteenth add the
+   bracket is no longer active.
+#. Otherwise hold. The interpolator makes no read and the live taps keep their values.
+
+So a bracket loads at its first segment and adds in the next 16, which lands exactly on the next
+estimate. When the next bracket starts there, its load writes the same values. After a group's
+last sequence, a lost sequence or a start, the taps hold. Comparisons of indices are modulo 2^24.
+
+``slot_training`` is high when a valid record has ``(n - O) mod 2^24 < count`` for the decided
+symbol ``n``.
+
+Tap update timing
+~~~~~~~~~~~~~~~~~
+
+In slot ``h`` of a segment (h = 0, 1) with a load or add, lanes ``8h`` to ``8h + 7`` update every
+tap. The equalizer uses tap ``t`` of a lane in cycle ``t + 1`` of the slot, and the update writes
+it at the end of that cycle from the value just used. So slot 0 decides with the old taps in
+every lane and writes lanes 0 to 7, slot 1 decides with new taps in lanes 0 to 7 and old taps in
+lanes 8 to 15 and writes lanes 8 to 15, and from slot 2 on every tap is new.
+
+``update_valid`` is high in cycles 1 to 9 of the slot, with ``update_half = h``, ``update_load``
+for a load, and ``update_values`` holding row ``9h + t`` for ``t = cycle - 1``: value ``i``
+(15 bits) in bits ``15i + 14 : 15i`` for lane ``8h + i``, the low 15 bits of the bank word. The
+interpolator reads rows ``9h`` to ``9h + 2`` in cycles 6 to 8 of the slot before and keeps them,
+and rows ``9h + 3`` to ``9h + 8`` in cycles 0 to 5 of slot ``h``, so every row is on hand when
+its lanes need it, whatever the idle time between the slots. Rows come from ``EST_X`` for a load
+and ``STEP_X`` for an add.
+
+Output equalizer
+----------------
+
+The equalizer has 4 feedforward lanes and ``ceil(FB_TAPS / 9)`` feedback lanes, each working
+through one tap per cycle. In slots with ``slot_valid`` the sample line shifts in ``slot_sample``
+in cycle 0. Lane products are summed over the slot, the lane sums are added in a tree, and the
+last stage adds ``b_1`` times the previous decision and slices in cycle 13. The decision history
+shifts only in slots with ``slot_output``. The output pins carry the result in cycle 14.
+``out_seg_sync`` and ``out_group_start`` are the stored flags of the decided symbol and
+``out_training`` is ``slot_training``.
+
+Datapath start and stop
+-----------------------
+
+The datapath starts in the cycle ``start`` (``run`` rises). In that cycle every unit returns to its
+start state: framer unlocked with no group and index 0, fill count 0, sticky datapath state
+cleared, trainer idle with its counters at 0, estimate records invalid, no bracket active,
+estimate set pointer 0, live taps at their start values, sample line 0 and decision history
+code 0. The trainer writes the WORK rows in the first two slots. The core reset puts every unit
+in the same state, with ``run`` low.
+
+While ``run`` is low no symbol is accepted and ``out_valid`` is low. Clearing ``run`` stops the
+datapath at once. A slot in progress is abandoned and its output is not given.
