@@ -4,48 +4,44 @@ module dfe_known_table (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
-    input  wire        run,
-    input  wire        memory_quiet,
 
     input  wire        table_read,
     input  wire        table_write,
     input  wire [8:0]  table_addr,
     input  wire [63:0] table_wdata,
-    output reg         table_rdata_valid,
 
-    input  wire        trainer_read,
-    input  wire [8:0]  trainer_addr,
-    output reg         trainer_rdata_valid,
+    input  wire        trainer_table_read,
+    input  wire [8:0]  trainer_table_address,
 
-    output reg  [63:0] capture,
-    output reg         active,
+    output reg  [63:0] read_data,
+    output reg         read_valid,
+    output wire        busy,
 
     input  wire        bist_en,
     input  wire        bist_men,
     input  wire        bist_wen,
     input  wire        bist_ren,
     input  wire [8:0]  bist_addr,
-    input  wire [63:0] bist_din,
-    input  wire [63:0] bist_bm
+    input  wire [63:0] bist_wdata,
+    input  wire [63:0] bist_wmask
 );
 
     reg         macro_wen;
     reg         macro_ren;
     reg  [8:0]  macro_addr;
     reg  [63:0] macro_din;
+    reg         active;
     reg         read_pending;
-    reg         register_pending;
-    reg         trainer_pending;
-    reg         register_issued;
-    reg         trainer_issued;
+    reg         functional_pending;
     wire [63:0] macro_dout;
     wire        din_clk;
     wire        capture_clk;
 
-    // Give the register block the port while stopped and the trainer while running
-    wire register_access = ~run & (table_read | table_write);
-    wire trainer_access  = run & trainer_read;
-    wire access          = ~memory_quiet & (register_access | trainer_access);
+    // Serve whichever user asks, since the register block asks only while stopped and the trainer only while running
+    wire register_access = table_read | table_write;
+    wire access          = register_access | trainer_table_read;
+
+    assign busy = access | active | functional_pending;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -53,16 +49,12 @@ module dfe_known_table (
             macro_wen       <= 1'b0;
             macro_ren       <= 1'b0;
             macro_addr      <= 9'd0;
-            register_issued <= 1'b0;
-            trainer_issued  <= 1'b0;
         end else begin
             active          <= access;
-            macro_wen       <= access & register_access & table_write;
-            macro_ren       <= access & ~(register_access & table_write);
-            register_issued <= access & register_access & table_read;
-            trainer_issued  <= access & trainer_access;
+            macro_wen       <= table_write;
+            macro_ren       <= access & ~table_write;
             if (access)
-                macro_addr <= register_access ? table_addr : trainer_addr;
+                macro_addr <= register_access ? table_addr : trainer_table_address;
         end
     end
 
@@ -78,7 +70,7 @@ module dfe_known_table (
         macro_din <= table_wdata;
     end
 
-    dfe_sram_1p_512x64 u_ram (
+    dfe_sram_1p_512x64 ram (
         .clk       (clk),
         .men       (active),
         .wen       (macro_wen),
@@ -91,24 +83,20 @@ module dfe_known_table (
         .bist_wen  (bist_wen),
         .bist_ren  (bist_ren),
         .bist_addr (bist_addr),
-        .bist_din  (bist_din),
-        .bist_bm   (bist_bm)
+        .bist_din  (bist_wdata),
+        .bist_bm   (bist_wmask)
     );
 
     // Note every read the macro takes, functional or BIST
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pending        <= 1'b0;
-            register_pending    <= 1'b0;
-            trainer_pending     <= 1'b0;
-            table_rdata_valid   <= 1'b0;
-            trainer_rdata_valid <= 1'b0;
+            read_pending       <= 1'b0;
+            functional_pending <= 1'b0;
+            read_valid         <= 1'b0;
         end else begin
-            read_pending        <= (active & macro_ren) | (bist_en & bist_men & bist_ren);
-            register_pending    <= register_issued;
-            trainer_pending     <= trainer_issued;
-            table_rdata_valid   <= register_pending;
-            trainer_rdata_valid <= trainer_pending;
+            read_pending       <= macro_ren | (bist_en & bist_men & bist_ren);
+            functional_pending <= macro_ren;
+            read_valid         <= functional_pending;
         end
     end
 
@@ -121,7 +109,11 @@ module dfe_known_table (
     );
 
     always @(posedge capture_clk) begin
-        capture <= macro_dout;
+        read_data <= macro_dout;
     end
+
+    // Check that the two users never meet
+    users_apart: assert property (@(posedge clk) !(register_access && trainer_table_read))
+        else $error("known table: register block and trainer request in one cycle");
 
 endmodule

@@ -20,6 +20,7 @@ module dfe_registers (
     input  wire        scan_en,
 
     output reg         run,
+    output reg         start,
     output reg         table_valid,
     output reg  [10:0] seg_length,
     output reg  [3:0]  train_step,
@@ -236,7 +237,7 @@ module dfe_registers (
     wire seglen_legal = (held_wdata[10:0] >= SEG_LENGTH_MIN) & (held_wdata[10:0] <= SEG_LENGTH_MAX)
                       & (held_wdata[31:11] == 21'd0);
     wire run_refused  = held_wdata[0] & ~table_valid;
-    wire table_busy   = run & (sel_tlo | sel_thi);
+    wire table_busy   = (run | bist_active) & (sel_tlo | sel_thi);
 
     wire write_error  = ~sel_any | table_busy | (sel_seglen & ~seglen_legal) | (sel_ctrl & run_refused);
     wire read_error   = ~sel_any | table_busy;
@@ -354,12 +355,14 @@ module dfe_registers (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run                 <= 1'b0;
+            start               <= 1'b0;
             table_valid         <= 1'b0;
             seg_length_register <= SEG_LENGTH_RESET;
             train_step_register <= TRAIN_STEP_RESET;
             track_step          <= TRACK_STEP_RESET;
             table_addr          <= 9'd0;
         end else begin
+            start <= do_write & sel_ctrl & held_wdata[0] & ~run & ~bist_entry;
             if (bist_entry) begin
                 run         <= 1'b0;
                 table_valid <= 1'b0;

@@ -20,19 +20,17 @@ module dfe_test_port (
     output wire [12:0]  bist_wen,
     output wire [12:0]  bist_ren,
     output wire [9:0]   bist_addr,
-    output wire [63:0]  bist_din,
-    output wire [63:0]  bist_bm,
+    output wire [63:0]  bist_wdata,
+    output wire [63:0]  bist_wmask,
 
-    input  wire [255:0] buffer_capture,
-    input  wire [63:0]  table_capture,
-    input  wire [127:0] bank_a_capture,
-    input  wire [127:0] bank_b_capture,
+    input  wire [63:0]  buffer_data,
+    input  wire [63:0]  table_data,
+    input  wire [127:0] bank_a_data,
+    input  wire [127:0] bank_b_data,
 
-    input  wire         functional_idle,
-    output reg          memory_quiet,
+    input  wire         functional_busy,
     output reg          bist_entry,
-    output wire         bist_active,
-    output reg          datapath_restart
+    output wire         bist_active
 );
 
     localparam [2:0] MODE_FUNCTIONAL = 3'd0;
@@ -93,24 +91,20 @@ module dfe_test_port (
         if (!rst_n) begin
             mode             <= MODE_FUNCTIONAL;
             bist_en          <= 1'b0;
-            memory_quiet     <= 1'b0;
             bist_entry       <= 1'b0;
-            datapath_restart <= 1'b0;
             idle_count       <= 2'd0;
         end else begin
             bist_entry       <= 1'b0;
-            datapath_restart <= 1'b0;
             case (mode)
                 MODE_FUNCTIONAL: begin
                     if (enable_seen) begin
-                        bist_entry   <= 1'b1;
-                        memory_quiet <= 1'b1;
-                        idle_count   <= 2'd0;
-                        mode         <= MODE_DRAIN;
+                        bist_entry <= 1'b1;
+                        idle_count <= 2'd0;
+                        mode       <= MODE_DRAIN;
                     end
                 end
                 MODE_DRAIN: begin
-                    if (!functional_idle)
+                    if (functional_busy)
                         idle_count <= 2'd0;
                     else if (idle_count != 2'd2)
                         idle_count <= idle_count + 2'd1;
@@ -134,9 +128,7 @@ module dfe_test_port (
                     mode    <= MODE_RESUME;
                 end
                 default: begin
-                    memory_quiet     <= 1'b0;
-                    datapath_restart <= 1'b1;
-                    mode             <= MODE_FUNCTIONAL;
+                    mode <= MODE_FUNCTIONAL;
                 end
             endcase
         end
@@ -159,8 +151,8 @@ module dfe_test_port (
     endgenerate
 
     assign bist_addr = addr_seen;
-    assign bist_din  = wdata_seen;
-    assign bist_bm   = wmask_seen;
+    assign bist_wdata = wdata_seen;
+    assign bist_wmask = wmask_seen;
 
     // Follow the select to the cycle in which the capture registers hold the word
     always @(posedge clk or negedge rst_n) begin
@@ -178,19 +170,19 @@ module dfe_test_port (
 
     always @(*) begin
         case (select_capture)
-            4'd0:    read_word = buffer_capture[63:0];
-            4'd1:    read_word = buffer_capture[127:64];
-            4'd2:    read_word = buffer_capture[191:128];
-            4'd3:    read_word = buffer_capture[255:192];
-            4'd4:    read_word = table_capture;
-            4'd5:    read_word = {32'd0, bank_a_capture[31:0]};
-            4'd6:    read_word = {32'd0, bank_b_capture[31:0]};
-            4'd7:    read_word = {32'd0, bank_a_capture[63:32]};
-            4'd8:    read_word = {32'd0, bank_b_capture[63:32]};
-            4'd9:    read_word = {32'd0, bank_a_capture[95:64]};
-            4'd10:   read_word = {32'd0, bank_b_capture[95:64]};
-            4'd11:   read_word = {32'd0, bank_a_capture[127:96]};
-            4'd12:   read_word = {32'd0, bank_b_capture[127:96]};
+            4'd0,
+            4'd1,
+            4'd2,
+            4'd3:    read_word = buffer_data;
+            4'd4:    read_word = table_data;
+            4'd5:    read_word = {32'd0, bank_a_data[31:0]};
+            4'd6:    read_word = {32'd0, bank_b_data[31:0]};
+            4'd7:    read_word = {32'd0, bank_a_data[63:32]};
+            4'd8:    read_word = {32'd0, bank_b_data[63:32]};
+            4'd9:    read_word = {32'd0, bank_a_data[95:64]};
+            4'd10:   read_word = {32'd0, bank_b_data[95:64]};
+            4'd11:   read_word = {32'd0, bank_a_data[127:96]};
+            4'd12:   read_word = {32'd0, bank_b_data[127:96]};
             default: read_word = 64'd0;
         endcase
     end
