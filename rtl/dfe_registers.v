@@ -47,6 +47,7 @@ module dfe_registers (
     localparam [10:0] SEG_LENGTH_RESET = 11'd832;
     localparam [10:0] SEG_LENGTH_MIN   = 11'd6;
     localparam [10:0] SEG_LENGTH_MAX   = 11'd1024;
+    localparam [3:0]  TRAIN_STEP_MIN   = 4'd4;
     localparam [3:0]  TRAIN_STEP_RESET = 4'd11;
     localparam [3:0]  TRACK_STEP_RESET = 4'd0;
 
@@ -236,10 +237,12 @@ module dfe_registers (
 
     wire seglen_legal = (held_wdata[10:0] >= SEG_LENGTH_MIN) & (held_wdata[10:0] <= SEG_LENGTH_MAX)
                       & (held_wdata[31:11] == 21'd0);
-    wire run_refused  = held_wdata[0] & ~table_valid;
+    wire train_legal  = (held_wdata[3:0] >= TRAIN_STEP_MIN) & (held_wdata[31:4] == 28'd0);
+    wire ctrl_refused = bist_active | (held_wdata[0] & ~table_valid);
     wire table_busy   = (run | bist_active) & (sel_tlo | sel_thi);
 
-    wire write_error  = ~sel_any | table_busy | (sel_seglen & ~seglen_legal) | (sel_ctrl & run_refused);
+    wire write_error  = ~sel_any | table_busy | (sel_seglen & ~seglen_legal) | (sel_train & ~train_legal)
+                      | (sel_ctrl & ctrl_refused);
     wire read_error   = ~sel_any | table_busy;
 
     wire do_write = perform & held_write & ~write_error;

@@ -53,6 +53,7 @@ module dfe_test_port (
     reg  [1:0]  idle_count;
     reg  [3:0]  select_delayed;
     reg  [3:0]  select_capture;
+    reg  [1:0]  read_stage;
     wire        data_clk;
 
     // Register the control pins at the edge
@@ -154,14 +155,16 @@ module dfe_test_port (
     assign bist_wdata = wdata_seen;
     assign bist_wmask = wmask_seen;
 
-    // Follow the select to the cycle in which the capture registers hold the word
+    // Follow a read to the cycle in which the capture registers hold its word
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             select_delayed <= 4'd0;
             select_capture <= 4'd0;
+            read_stage     <= 2'd0;
         end else begin
             select_delayed <= select_seen;
             select_capture <= select_delayed;
+            read_stage     <= {read_stage[0], test_window & men_seen & ren_seen & (select_seen < 4'd13)};
         end
     end
 
@@ -190,7 +193,7 @@ module dfe_test_port (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             mbist_rdata <= 64'd0;
-        else if (bist_active)
+        else if (read_stage[1])
             mbist_rdata <= read_word;
     end
 
