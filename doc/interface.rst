@@ -6,7 +6,7 @@ output on the east edge, and on the north edge the APB register port, the memory
 the scan pins. The core runs on ``clk`` (100 MHz) and the register port on ``pclk`` (50 MHz),
 asynchronous to each other. This document gives everything that can be observed at these pins,
 and it is written so that a testbench can check the block from it alone. The datapath itself is
-described in the specification (``doc/specification.rst``).
+described in the document Mangaba-DFE specification.
 
 Ports
 -----
@@ -342,7 +342,7 @@ Loading the table
 With ``run`` at 0, write ``TABLE_ADDR``, then for each word write ``TABLE_DATA_LO`` and
 ``TABLE_DATA_HI``, and finally set ``CTRL.table_valid``. To read the table back, write
 ``TABLE_ADDR`` and read ``TABLE_DATA_LO`` and ``TABLE_DATA_HI`` for each word. The table's format
-and legal contents are given in the specification. Then set ``CTRL`` to 3 to start.
+and legal contents are given in Mangaba-DFE specification, section Known-symbol table. Then set ``CTRL`` to 3 to start.
 
 Memory test port
 ----------------

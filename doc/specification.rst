@@ -9,8 +9,8 @@ live taps move in sixteen equal steps from one estimate to the next. The block r
 100 MHz and takes one symbol every 9 cycles. Its registers sit behind an APB slave on ``pclk``.
 
 This document fixes the units, their ports, the slot schedule and the arithmetic. The ports and
-registers seen from outside, with their reset and collision rules, are in the interface
-specification (``doc/interface.rst``). The reference model (``model/dfe_model.py``) implements
+registers seen from outside, with their reset and collision rules, are in the document
+Mangaba-DFE interface. The reference model (``model/dfe_model.py``) implements
 every rule below at the level of one slot, and it is the arbiter wherever the RTL and this text
 seem to differ. ``FB_TAPS`` is a parameter of the top level and of every unit that depends on it,
 default 96, legal 72 to 104.
@@ -328,7 +328,7 @@ dfe_registers
      - read data, valid in cycle ``c + 3`` for a read in cycle ``c``
 
 ``bist_entry`` clears ``run`` and ``table_valid`` in the cycle after it is seen. The APB crossing
-and the register rules are in the interface specification.
+and the register rules are in Mangaba-DFE interface, section Register port.
 
 dfe_framer
 ~~~~~~~~~~
@@ -527,10 +527,11 @@ dfe_trainer
      - 1
      - in
      - interpolator: its step passes of the last estimate are not finished
-   * - ``trainer_read``, ``trainer_read_address``
+   * - ``replay_read``, ``replay_address``
      - 1, 12
      - out
-     - buffer replay read, cycle 5
+     - buffer replay read in cycle 5, to ``trainer_read`` and ``trainer_read_address`` of
+       ``u_buffer``
    * - ``buffer_data``
      - 64
      - in
@@ -543,14 +544,15 @@ dfe_trainer
      - 64
      - in
      - ``u_table.read_data``
-   * - ``trainer_read``, ``trainer_read_address`` (banks)
+   * - ``bank_read``, ``bank_read_address``
      - 1, 8
      - out
-     - tap-bank port A (named ``bank_read``, ``bank_read_address`` in the unit)
-   * - ``trainer_write``, ``trainer_write_address``, ``trainer_write_data`` (banks)
+     - tap-bank port A, to ``trainer_read`` and ``trainer_read_address`` of ``u_banks``
+   * - ``bank_write``, ``bank_write_address``, ``bank_write_data``
      - 1, 8, 128
      - out
-     - tap-bank port B (named ``bank_write``, ``bank_write_address``, ``bank_write_data``)
+     - tap-bank port B, to ``trainer_write``, ``trainer_write_address`` and
+       ``trainer_write_data`` of ``u_banks``
    * - ``bank_data``
      - 128
      - in
@@ -575,13 +577,6 @@ dfe_trainer
      - 16, 16
      - out
      - counters, cleared at the start, wrapping
-
-Inside the unit, the trainer's bank ports are called ``bank_read``, ``bank_read_address``,
-``bank_write``, ``bank_write_address`` and ``bank_write_data``. At the top they connect to
-``trainer_read``, ``trainer_read_address``, ``trainer_write``, ``trainer_write_address`` and
-``trainer_write_data`` of ``u_banks``. The buffer replay port keeps the names ``trainer_read`` and
-``trainer_read_address`` at ``u_buffer``, and is called ``replay_read`` and ``replay_address`` in
-the trainer.
 
 dfe_tap_banks
 ~~~~~~~~~~~~~
@@ -1044,3 +1039,226 @@ in the same state, with ``run`` low.
 
 While ``run`` is low no symbol is accepted and ``out_valid`` is low. Clearing ``run`` stops the
 datapath at once. A slot in progress is abandoned and its output is not given.
+
+
+Clocking
+--------
+
+``clk`` (100 MHz) clocks everything but the APB slave. Its tree starts at the north pin and
+reaches about 6,000 flops and 26 macro clock pins (the functional and BIST clocks of the 13 macro
+ports). ``pclk`` (50 MHz, asynchronous to ``clk``) clocks only the APB side of ``dfe_registers``,
+about 200 flops. In the ``shift`` mode both run at 25 MHz.
+
+Every register bank with an enable sits behind its own ``dfe_clock_gate`` (``sg13g2_slgcp_1``,
+test enable on ``scan_en``): one per live tap (``32 + FB_TAPS`` gates), the sample and decision
+lines, the trainer lanes, the capture registers and the register file. A tap that an update
+writes is clocked only in that cycle, so no hold multiplexer is needed on the tap bits.
+
+Crossings
+~~~~~~~~~
+
+Only the register block crosses between the clocks. Every crossing is listed here, and no other
+path may cross.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Signal
+     - Direction
+     - Treatment
+   * - request
+     - ``pclk`` to ``clk``
+     - ``dfe_sync`` (two flops)
+   * - acknowledge
+     - ``clk`` to ``pclk``
+     - ``dfe_sync``
+   * - core up
+     - ``clk`` to ``pclk``
+     - ``dfe_sync``; low during a core reset and for 6 ``clk`` cycles after it, so that ``pclk``
+       sees every core reset for at least 3 of its periods
+   * - held address, write data, direction
+     - ``pclk`` to ``clk``
+     - loaded in the setup phase, one ``pclk`` edge before the request rises, and stable until
+       the acknowledge has been seen, so they are sampled at least 20 ns after they settle
+   * - read data, error
+     - ``clk`` to ``pclk``
+     - loaded in the same edge that raises the acknowledge, and stable until the request falls,
+       so ``pclk`` samples them at least two of its edges later
+
+Each of the last two rows is bounded in the constraints by ``set_max_delay`` of one core period
+(10 ns), with the reason above: the qualifier reaches the far side through two flops, at least
+20 ns after the data has settled, so a path of 10 ns or less is always sampled stable. No false
+path is set on a crossing.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through ``dfe_reset_sync``
+(two flops) in their own domains, as ``core_rst_n`` and ``apb_rst_n``. ``scan_mode`` passes the
+pins through, so the tester controls every reset in scan test. Mangaba-DFE interface, section
+Resets, states what each reset alone does at the pins.
+
+Every control flop has a reset. These flops have none, by design:
+
+* the held APB address, write data and direction, because the core may still be reading them
+  when ``presetn`` asserts,
+* the core's read data and error holding registers, because ``pclk`` may still be capturing them
+  when ``rst_n`` asserts,
+* data registers that are always written before they are used: capture registers, the trainer's
+  sample and level lines, the buffer packing register and the request address and data
+  registers of the memory units.
+
+The equalizer's sample and decision lines and its live taps are cleared by ``start`` and by the
+reset. In four-state simulation no output pin and no control flop may be unknown after a reset,
+with inputs driven and ``run`` low.
+
+Test and scan
+-------------
+
+The block is fully scanned with 8 chains: chains 0 to 6 on ``clk`` and chain 7 on ``pclk``. The
+RTL has ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` (``scan_out`` tied to 0). The
+flow swaps the flops for scan flops after the floorplan and stitches the chains by location after
+a first global placement, which balances the ``clk`` chains at about 850 flops each. The macros
+are outside the chains and are tested through the memory test port. ``scan_en`` is also the test
+enable of every clock gate, so the gated registers shift. A project script simulates a shift
+through every chain at 25 MHz.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west. The figures below are the plan's estimate
+from the macro sizes in the kit's LEF files and 50% utilization, and they will be fixed at RTL
+freeze from the synthesized cell area.
+
+================================= ================ ===== ==========
+Macro                             Size (um)        Count Area (mm2)
+================================= ================ ===== ==========
+RM_IHPSG13_1P_1024x64_c2_bm_bist  784.48 x 336.46  4     1.056
+RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34  1     0.150
+RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97  4     0.385
+Total                                              9     1.591
+================================= ================ ===== ==========
+
+With about 0.65 mm2 of cells at 50% utilization, the core area is ``1.591 + 0.65 / 0.5 =
+2.891 mm2``, which at 2:1 gives a core of about 2,405 x 1,202 um. Utilization counts the
+standard cells at placement start (scan flops, clock gates and ties included; tree and repair
+buffers, fill and tap cells excluded) over the core area less the macro footprints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents and size
+   * - West part, south edge
+     - buffer banks 0 and 1 side by side, pins facing north, 1,569 x 336 um
+   * - West part, north edge
+     - buffer banks 2 and 3 side by side, pins facing south, 1,569 x 336 um
+   * - West part, middle
+     - tap banks 0 and 1 (pins south) and 2 and 3 (pins north) back to back, 1,406 x 274 um,
+       flush with the east end of the buffer rows
+   * - Two channels
+     - between each buffer row and its tap bank row, ``(1,202 - 2 x 336.46 - 2 x 136.97) / 2 =
+       128 um`` high and 1,569 um long, open at both ends: the buffer capture registers and read
+       mux of that row, and one trainer half of four lanes with its own sample and level lines
+   * - West strip
+     - ``1,569 - 1,406 = 163 um`` between the west edge and the tap banks: input pins, framer and
+       the buffer write path, joining the west ends of the channels
+   * - East part
+     - 836 um wide: interpolator and trainer control at the channel mouths, the equalizer lanes as
+       one array with the slicer, and the register block and test port under their north pins
+   * - East edge
+     - the known-symbol table turned 90 degrees (784 um tall, 191 um wide), pins facing west,
+       with the output pins and registers beside it
+
+The logic area is then about 0.40 mm2 in the channels, 0.09 mm2 in the west strip and 0.85 mm2
+in the east part. The east part stays below about 45% local density in the base revision, so
+that the final revision's update adders fit without moving anything. Macros block Metal1 to
+Metal4 and Metal5 runs east-west, so signals cross a macro only east-west. Every macro's pin edge
+faces a channel open at both ends, and north pins lie over logic, never over a macro.
+
+Pins are placed by interface: the symbol input on the west edge, the output on the east edge
+beside the table, and APB, the memory test port, scan, ``clk`` and ``rst_n`` on the north edge
+over the east part. The power grid uses Metal5 straps across the macros' Metal4 supply pins
+(TopMetal1 with stacked vias over the turned table) and TopMetal1 straps as the block's supply
+pins.
+
+Verification plan
+-----------------
+
+The top-level testbench is self-checking and compares every output with the model's expected
+file of a case bit for bit, and it asserts the latency of every output (16 cycles after the input
+``24 * seg_length`` symbols later). The runs below are the plan, with the case that each reads
+from ``tests/cases``. The testbench owns the final list of runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Run
+     - Case
+     - Covers
+   * - ``test=short``
+     - ``short_preecho``
+     - brackets that load and step the taps, held updates, pre-echo (second review 1), R1, R9
+   * - ``test=lost``
+     - ``group_end_lost``, ``first_group``
+     - a group's end, lost sequences by group end and by a misplaced sync, a missing sync, the
+       first group after the start with its bracket starting from a load (R1)
+   * - ``test=workload``
+     - ``in_service``
+     - the sustained workload at one symbol per 9 cycles, prints ``FIGURE cycles_per_symbol N``
+       and gives the activity for power (R9)
+   * - ``test=seg6``, ``test=seg1024``
+     - ``seg6``, ``seg1024``
+     - the limits of ``seg_length`` (R11)
+   * - ``test=flags``
+     - ``flags_spacing``
+     - dropped early symbols, ``spacing_error``, ``sync_error``, a missing and a misplaced sync
+   * - ``test=settings``
+     - ``short_preecho``
+     - ``SEG_LENGTH`` and ``TRAIN_STEP`` written while running, with output and latency unchanged
+       until the next start (R11)
+   * - ``test=table``
+     - ``short_preecho``
+     - table loaded and read back through its registers (R13), table access with ``run`` at 1
+       refused with the macro unchanged (second review 3)
+   * - ``test=core_reset``
+     - ``short_preecho``
+     - ``rst_n`` alone in mid-traffic, output held off for exactly the fill after the restart, an
+       access in the first cycle after the reset, APB access during the reset (R2, R3)
+   * - ``test=apb_reset``
+     - ``short_preecho``
+     - ``presetn`` alone, short and long, during a read and a write, traffic undisturbed (R3)
+   * - ``test=apb_core_reset``
+     - none
+     - ``rst_n`` swept across a read's completion: correct data or ``pslverr`` (second review 4)
+   * - ``test=bist``
+     - ``short_preecho``
+     - every macro port written and read through the test port, BIST entered and left in
+       mid-traffic, ``table_invalid`` and refused ``run`` until the table is reloaded (R10,
+       second review 2)
+
+A case can be run again after any reset or restart, with the same expected file, because every
+run starts from the start state. The model gives each case's output as it comes after the start.
+
+Assertions in the RTL or testbench, active in every run:
+
+* No tap-bank port has two users in a cycle, and no row is read on port A while port B writes it
+  (R7).
+* No buffer bank and no table port has two functional requests in a cycle.
+* A load that follows an active bracket writes exactly the live value plus the step, so the live
+  taps equal the next estimate after 16 steps (R8).
+* No functional memory enable is high in the cycle before, during or after a change of BIST_EN
+  (R10).
+* No slot starts while a slot is in progress, and ``out_valid`` comes exactly 16 cycles after
+  the ``in_valid`` of the symbol ``24 * seg_length`` later.
+
+Flow runs and scripts cover the rest: global route without channel overflow and the density of
+each region at ``FB_TAPS`` 72, 104 and the chosen value (R4 to R6), the clock-gate count per tap
+in the synthesis report (R12), the timing run that measures the buffer and tap-bank read margins
+(R14), the scan shift simulation through every chain, and the four-state simulation after reset.
+
+The model is checked against itself for legality: the generator stops when a case breaks the
+table limits or an estimate comes after its bracket's decision.
