@@ -2,7 +2,8 @@
 
 DESIGN := mangaba_dfe
 BUILD ?= build/mangaba_dfe
-CONFIG := signoff/$(DESIGN).toml
+DESIGN_JSON ?= design.json
+CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_THREADS ?= 4
 
 SHELL := bash
@@ -13,7 +14,7 @@ SHELL := bash
 
 include tools/tools.mk
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl)
 STAMPS := $(BUILD)/stamps
@@ -24,7 +25,7 @@ all: gds
 
 # Synthesis
 $(STAMPS)/synth: FORCE
-	@scripts/content_stamp $@ --text "$(SYNTH_RUN)" $(SYNTH_INPUTS) design.json $(RTL_FILES) $(SDC_FILES)
+	@scripts/content_stamp $@ --text "$(SYNTH_RUN)" $(SYNTH_INPUTS) $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES)
 
 $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc &: $(STAMPS)/synth
 	mkdir -p $(BUILD)/logs
@@ -38,11 +39,11 @@ define layout_stage
 $(STAMPS)/$(2): FORCE $(BUILD)/$(3)
 	@scripts/content_stamp $$@ --text "$$(PNR_RUN)" flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(BUILD)/$(3)
 
-$(BUILD)/$(2).odb: $(STAMPS)/$(2)
+$(BUILD)/$(2).odb $(BUILD)/$(2).def &: $(STAMPS)/$(2)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	time BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $$(PNR_RUN) flow/$(1).tcl 2>&1 \
 		| tee $(BUILD)/logs/$(2).log
-	test -s $$@
+	test -s $(BUILD)/$(2).odb -a -s $(BUILD)/$(2).def
 endef
 
 $(eval $(call layout_stage,floorplan,2_floorplan,1_synth.v))
@@ -78,11 +79,11 @@ fill: $(BUILD)/11_fill.odb
 final: $(BUILD)/12_final.odb
 gds: $(BUILD)/12_final.gds
 
-# Export the stitched placement for the early checks and the equivalence proof
-$(BUILD)/6_stitch.def $(BUILD)/6_stitch.v &: $(BUILD)/6_stitch.odb
-	printf 'read_db %s\nwrite_def %s\nwrite_verilog %s\n' $< $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v \
-		> $(BUILD)/export_stitch.tcl
-	$(PNR_RUN) $(BUILD)/export_stitch.tcl 2>&1 | tee $(BUILD)/logs/6_stitch_export.log
+# Write the stitched netlist for the equivalence proof
+$(BUILD)/6_stitch.v: $(BUILD)/6_stitch.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/write_stitch_netlist.tcl
+	$(PNR_RUN) $(BUILD)/write_stitch_netlist.tcl 2>&1 | tee $(BUILD)/logs/6_stitch_netlist.log
+	test -s $@
 
 ci-flow: $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v
 
