@@ -57,6 +57,14 @@ if count != 1:
 open(target, "w").write(text)
 PYTHON
 
+# Let an x of the RTL take any value where the reference holds one
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+    golden_x=dont_care
+    echo "equiv: the RTL leaves values open, so its x may take any value:"
+    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | sed 's/^/    /'
+fi
+
 # Write the job
 hints=""
 if [ -n "${EQUIV_HINTS:-}" ]; then
@@ -72,7 +80,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [clk, pclk]
 control_rule: off
