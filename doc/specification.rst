@@ -895,11 +895,12 @@ Run control
 ~~~~~~~~~~~
 
 The trainer works through the table once per group. Its states are: idle (no group, or the list
-of the group is finished), waiting for the first symbol of the current header, collecting the
-sequence, and running. The header pointer returns to 0 at every group start.
+of the group is finished), fetching (a header is on its way), waiting for the first symbol of the
+current header, collecting the sequence, and running. The header pointer returns to 0 at every
+group start.
 
-* Event slots. A group start (while idle, waiting or collecting), a lost sequence, and the end of
-  the estimate pass each happen in a slot. The next header takes effect in the second slot after
+* Event slots. A group start (while idle, fetching, waiting or collecting), a lost sequence, and
+  the end of the estimate pass each happen in a slot. The next header takes effect in the second slot after
   that event slot. A header with ``count`` 0, or a pointer past 511, makes the trainer idle until
   the next group start.
 * When a header takes effect in slot ``h`` and its first symbol ``O`` has an index below that of
@@ -912,9 +913,11 @@ sequence, and running. The header pointer returns to 0 at every group start.
   0 for the new group. A group start during a run does not disturb the run. The header pointer
   returns to 0 at its end.
 * A misplaced sync (``group_broken``) while waiting or collecting loses the sequence, and the
-  trainer stays idle until the next group start. During a run it does not disturb the run, but the
+  trainer stays idle until the next group start. While fetching, it makes the trainer idle
+  without a loss. During a run it does not disturb the run, but the
   trainer goes idle at its end.
-* ``sequences_lost`` counts lost sequences, ``sequences_trained`` counts estimate passes.
+* ``sequences_lost`` counts lost sequences in the slot of the loss, and ``sequences_trained``
+  counts estimate passes in the event slot after each.
 
 Run timing
 ~~~~~~~~~~
@@ -930,23 +933,26 @@ back to back where allowed. In order, a run makes:
    set ``estimate_set``, which alternates from one estimate to the next and is 0 for the first
    after the start,
 #. two step passes (interpolator), the first starting no earlier than slot ``t + 3`` when the
-   estimate pass takes the slots ``t`` and ``t + 1``: for the rows 0 to 8 and then 9 to 17, each pass reads the new estimate's row
-   and the other estimate set's row on port A and writes their difference into the step set of
-   the other estimate. The step is written as 0 when the other estimate is not valid.
+   estimate pass takes the slots ``t`` and ``t + 1``. For the rows 0 to 8 and then 9 to 17,
+   each pass reads the new estimate's row and the other estimate set's row on port A (two reads
+   per row) and writes their difference into the step set of the other estimate. The step is
+   written as 0 when the other estimate's record is not valid.
 
 When the second step pass takes the slots ``u`` and ``u + 1``, the new estimate, its window and
 its valid bit take effect in slot ``u + 3``, and the first training pass of the next run starts no
-earlier than that slot. Slot ``t + 2`` after the estimate pass is an event slot, so the trainer
+earlier than that slot. ``step_busy`` is high from ``estimate_done`` until slot ``u + 3``, and the
+trainer starts no pass while it is high. Slot ``t + 2`` after the estimate pass is an event slot, so the trainer
 fetches the next header while the step passes run.
 
 Tap banks
 ---------
 
-A tap set is 18 rows. Row ``r = 9h + t`` and column ``c`` hold the tap that equalizer lane
-``8h + c`` uses in cycle ``t`` of its slot. Lanes 0 to 3 are the feedforward lanes: lane ``l``
-holds ``f_(8l + t)`` for ``t`` below 8 (cycle 8 unused). Lanes 4 to ``3 + ceil(FB_TAPS / 9)`` are
-the feedback lanes: lane ``4 + m`` holds ``b_(9m + t + 1)`` where that index is at most
-``FB_TAPS``. Remaining positions are 0.
+Each equalizer lane holds up to 9 taps, numbered 0 to 8 in the order in which it uses them.
+Lanes 0 to 3 are the feedforward lanes: tap ``t`` of lane ``l`` is ``f_(8l + t)`` for ``t`` below
+8 (tap 8 unused). Lanes 4 to ``3 + ceil(FB_TAPS / 9)`` are the feedback lanes: tap ``t`` of lane
+``4 + m`` is ``b_(9m + t + 1)`` where that index is at most ``FB_TAPS``. A tap set is 18 rows.
+Row ``r = 9h + t`` and column ``c`` hold tap ``t`` of lane ``8h + c``. Remaining positions are 0.
+So rows 0 to 8 hold every feedforward tap and ``b_1`` to ``b_36``, and rows 9 to 17 the rest.
 
 ======== ======= ==================================================================
 Set      Rows    Content (16 bits per tap)
@@ -969,8 +975,9 @@ Tap interpolator
 Output segments and reserved slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interpolator receives the read-ahead word in cycle 6 and keeps the sample and the two flags
-of the symbols ``n + 1`` to ``n + 19`` in a line, so it knows the segment starts 18 slots ahead. A
+The interpolator receives the read-ahead word in cycle 6, passes its sample to the equalizer in
+the next slot, and keeps the two flags of the symbols ``n`` to ``n + 19`` in a line, so it knows
+the segment starts 18 slots ahead. A
 decided symbol ``n >= 0`` whose stored flag says segment start opens an output segment, unless
 the symbol before it opened one (a one-symbol segment after a misplaced sync is ignored). Call
 this slot the segment's slot 0 and the next one its slot 1, and the slot before it the prefetch
@@ -996,8 +1003,8 @@ So a bracket loads at its first segment and adds in the next 16, which lands exa
 estimate. When the next bracket starts there, its load writes the same values. After a group's
 last sequence, a lost sequence or a start, the taps hold. Comparisons of indices are modulo 2^24.
 
-``slot_training`` is high when a valid record has ``(n - O) mod 2^24 < count`` for the decided
-symbol ``n``.
+``slot_training`` is high when a record in effect in the slot is valid and has
+``(n - O) mod 2^24 < count`` for the decided symbol ``n``.
 
 Tap update timing
 ~~~~~~~~~~~~~~~~~
@@ -1008,13 +1015,14 @@ it at the end of that cycle from the value just used. So slot 0 decides with the
 every lane and writes lanes 0 to 7, slot 1 decides with new taps in lanes 0 to 7 and old taps in
 lanes 8 to 15 and writes lanes 8 to 15, and from slot 2 on every tap is new.
 
-``update_valid`` is high in cycles 1 to 9 of the slot, with ``update_half = h``, ``update_load``
+Cycles here are counted in ``clk`` cycles from cycle 0 of the slot, so cycle 9 can be cycle 0
+of the next slot. ``update_valid`` is high in cycles 1 to 9 of the slot, with ``update_half = h``, ``update_load``
 for a load, and ``update_values`` holding row ``9h + t`` for ``t = cycle - 1``: value ``i``
 (15 bits) in bits ``15i + 14 : 15i`` for lane ``8h + i``, the low 15 bits of the bank word. The
 interpolator reads rows ``9h`` to ``9h + 2`` in cycles 6 to 8 of the slot before and keeps them,
 and rows ``9h + 3`` to ``9h + 8`` in cycles 0 to 5 of slot ``h``, so every row is on hand when
 its lanes need it, whatever the idle time between the slots. Rows come from ``EST_X`` for a load
-and ``STEP_X`` for an add.
+and from the step set of the active bracket for an add.
 
 Output equalizer
 ----------------
