@@ -6,4 +6,8 @@ PYTHON ?= python3
 cases:
 	$(PYTHON) gen_cases.py
 
-.PHONY: cases
+# Check the model and the generator
+test:
+	$(PYTHON) test_model.py
+
+.PHONY: cases test

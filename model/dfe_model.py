@@ -136,6 +136,8 @@ class DfeModel:
         self.bracket_active = False
         self.adds_left = 0
         self.step_set = 0
+        self.closing = {}
+        self.closed_brackets = 0
 
     # stored flags of the output side
 
@@ -378,6 +380,9 @@ class DfeModel:
                     and partner.group == record.group
                     and partner.start == (record.start + span) & INDEX_MASK):
                 action = ("load", choice)
+                if self.bracket_active and self.adds_left == 1:
+                    self.closing[first] = (self.step_ff[self.step_set].copy(),
+                                           self.step_fb[self.step_set].copy())
                 self.bracket_active = True
                 self.adds_left = 16
                 self.step_set = choice
@@ -404,6 +409,17 @@ class DfeModel:
             return
         ff, fb = values
         split = self.half0_fb
+
+        # check that a load closing a bracket equals its sixteenth add
+        if kind == "load" and first in self.closing:
+            step_ff, step_fb = self.closing[first]
+            if half == 0:
+                assert np.array_equal(self.live_ff + step_ff, ff << 4)
+                assert np.array_equal(self.live_fb[:split] + step_fb[:split], fb[:split] << 4)
+            else:
+                assert np.array_equal(self.live_fb[split:] + step_fb[split:], fb[split:] << 4)
+                del self.closing[first]
+                self.closed_brackets += 1
         if half == 0:
             if kind == "load":
                 self.live_ff = ff << 4

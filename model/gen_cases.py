@@ -99,7 +99,14 @@ def legal_count(seg_length, first):
 def make_table(case, rng):
     words = []
     known = []
+    previous = None
     for segment, first, count in case.sequences:
+        offset = segment * case.seg_length + first
+        if offset < 4:
+            raise SystemExit("%s: sequence at group offset %d, below 4" % (case.name, offset))
+        if previous is not None and offset - previous < 8 * case.seg_length:
+            raise SystemExit("%s: sequences closer than 8 segments" % case.name)
+        previous = offset
         limit = legal_count(case.seg_length, first)
         if count > limit:
             raise SystemExit("%s: count %d above the legal %d" % (case.name, count, limit))
