@@ -36,8 +36,9 @@ synth: $(BUILD)/1_synth.v
 
 # Layout stages, each from the database of the one before
 define layout_stage
-$(STAMPS)/$(2): FORCE $(BUILD)/$(3)
-	@scripts/content_stamp $$@ --text "$$(PNR_RUN)" flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(BUILD)/$(3)
+$(STAMPS)/$(2): FORCE $(BUILD)/$(3) $(BUILD)/1_synth.sdc
+	@scripts/content_stamp $$@ --text "$$(PNR_RUN)" flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(BUILD)/1_synth.sdc \
+		$(BUILD)/$(3)
 
 $(BUILD)/$(2).odb $(BUILD)/$(2).def &: $(STAMPS)/$(2)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -58,8 +59,9 @@ $(eval $(call layout_stage,detail_route,10_drt,9_grt.odb))
 $(eval $(call layout_stage,fill,11_fill,10_drt.odb))
 
 # Final views
-$(STAMPS)/12_final: FORCE $(BUILD)/11_fill.odb
-	@scripts/content_stamp $@ --text "$(PNR_RUN)" flow/final.tcl $(FLOW_SHARED) $(SDC_FILES) $(BUILD)/11_fill.odb
+$(STAMPS)/12_final: FORCE $(BUILD)/11_fill.odb $(BUILD)/1_synth.sdc
+	@scripts/content_stamp $@ --text "$(PNR_RUN)" flow/final.tcl $(FLOW_SHARED) $(SDC_FILES) $(BUILD)/1_synth.sdc \
+		$(BUILD)/11_fill.odb
 
 $(BUILD)/12_final.odb $(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_final.gds &: $(STAMPS)/12_final
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
