@@ -883,7 +883,10 @@ Updates happen only when ``count > FB_TAPS``. Some maximum counts at ``f = 0``:
 1024            2703
 =============== ===============
 
-At segment lengths below about 50 no sequence can be long enough to update a tap with
+The model check (``make -C model test``) runs the largest legal count at segment lengths 12 to
+1,024 and three first-symbol positions each, and every estimate takes effect at least 25 slots
+before its bracket is decided. At segment lengths below about 50 no sequence can be long enough
+to update a tap with
 ``FB_TAPS`` 96, and at 6 the table must be empty (a first header with count 0), so such lengths
 run with held taps. A table that breaks these limits cannot hang the block, but
 its estimates and the time they become valid are not specified.

@@ -98,8 +98,32 @@ def test_late_estimate():
     check("late estimate is refused", refused)
 
 
+def test_limits():
+    # check that the largest legal count still finishes before its bracket is decided
+    worst = None
+    for seg_length in (12, 32, 64, 101, 832, 1024):
+        for first in sorted({0, seg_length // 3, seg_length - 1}):
+            count = gen_cases.legal_count(seg_length, first)
+            case = gen_cases.Case("limit", "", seg_length=seg_length, groups=[27],
+                                  sequences=[(1, first, count), (17, first, count)], seed=3)
+            rng = gen_cases.random.Random(1)
+            table, known = gen_cases.make_table(case, rng)
+            codes, seg_flags, group_flags, _ = gen_cases.make_stream(case, rng, known)
+            samples = gen_cases.apply_channel(case, codes, rng)
+            stream = list(zip(samples, seg_flags, group_flags, [9] * len(samples)))
+            _, status, model = dfe_model.run(stream, seg_length, 96, 11, table)
+            margins = [start + 8 * seg_length - 1 - effect for effect, start in model.record_history]
+            print("  seg_length %4d, first %4d, count %4d: trained %d, margin %s"
+                  % (seg_length, first, count, status["trained"], margins))
+            if status["trained"] != 2:
+                margins = [-1]
+            worst = min(margins) if worst is None else min(worst, min(margins))
+    check("largest legal counts end in time (worst margin %d slots)" % worst, worst >= 0)
+
+
 def main():
     test_unity()
+    test_limits()
     test_spacing()
     test_illegal_count()
     test_late_estimate()
