@@ -1005,6 +1005,9 @@ the first symbol of the segment:
 So a bracket loads at its first segment and adds in the next 16, which lands exactly on the next
 estimate. When the next bracket starts there, its load writes the same values. After a group's
 last sequence, a lost sequence or a start, the taps hold. Comparisons of indices are modulo 2^24.
+Note that an index wraps after 2^24 symbols (about 1.6 s), so a record that no new estimate has
+replaced for that long could match a later segment again. This needs 1.6 s without any trained
+sequence and is accepted as a known limit.
 
 ``slot_training`` is high when a record in effect in the slot is valid and has
 ``(n - O) mod 2^24 < count`` for the decided symbol ``n``.
