@@ -36,10 +36,11 @@ module dfe_test_port (
     localparam [2:0] MODE_FUNCTIONAL = 3'd0;
     localparam [2:0] MODE_DRAIN      = 3'd1;
     localparam [2:0] MODE_SETTLE     = 3'd2;
-    localparam [2:0] MODE_TEST       = 3'd3;
-    localparam [2:0] MODE_STOP       = 3'd4;
-    localparam [2:0] MODE_LEAVE      = 3'd5;
-    localparam [2:0] MODE_RESUME     = 3'd6;
+    localparam [2:0] MODE_HOLD       = 3'd3;
+    localparam [2:0] MODE_TEST       = 3'd4;
+    localparam [2:0] MODE_STOP       = 3'd5;
+    localparam [2:0] MODE_LEAVE      = 3'd6;
+    localparam [2:0] MODE_RESUME     = 3'd7;
 
     reg  [2:0]  mode;
     reg         enable_seen;
@@ -115,6 +116,9 @@ module dfe_test_port (
                     end
                 end
                 MODE_SETTLE: begin
+                    mode <= MODE_HOLD;
+                end
+                MODE_HOLD: begin
                     mode <= MODE_TEST;
                 end
                 MODE_TEST: begin
