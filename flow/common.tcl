@@ -69,6 +69,36 @@ proc compare_macro_index {a b} {
     return [expr {[macro_index $a] - [macro_index $b]}]
 }
 
+# Find the west edge of the east part, east of the buffer rows' halo
+proc east_part_x0 {} {
+    global buffer_master halo_other_sides
+    set east 0
+    foreach inst [macros_of $buffer_master] {
+        set east [expr {max($east, [[$inst getBBox] xMax])}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {$east / double($dbu) + $halo_other_sides}]
+}
+
+# Find the edge of a macro that carries its signal pins
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set sums {N 0 S 0 E 0 W 0}
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type eq "POWER" || $type eq "GROUND"} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set cx [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set cy [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set distances [list N [expr {[$box yMax] - $cy}] S [expr {$cy - [$box yMin]}] E [expr {[$box xMax] - $cx}] W [expr {$cx - [$box xMin]}]]
+        set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+        dict incr sums $nearest
+    }
+    return [lindex [lsort -integer -decreasing -stride 2 -index 1 $sums] 0]
+}
+
 # Connect every supply pin to the two supply nets
 proc connect_supplies {} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -165,5 +195,6 @@ proc finish_stage {stage {placed 1}} {
         exit 1
     }
     write_db $build_dir/$stage.odb
+    write_def $build_dir/$stage.def
     puts "$stage written"
 }

@@ -116,27 +116,8 @@ foreach {inst x y orientation} $macro_places {
 # Cut the rows around the macros
 cut_rows -halo_width_x $halo_other_sides -halo_width_y $halo_pin_side -row_min_width $row_min_width
 
-# Find the edge of a macro that carries its signal pins
-proc pin_edge {inst} {
-    set box [$inst getBBox]
-    set sums {N 0 S 0 E 0 W 0}
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {$type eq "POWER" || $type eq "GROUND"} {
-            continue
-        }
-        set pin [$iterm getBBox]
-        set cx [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set cy [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set distances [list N [expr {[$box yMax] - $cy}] S [expr {$cy - [$box yMin]}] E [expr {[$box xMax] - $cx}] W [expr {$cx - [$box xMin]}]]
-        set nearest [lindex [lsort -real -stride 2 -index 1 $distances] 0]
-        dict incr sums $nearest
-    }
-    return [lindex [lsort -integer -decreasing -stride 2 -index 1 $sums] 0]
-}
-
 # Keep cells out of the macro halos
-proc add_blockage {x0 y0 x1 y1 {density 0}} {
+proc add_blockage {x0 y0 x1 y1} {
     global block dbu core_x0 core_y0 core_x1 core_y1
     set x0 [expr {max($x0, $core_x0)}]
     set y0 [expr {max($y0, $core_y0)}]
@@ -145,10 +126,7 @@ proc add_blockage {x0 y0 x1 y1 {density 0}} {
     if {$x1 <= $x0 || $y1 <= $y0} {
         return
     }
-    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-    if {$density > 0} {
-        $blockage setMaxDensity $density
-    }
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 foreach {inst x y orientation} $macro_places {
     set box [$inst getBBox]
@@ -162,14 +140,6 @@ foreach {inst x y orientation} $macro_places {
     add_blockage [expr {$x0 - [dict get $halo W]}] [expr {$y0 - [dict get $halo S]}] \
         [expr {$x1 + [dict get $halo E]}] [expr {$y1 + [dict get $halo N]}]
 
-    # Thin the strip in front of the pins so that the capture flops find room
-    set depth [expr {$halo_pin_side + $capture_strip}]
-    switch $edge {
-        N {add_blockage $x0 [expr {$y1 + $halo_pin_side}] $x1 [expr {$y1 + $depth}] $capture_strip_density}
-        S {add_blockage $x0 [expr {$y0 - $depth}] $x1 [expr {$y0 - $halo_pin_side}] $capture_strip_density}
-        E {add_blockage [expr {$x1 + $halo_pin_side}] $y0 [expr {$x1 + $depth}] $y1 $capture_strip_density}
-        W {add_blockage [expr {$x0 - $depth}] $y0 [expr {$x0 - $halo_pin_side}] $y1 $capture_strip_density}
-    }
     puts [format "%-40s %-6s at %8.2f %8.2f, pins %s" [$inst getName] $orientation $x0 $y0 $edge]
 }
 

@@ -40,7 +40,6 @@ set halo_pin_side       5.0
 set halo_other_sides    10.0
 set capture_strip       20.0
 set row_min_width       10.0
-set capture_strip_density 40
 # Soft blockages over channel mouths, as {x1 y1 x2 y2} lists in core coordinates
 set channel_mouth_blockages {}
 
@@ -80,6 +79,8 @@ set ::env(FLOW_SCAN_FREE) 1
 # Global placement
 set place_density       0.60
 set place_seed          1
+set east_density        0.45
+set capture_density     0.40
 
 # Detailed placement
 set max_displacement    {200 40}
