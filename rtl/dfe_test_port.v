@@ -201,4 +201,9 @@ module dfe_test_port (
             mbist_rdata <= read_word;
     end
 
+    // Check that no functional access meets a change of BIST_EN
+    bist_change_quiet: assert property (@(posedge clk) (bist_en != $past(bist_en)) || ($past(bist_en) != $past(bist_en, 2))
+                                        |-> !functional_busy && !$past(functional_busy))
+        else $error("test port: functional memory access next to a BIST_EN change");
+
 endmodule
