@@ -52,6 +52,7 @@ module dfe_test_port (
     reg  [63:0] wdata_seen;
     reg  [63:0] wmask_seen;
     reg  [1:0]  idle_count;
+    reg         busy_seen;
     reg  [3:0]  select_delayed;
     reg  [3:0]  select_capture;
     reg  [1:0]  read_stage;
@@ -88,6 +89,14 @@ module dfe_test_port (
         wmask_seen <= mbist_wmask;
     end
 
+    // Register the busy flags of the units, which arrive late from all over the block
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            busy_seen <= 1'b1;
+        else
+            busy_seen <= functional_busy;
+    end
+
     // Sequence BIST_EN with every memory enable low the cycle before and after it moves
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -106,7 +115,7 @@ module dfe_test_port (
                     end
                 end
                 MODE_DRAIN: begin
-                    if (functional_busy)
+                    if (busy_seen)
                         idle_count <= 2'd0;
                     else if (idle_count != 2'd2)
                         idle_count <= idle_count + 2'd1;
