@@ -13,8 +13,10 @@
     "rtl/dfe_trainer_lane.v",
     "rtl/dfe_trainer_half.v",
     "rtl/dfe_trainer_pass.v",
+    "rtl/dfe_trainer_control.v",
     "rtl/dfe_trainer.v",
     "rtl/dfe_tap_banks.v",
+    "rtl/dfe_interpolator_step.v",
     "rtl/dfe_interpolator.v",
     "rtl/dfe_lane_taps.v",
     "rtl/dfe_ff_lane.v",
