@@ -81,25 +81,26 @@ fill: $(BUILD)/11_fill.odb
 final: $(BUILD)/12_final.odb
 gds: $(BUILD)/12_final.gds
 
-# Write the stitched netlist for the equivalence proof
-$(BUILD)/6_stitch.v: $(BUILD)/6_stitch.odb
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/write_stitch_netlist.tcl
-	$(PNR_RUN) $(BUILD)/write_stitch_netlist.tcl 2>&1 | tee $(BUILD)/logs/6_stitch_netlist.log
+# Write the placed netlist for the equivalence proof
+$(BUILD)/7_dpl.v: $(BUILD)/7_dpl.odb
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(BUILD)/write_placed_netlist.tcl
+	$(PNR_RUN) $(BUILD)/write_placed_netlist.tcl 2>&1 | tee $(BUILD)/logs/7_dpl_netlist.log
 	test -s $@
 
-ci-flow: $(BUILD)/6_stitch.def $(BUILD)/6_stitch.v
+# Flow of every landing, through stitching and the legal placement of the chains
+ci-flow: $(BUILD)/7_dpl.def $(BUILD)/7_dpl.v
 
-# Prove the stitched netlist equal to the RTL
-equiv: $(BUILD)/6_stitch.v
+# Prove the placed netlist equal to the RTL
+equiv: $(BUILD)/7_dpl.v
 	time $(EQUIV_RUN) $< $(BUILD)/equiv 2>&1 | tee $(BUILD)/logs/equiv.log
 
-# Constraints and taps on the stitched placement
-early: $(BUILD)/6_stitch.def
+# Constraints and taps on the placed design
+early: $(BUILD)/7_dpl.def
 	time signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early -j $(SIGNOFF_THREADS)
 
-check-floorplan: $(BUILD)/6_stitch.odb
-	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
-		| tee $(BUILD)/logs/check_floorplan.log
+check-floorplan: $(BUILD)/7_dpl.def $(BUILD)/1_synth.v
+	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DEF=$(BUILD)/7_dpl.def \
+		CHECK_NETLIST=$(BUILD)/1_synth.v $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # Testbench, coverage and mutants
 bench:
@@ -112,25 +113,42 @@ mutants:
 signoff: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	time signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
 
-# Run every part of the test even when one fails, and count them. A part whose input failed is counted as failed.
+# Run every part of the test, the testbench group beside the layout group, and count them.
+# A part whose input failed is counted as failed without running.
+TEST_GROUPS := "bench mutants" "ci-flow equiv early check-floorplan"
 TEST_PARTS := bench mutants ci-flow equiv early check-floorplan
 test:
-	@passed=0; failed=0
-	declare -A status
-	declare -A needs=([mutants]=bench [equiv]=ci-flow [early]=ci-flow [check-floorplan]=ci-flow)
+	@mkdir -p $(BUILD)/logs
+	run_group() {
+	  local previous=passed
+	  for part in $$1; do
+	    if [ $$previous != passed ]; then
+	      echo "test: $$part FAILED, not run because an earlier part of its group failed"
+	      echo failed > $(BUILD)/logs/test_$$part.status
+	      continue
+	    fi
+	    local start=$$(date +%s)
+	    if $(MAKE) --no-print-directory $$part > $(BUILD)/logs/test_$$part.log 2>&1; then
+	      previous=passed
+	    else
+	      previous=failed
+	      tail -n 20 $(BUILD)/logs/test_$$part.log | sed "s/^/  $$part: /"
+	    fi
+	    echo $$previous > $(BUILD)/logs/test_$$part.status
+	    echo "test: $$part $$previous in $$(( $$(date +%s) - start )) s"
+	  done
+	}
+	for group in $(TEST_GROUPS); do
+	  run_group "$$group" &
+	done
+	wait
+	passed=0; failed=0
 	for part in $(TEST_PARTS); do
-	  need=$${needs[$$part]:-}
-	  if [ -n "$$need" ] && [ "$${status[$$need]}" != passed ]; then
-	    echo "test: $$part FAILED, not run because $$need failed"
-	    status[$$part]=failed; failed=$$((failed + 1)); continue
-	  fi
-	  start=$$(date +%s)
-	  if $(MAKE) --no-print-directory $$part; then
-	    status[$$part]=passed; passed=$$((passed + 1)); verdict=passed
+	  if [ "$$(cat $(BUILD)/logs/test_$$part.status 2>/dev/null)" = passed ]; then
+	    passed=$$((passed + 1))
 	  else
-	    status[$$part]=failed; failed=$$((failed + 1)); verdict=FAILED
+	    failed=$$((failed + 1))
 	  fi
-	  echo "test: $$part $$verdict in $$(( $$(date +%s) - start )) s"
 	done
 	echo "$$passed passed, $$failed failed"
 	[ $$failed -eq 0 ]
