@@ -208,7 +208,7 @@ module dfe_framer (
         end
     end
 
-    // Mark the slot and the misplaced sync
+    // Time the slot, its requests and the sync error
     reg ahead_wanted;
     reg ahead_stage_1;
     reg ahead_stage_2;
