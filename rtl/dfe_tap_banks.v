@@ -32,7 +32,8 @@ module dfe_tap_banks (
     input  wire   [7:0] b_bist_addr,
     input  wire  [31:0] b_bist_din,
     input  wire  [31:0] b_bist_bm,
-    output wire [127:0] b_read_data
+    output wire [127:0] b_read_data,
+    output wire         busy
 );
 
     // register the port requests beside the macros
@@ -113,6 +114,7 @@ module dfe_tap_banks (
         end
     end
 
+    assign busy = trainer_read | interp_read | trainer_write | interp_write | a_enable | b_enable | a_pending;
     assign read_data = a_capture;
     assign read_valid = a_capture_valid;
     assign b_read_data = b_capture;

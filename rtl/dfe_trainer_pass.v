@@ -3,21 +3,20 @@ module dfe_trainer_pass (
     input  wire               clk,
     input  wire               rst_n,
     input  wire               scan_en,
+    input  wire               start,
 
-    input  wire               pass_start,
+    input  wire               slot_start,
+    input  wire               pass_go,
     input  wire         [1:0] pass_mode,
     input  wire         [7:0] pass_target,
     input  wire               pass_parity,
     input  wire               pass_error,
-    input  wire         [9:0] pass_sample,
     input  wire         [2:0] pass_level,
 
-    output reg                history_shift,
-    output reg          [9:0] history_sample,
-    output reg          [2:0] history_level,
-    output reg                issue_valid,
-    output reg          [4:0] issue_row,
-    output reg          [1:0] issue_mode,
+    output wire               history_shift,
+    output wire               issue_valid,
+    output wire         [4:0] issue_row,
+    output wire         [1:0] issue_mode,
     output reg  signed [10:0] update_error,
 
     output wire               bank_read,
@@ -28,24 +27,41 @@ module dfe_trainer_pass (
     input  wire signed [25:0] product_sum_low,
     input  wire signed [25:0] product_sum_high,
 
-    output reg                error_valid,
-    output reg  signed [10:0] error_value
+    output reg                round_done
 );
 
-    localparam WORK_BASE = 8'd0;
+    localparam [7:0] WORK_BASE = 8'd0;
+    localparam [1:0] MODE_ROUND = 2'd3;
 
-    // issue eighteen rows after the start
-    wire issue_last = issue_valid & (issue_row == 5'd17);
+    // issue rows 0 to 8 and 9 to 17 from cycle 0 of two slots
+    reg       burst_active;
+    reg       second_pending;
+    reg [4:0] burst_row;
+    wire      burst_start = slot_start & (pass_go | second_pending);
+    wire      issue_last;
+
+    assign issue_valid = burst_start | burst_active;
+    assign issue_row = burst_start ? (second_pending ? 5'd9 : 5'd0) : burst_row;
+    assign issue_last = issue_valid & (issue_row == 5'd17);
+    assign history_shift = slot_start & pass_go;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issue_valid <= 1'b0;
-            issue_row <= 5'd0;
-            history_shift <= 1'b0;
+            burst_active <= 1'b0;
+            second_pending <= 1'b0;
+            burst_row <= 5'd0;
+        end else if (start) begin
+            burst_active <= 1'b0;
+            second_pending <= 1'b0;
+            burst_row <= 5'd0;
         end else begin
-            issue_valid <= pass_start | (issue_valid & ~issue_last);
-            issue_row <= pass_start ? 5'd0 : (issue_valid ? issue_row + 5'd1 : issue_row);
-            history_shift <= pass_start;
+            if (slot_start) begin
+                second_pending <= pass_go;
+            end
+            if (issue_valid) begin
+                burst_active <= (issue_row != 5'd8) & (issue_row != 5'd17);
+                burst_row <= issue_row + 5'd1;
+            end
         end
     end
 
@@ -53,6 +69,7 @@ module dfe_trainer_pass (
     assign bank_read_address = WORK_BASE + {3'd0, issue_row};
 
     // hold the pass settings
+    reg [1:0] active_mode;
     reg [7:0] active_target;
     reg       active_parity;
     reg       active_error;
@@ -61,20 +78,20 @@ module dfe_trainer_pass (
 
     dfe_clock_gate u_settings_gate (
         .clk       (clk),
-        .enable    (pass_start),
+        .enable    (history_shift),
         .scan_en   (scan_en),
         .gated_clk (settings_clk)
     );
 
     always @(posedge settings_clk) begin
-        issue_mode <= pass_mode;
+        active_mode <= pass_mode;
         active_target <= pass_target;
         active_parity <= pass_parity;
         active_error <= pass_error;
         active_level <= pass_level;
-        history_sample <= pass_sample;
-        history_level <= active_level;
     end
+
+    assign issue_mode = history_shift ? pass_mode : active_mode;
 
     // delay the row to the write and to the sum
     reg [4:0] delay_valid;
@@ -82,6 +99,8 @@ module dfe_trainer_pass (
     reg [4:0] delay_last;
     reg [4:0] delay_row [1:3];
     reg [7:0] write_target;
+    reg       write_round;
+    reg       write_last;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -89,11 +108,22 @@ module dfe_trainer_pass (
             delay_first <= 5'd0;
             delay_last <= 5'd0;
             bank_write <= 1'b0;
+            write_last <= 1'b0;
+            round_done <= 1'b0;
+        end else if (start) begin
+            delay_valid <= 5'd0;
+            delay_first <= 5'd0;
+            delay_last <= 5'd0;
+            bank_write <= 1'b0;
+            write_last <= 1'b0;
+            round_done <= 1'b0;
         end else begin
             delay_valid <= {delay_valid[3:0], issue_valid};
             delay_first <= {delay_first[3:0], issue_valid & (issue_row == 5'd0)};
             delay_last <= {delay_last[3:0], issue_last};
             bank_write <= delay_valid[2];
+            write_last <= delay_last[2];
+            round_done <= write_last & write_round;
         end
     end
 
@@ -141,6 +171,7 @@ module dfe_trainer_pass (
             accumulator <= (delay_first[4] ? 30'sd0 : accumulator) + 30'(product_sum_low) + 30'(product_sum_high);
         end
         if (issue_last) begin
+            write_round <= active_mode == MODE_ROUND;
             error_parity <= active_parity;
             error_enable <= active_error;
             error_level <= active_level;
@@ -166,22 +197,13 @@ module dfe_trainer_pass (
     always @(posedge clk) begin
         if (accumulator_done && error_enable) begin
             error_store[error_parity] <= error_next;
-            error_value <= error_next;
-        end
-    end
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            error_valid <= 1'b0;
-        end else begin
-            error_valid <= accumulator_done & error_enable;
         end
     end
 
 `ifndef SYNTHESIS
     // check the pass spacing of eighteen cycles
-    pass_spacing: assert property (@(posedge clk) !(pass_start && issue_valid && !issue_last))
-        else $error("trainer pass started before the previous pass issued its last row");
+    pass_spacing: assert property (@(posedge clk) !(slot_start && pass_go && (second_pending || burst_active)))
+        else $error("trainer pass started while the previous pass still issues rows");
 `endif
 
 endmodule
