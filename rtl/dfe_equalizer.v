@@ -44,7 +44,7 @@ module dfe_equalizer #(
         end
     end
 
-    // read tap t in cycle t and write it back at the end of cycle t + 1
+    // read tap t in cycle t, one cycle ahead of its use, and write it at the end of cycle t + 1
     wire [8:0] read_select = {slot_cycle[8:1], slot_valid};
     wire [8:0] write_select = slot_cycle[9:1];
 
