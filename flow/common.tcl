@@ -180,7 +180,7 @@ proc finish_stage {stage {placed 1}} {
     if {$placed} {
         estimate_parasitics -placement
     }
-    tee -file $report_dir/$stage.timing.rpt {report_checks -path_delay max -corner slow -group_path_count 10 -format full -fields {slew capacitance fanout} -digits 3}
+    tee -file $report_dir/$stage.timing.rpt {report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -format full -fields {slew capacitance fanout} -digits 3}
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set summary [open $report_dir/$stage.summary.rpt w]
     puts $summary "worst setup slack (slow): [format %.3f $worst] ns"
@@ -196,5 +196,17 @@ proc finish_stage {stage {placed 1}} {
     }
     write_db $build_dir/$stage.odb
     write_def $build_dir/$stage.def
+
+    # Report the functional worst slack without the scan ports
+    # Their port budgets belong to the shift mode, and the functional constraints time them
+    # against the 10 ns core period, so they would hide the worst functional path.
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+    set functional [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set summary [open $report_dir/$stage.summary.rpt a]
+    puts $summary "worst setup slack (slow) without scan ports: [format %.3f $functional] ns"
+    close $summary
+    tee -file $report_dir/$stage.timing_functional.rpt {report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -format full -fields {slew capacitance fanout} -digits 3}
+    puts "$stage: worst setup slack at slow without scan ports [format %.3f $functional] ns"
     puts "$stage written"
 }

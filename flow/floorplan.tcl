@@ -27,9 +27,26 @@ lassign [master_size [lindex $buffer_banks 0]] buffer_width buffer_height
 lassign [master_size [lindex $tap_banks 0]] bank_width bank_height
 lassign [master_size $table] table_width table_height
 
-# Size the core from the frozen cell area
+# Measure the cell area with scan flops unless it is pinned
+set cell_area $frozen_cell_area
+if {$cell_area eq ""} {
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[dict exists $scan_cell_map [$master getName]]} {
+            set master [[ord::get_db] findMaster [dict get $scan_cell_map [$master getName]]]
+        }
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+    puts [format "cell area with scan flops %.0f um2, measured on the netlist" $cell_area]
+}
+
+# Size the core from the cell area
 set macro_area [expr {4 * $buffer_width * $buffer_height + 4 * $bank_width * $bank_height + $table_width * $table_height}]
-set core_area [expr {$macro_area + $frozen_cell_area / $target_utilization}]
+set core_area [expr {$macro_area + $cell_area / $target_utilization}]
 set margin_term [expr {2.0 * ($aspect_ratio * $core_margin_y - $core_margin_x)}]
 set core_height [expr {(-$margin_term + sqrt($margin_term * $margin_term + 4.0 * $aspect_ratio * $core_area)) / (2.0 * $aspect_ratio)}]
 set target_rows [expr {$core_height / $row_height}]
@@ -141,6 +158,32 @@ foreach {inst x y orientation} $macro_places {
         [expr {$x1 + [dict get $halo E]}] [expr {$y1 + [dict get $halo N]}]
 
     puts [format "%-40s %-6s at %8.2f %8.2f, pins %s" [$inst getName] $orientation $x0 $y0 $edge]
+}
+
+# Close the slits between macros of one row to routing, so that no wire squeezes through them
+set macro_boxes {}
+foreach {inst x y orientation} $macro_places {
+    lappend macro_boxes [$inst getBBox]
+}
+foreach first $macro_boxes {
+    foreach second $macro_boxes {
+        set gap [expr {[$second xMin] - [$first xMax]}]
+        set overlap_y0 [expr {max([$first yMin], [$second yMin])}]
+        set overlap_y1 [expr {min([$first yMax], [$second yMax])}]
+        if {$gap > 0 && $gap < round($slit_width * $dbu) && $overlap_y1 > $overlap_y0} {
+            foreach layer {Metal1 Metal2 Metal3 Metal4} {
+                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [$first xMax] $overlap_y0 [$second xMin] $overlap_y1
+            }
+        }
+        set gap [expr {[$second yMin] - [$first yMax]}]
+        set overlap_x0 [expr {max([$first xMin], [$second xMin])}]
+        set overlap_x1 [expr {min([$first xMax], [$second xMax])}]
+        if {$gap > 0 && $gap < round($slit_width * $dbu) && $overlap_x1 > $overlap_x0} {
+            foreach layer {Metal1 Metal2 Metal3 Metal4} {
+                odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $overlap_x0 [$first yMax] $overlap_x1 [$second yMin]
+            }
+        }
+    }
 }
 
 # Add soft blockages over the channel mouths

@@ -30,11 +30,14 @@ proc add_partial_blockage {x0 y0 x1 y1 density} {
     return $blockage
 }
 set east_x0 [expr {round([east_part_x0] * $dbu)}]
-set partial_blockages [list [add_partial_blockage $east_x0 [$core yMin] [$core xMax] [$core yMax] $east_density]]
+set partial_blockages {}
+if {$east_place_density ne ""} {
+    lappend partial_blockages [add_partial_blockage $east_x0 [$core yMin] [$core xMax] [$core yMax] $east_place_density]
+}
 set front [expr {round($halo_pin_side * $dbu)}]
 set depth [expr {round(($halo_pin_side + $capture_strip) * $dbu)}]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {$capture_density eq "" || ![[$inst getMaster] isBlock]} {
         continue
     }
     set box [$inst getBBox]
@@ -47,7 +50,8 @@ foreach inst [$block getInsts] {
 }
 
 # Place for timing
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+set routability [expr {$place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density -random_seed $place_seed
 foreach blockage $partial_blockages {
     if {$blockage ne ""} {
         odb::dbBlockage_destroy $blockage

@@ -20,11 +20,12 @@ set site_width    0.48
 set row_height    3.78
 
 # Floorplan: outline
-# The outline is frozen with the RTL. frozen_cell_area is the standard-cell area of
-# the frozen netlist by the plan's definition (scan flops, clock gates and ties in,
-# tree and repair buffers, fill and taps out), and the core is sized so that it
-# fills target_utilization of the core area left beside the macros.
-set frozen_cell_area    650000.0
+# The core is sized so that the standard cells fill target_utilization of the core
+# area left beside the macros. The cell area counts by the plan's definition: scan
+# flops, clock gates and ties in, tree and repair buffers, fill and taps out. Until
+# RTL freeze it is measured on the netlist (empty value). At freeze it is pinned here
+# to the frozen netlist's figure, so that the outline no longer moves.
+set frozen_cell_area    {}
 set target_utilization  0.50
 set utilization_margin  0.02
 set aspect_ratio        2.0
@@ -40,6 +41,9 @@ set halo_pin_side       5.0
 set halo_other_sides    10.0
 set capture_strip       20.0
 set row_min_width       10.0
+set slit_width          20.0
+set min_channel         100.0
+set channel_end_clearance 50.0
 # Soft blockages over channel mouths, as {x1 y1 x2 y2} lists in core coordinates
 set channel_mouth_blockages {}
 
@@ -70,20 +74,22 @@ set scan_cell_map {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
-set scan_band_height    30.0
+set scan_band_width     30.0
+set sync_first_stage_pattern {sync[^.]*\.meta}
 set scan_output_buffer  sg13g2_buf_2
-
-# Scan enable stays free in the layout constraints, so that shift paths get hold repair
-set ::env(FLOW_SCAN_FREE) 1
+set scan_enable_max_fanout 8
 
 # Global placement
 set place_density       0.60
 set place_seed          1
+set place_routability   1
 set east_density        0.45
-set capture_density     0.40
+set east_place_density  0.55
+set capture_density     0.60
 
 # Detailed placement
 set max_displacement    {200 40}
+set placement_setup_margin 0.0
 
 # Routing
 set signal_layers       Metal1-Metal5
@@ -93,3 +99,8 @@ set layer_adjustments   {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.
 # Clock tree
 set cts_max_fanout      8
 set cts_buffer          sg13g2_buf_8
+
+# Take trial overrides from a file of the same form
+if {[info exists ::env(FLOW_SETTINGS_EXTRA)]} {
+    source $::env(FLOW_SETTINGS_EXTRA)
+}

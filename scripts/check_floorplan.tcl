@@ -473,15 +473,20 @@ set layer_faults [lsort -unique $layer_faults]
 result routing_layers [expr {[llength $layer_faults] == 0}] \
     [expr {[llength $layer_faults] ? [join [lrange $layer_faults 0 5] ", "] : "signals on $signal_layers, grid up to TopMetal1, nothing on TopMetal2"}]
 
-# Follow a net through buffers to the scan inputs and ports it reaches
-proc is_buffer {inst} {
-    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+# Follow a net through buffers and inverters to the scan inputs and ports it reaches
+# Timing repair may drive a scan input through an inverter pair, so inverters are followed
+# too and each target carries the number of inversions on its way.
+proc is_repeater {inst} {
+    return [regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]
 }
-proc scan_targets {net} {
+proc scan_targets {net {inversions 0} {depth 0}} {
     set targets {}
+    if {$depth > 32} {
+        return $targets
+    }
     foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-            lappend targets [list port [$bterm getName]]
+            lappend targets [list port [$bterm getName] $inversions]
         }
     }
     foreach iterm [$net getITerms] {
@@ -491,11 +496,16 @@ proc scan_targets {net} {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
-            lappend targets [list flop $inst]
-        } elseif {[is_buffer $inst]} {
-            set next [[$inst findITerm X] getNet]
-            if {$next ne "NULL"} {
-                set targets [concat $targets [scan_targets $next]]
+            lappend targets [list flop $inst $inversions]
+        } elseif {[is_repeater $inst]} {
+            set output [$inst findITerm X]
+            set step 0
+            if {$output eq "NULL"} {
+                set output [$inst findITerm Y]
+                set step 1
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                set targets [concat $targets [scan_targets [$output getNet] [expr {$inversions + $step}] [expr {$depth + 1}]]]
             }
         }
     }
@@ -538,6 +548,7 @@ foreach inst [$block getInsts] {
     }
 }
 set chain_faults {}
+set inverted 0
 set in_chain [dict create]
 set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
@@ -557,7 +568,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
             lappend chain_faults "chain $chain branches or breaks after [expr {$last eq {} ? {scan_in} : [$last getName]}] ([llength $targets] scan loads)"
             break
         }
-        lassign [lindex $targets 0] kind target
+        lassign [lindex $targets 0] kind target inversions
+        if {$inversions % 2} {
+            incr inverted
+        }
         if {$kind eq "port"} {
             if {$target ne "scan_out\[$chain\]"} {
                 lappend chain_faults "chain $chain ends at $target"
@@ -605,7 +619,7 @@ if {$plain_flops > 0} {
     lappend chain_faults "$plain_flops flops without scan"
 }
 result scan_chains [expr {[llength $chain_faults] == 0}] \
-    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] ", "] : "$scan_chain_count chains of [join $lengths { }] flops, [llength $scan_flops] scan flops"}]
+    [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] ", "] : "$scan_chain_count chains of [join $lengths { }] flops, [llength $scan_flops] scan flops, $inverted inverting links"}]
 
 # Check the scan enable tree
 set enable_faults 0

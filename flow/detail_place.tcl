@@ -1,0 +1,25 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 6_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Repair the stitched nets and the late paths
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $placement_setup_margin
+
+# Legalize and improve
+detailed_placement -max_displacement $max_displacement
+improve_placement
+optimize_mirroring
+detailed_placement
+
+finish_stage 7_dpl
+
+# Estimate congestion from a trial global route, which is not kept
+global_route -allow_congestion -congestion_report_file $report_dir/7_dpl.congestion.rpt -verbose
