@@ -11,4 +11,4 @@ shift
 
 # Run four-state, without the cells' timing, on a pinned thread count
 # The kit's models carry zero-delay specify paths, so timing checks add nothing here.
-exec ${SIM:-poppy} sim --threads "${SIM_THREADS:-2}" --build-threads "${SIM_THREADS:-2}" -nospecify --top "$top" "$@"
+exec ${SIM_RUN:-poppy sim} --threads "${SIM_THREADS:-2}" --build-threads "${SIM_THREADS:-2}" -nospecify --top "$top" "$@"
