@@ -1,0 +1,225 @@
+#!/usr/bin/env python3
+# Supply grid current density
+import argparse
+import csv
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+BUCKET_UM = 20.0
+HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+          "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+
+
+def fail(message):
+    print(f"grid-em: FAIL, {message}")
+    sys.exit(1)
+
+
+def read_limits(tech_lef):
+    """Return the layer order, each layer's type and its DC current density limit."""
+    order, types, limits = [], {}, {}
+    layer = None
+    for number, line in enumerate(open(tech_lef), 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) >= 2:
+            layer = words[1]
+        elif words[0] == "END" and len(words) >= 2 and words[1] == layer:
+            layer = None
+        elif layer and words[0] == "TYPE":
+            types[layer] = words[1].rstrip(";")
+            if types[layer] in ("ROUTING", "CUT"):
+                order.append(layer)
+        elif layer and words[0] == "DCCURRENTDENSITY":
+            match = re.match(r"DCCURRENTDENSITY\s+AVERAGE\s+([\d.eE+-]+)\s*;", " ".join(words))
+            if not match:
+                fail(f"{tech_lef}:{number}: unparsed current density rule: {line.strip()}")
+            limits[layer] = float(match.group(1))
+    return order, types, limits
+
+
+def read_shapes(path):
+    units = None
+    rects = defaultdict(list)
+    pins = defaultdict(list)
+    vias = defaultdict(list)
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "units":
+            units = int(words[1])
+        elif words[0] == "wire" and len(words) == 7:
+            rects[(words[1], words[2])].append(tuple(int(value) for value in words[3:7]))
+        elif words[0] == "pin" and len(words) == 8:
+            bounds = tuple(int(value) for value in words[4:8])
+            rects[(words[1], words[2])].append(bounds)
+            pins[(words[1], words[2])].append(bounds + (words[3],))
+        elif words[0] == "via" and len(words) == 12:
+            net, bottom, top, cut_layer = words[1:5]
+            count, cut_width, cut_height = (int(value) for value in words[5:8])
+            bounds = tuple(int(value) for value in words[8:12])
+            vias[(net, bottom, top)].append((bounds, cut_layer, count, cut_width, cut_height))
+            rects[(net, bottom)].append(bounds)
+            rects[(net, top)].append(bounds)
+        else:
+            fail(f"{path}:{number}: unparsed line: {line.strip()}")
+    if units is None:
+        fail(f"{path} gives no database units")
+    return units, rects, pins, vias
+
+
+def bucketed(shapes, size, key=lambda shape: shape):
+    index = defaultdict(list)
+    for shape in shapes:
+        x0, y0, x1, y1 = key(shape)
+        for bx in range(int(x0 // size), int(x1 // size) + 1):
+            for by in range(int(y0 // size), int(y1 // size) + 1):
+                index[(bx, by)].append(shape)
+    return index
+
+
+def point_bucket(point, size):
+    return (int(point[0] // size), int(point[1] // size))
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold supply grid currents to the technology LEF's DC current density")
+    parser.add_argument("--ir-dir", required=True, help="folder of NET.current.csv files")
+    parser.add_argument("--shapes", required=True, help="supply shapes written by grid_shapes.tcl")
+    parser.add_argument("--tech-lef", required=True)
+    # Read a cut layer's limit per square micron of cut by default, as LEF defines the figure.
+    # Read per cut instead, the limit is looser by the inverse of the cut area (28 times for Via1).
+    parser.add_argument("--cut-rule", choices=("area", "cut"), default="area",
+                        help="read a cut layer's limit per square micron of cut (LEF) or per cut")
+    args = parser.parse_args()
+
+    # Read limits, shapes and currents
+    for path in (args.tech_lef, args.shapes):
+        if not os.path.isfile(path):
+            fail(f"missing input {path}")
+    order, types, limits = read_limits(args.tech_lef)
+    units, rects, pins, vias = read_shapes(args.shapes)
+    files = sorted(glob.glob(os.path.join(args.ir_dir, "*.current.csv")))
+    if not files:
+        fail(f"no current file in {args.ir_dir}")
+    size = BUCKET_UM * units
+    print(f"grid-em: limits from {args.tech_lef}, cut layers read per {'square micron' if args.cut_rule == 'area' else 'cut'}")
+
+    worst = {}
+    unmatched = 0
+    inside_macros = 0
+    unmatched_example = None
+    over = []
+    total_rows = 0
+    for path in files:
+        net = os.path.basename(path)[: -len(".current.csv")]
+        rect_index = {layer: bucketed(shapes, size) for (name, layer), shapes in rects.items() if name == net}
+        pin_index = {layer: bucketed(shapes, size, key=lambda shape: shape[:4]) for (name, layer), shapes in pins.items() if name == net}
+        via_index = {tuple(pair): bucketed(entries, size, key=lambda entry: entry[0])
+                     for (name, *pair), entries in vias.items() if name == net}
+        if not rect_index:
+            fail(f"the shapes have no net {net}")
+        rows = 0
+        with open(path) as stream:
+            reader = csv.reader(stream)
+            header = [field.strip() for field in next(reader, [])]
+            if header != HEADER:
+                fail(f"{path}: unexpected header {header}")
+            for number, row in enumerate(reader, 2):
+                if len(row) != 7:
+                    fail(f"{path}:{number}: unparsed row {row}")
+                try:
+                    layer0, layer1 = row[0].strip(), row[3].strip()
+                    point0 = (round(float(row[1]) * units), round(float(row[2]) * units))
+                    point1 = (round(float(row[4]) * units), round(float(row[5]) * units))
+                    milliamps = abs(float(row[6])) * 1e3
+                except ValueError:
+                    fail(f"{path}:{number}: unparsed row {row}")
+                rows += 1
+                bucket = (int((point0[0] + point1[0]) / 2 // size), int((point0[1] + point1[1]) / 2 // size))
+
+                # Divide a wire segment's current by the width of the widest shape holding both ends
+                if layer0 == layer1:
+                    horizontal = point0[1] == point1[1]
+                    candidates = [box for box in rect_index.get(layer0, {}).get(bucket, [])
+                                  if inside(point0, box) and inside(point1, box)]
+                    if not candidates:
+                        # Leave a link between two shapes of one macro pin to the macro, whose own grid carries it
+                        owners = [{shape[4] for shape in pin_index.get(layer0, {}).get(key, []) if inside(point, shape)}
+                                  for point, key in ((point0, point_bucket(point0, size)), (point1, point_bucket(point1, size)))]
+                        if owners[0] & owners[1]:
+                            inside_macros += 1
+                            continue
+                        unmatched += 1
+                        unmatched_example = unmatched_example or f"{net} {row}"
+                        continue
+                    if point0 == point1:
+                        width = max(min(box[2] - box[0], box[3] - box[1]) for box in candidates)
+                    elif horizontal:
+                        width = max(box[3] - box[1] for box in candidates)
+                    else:
+                        width = max(box[2] - box[0] for box in candidates)
+                    layer = layer0
+                    density = milliamps / (width / units)
+                    unit = "mA/um"
+                else:
+                    # Share a via's current among its cuts
+                    if layer0 not in order or layer1 not in order:
+                        fail(f"{path}:{number}: unknown layer in {row}")
+                    pair = tuple(sorted((layer0, layer1), key=order.index))
+                    candidates = [entry for entry in via_index.get(pair, {}).get(bucket, []) if inside(point0, entry[0])]
+                    if not candidates:
+                        unmatched += 1
+                        unmatched_example = unmatched_example or f"{net} {row}"
+                        continue
+                    _, layer, count, cut_width, cut_height = max(candidates, key=lambda entry: entry[2])
+                    per_cut = milliamps / count
+                    if args.cut_rule == "area":
+                        density = per_cut / (cut_width * cut_height / units ** 2)
+                        unit = "mA/um2"
+                    else:
+                        density = per_cut
+                        unit = "mA/cut"
+                if layer not in limits:
+                    fail(f"the technology LEF gives no current density for {layer}")
+                ratio = density / limits[layer]
+                where = f"{net} ({point0[0] / units:.2f}, {point0[1] / units:.2f})"
+                if layer not in worst or ratio > worst[layer][0]:
+                    worst[layer] = (ratio, density, unit, where)
+                if ratio > 1.0:
+                    over.append((ratio, layer, density, unit, where))
+        if rows == 0:
+            fail(f"{path} has no rows")
+        total_rows += rows
+        print(f"grid-em: {path}: {rows} segments")
+
+    # Report the worst density of each layer
+    for layer in order:
+        if layer not in worst:
+            continue
+        ratio, density, unit, where = worst[layer]
+        status = "pass" if ratio <= 1.0 else "FAIL"
+        print(f"  {status}  {layer:<10} worst {density:.4g} {unit}  limit {limits[layer]:g}  {100 * ratio:.1f}% at {where}")
+    if inside_macros:
+        print(f"  note  {inside_macros} links between shapes of one macro pin are left to the macro and not judged")
+    if unmatched:
+        fail(f"{unmatched} of {total_rows} segments lie on no supply shape, first {unmatched_example}")
+    if over:
+        over.sort(reverse=True)
+        for ratio, layer, density, unit, where in over[:10]:
+            print(f"  over  {layer} {density:.4g} {unit} ({100 * ratio:.1f}% of the limit) at {where}")
+        fail(f"{len(over)} segments over their current density limit")
+    print(f"grid-em: PASS, {total_rows - inside_macros} segments within the technology LEF's DC current density")
+
+
+if __name__ == "__main__":
+    main()
