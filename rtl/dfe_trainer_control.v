@@ -42,10 +42,10 @@ module dfe_trainer_control #(
 
     output reg         estimate_done,
     output reg         estimate_set,
-    output reg  [23:0] estimate_start,
-    output reg  [23:0] estimate_first,
-    output reg   [7:0] estimate_group,
-    output reg  [13:0] estimate_count,
+    output wire [23:0] estimate_start,
+    output wire [23:0] estimate_first,
+    output wire  [7:0] estimate_group,
+    output wire [13:0] estimate_count,
 
     output reg  [15:0] sequences_trained,
     output reg  [15:0] sequences_lost
@@ -312,7 +312,7 @@ module dfe_trainer_control #(
             replay_read <= 1'b0;
             replay_pending <= 3'd0;
         end else begin
-            replay_read <= replay_wanted & in_run & (slot_cycle == 4'd4);
+            replay_read <= run & replay_wanted & in_run & (slot_cycle == 4'd4);
             replay_pending <= {replay_pending[1:0], replay_read};
             if (slot_start && ready_event) begin
                 level_wanted <= 1'b1;
@@ -449,21 +449,16 @@ module dfe_trainer_control #(
     assign pass_error = ~load_go & (pass_number < {1'b0, sequence_count});
 
     // publish the finished estimate
-    wire estimate_clk;
-
-    dfe_clock_gate u_estimate_gate (
-        .clk       (clk),
-        .enable    (round_done),
-        .scan_en   (scan_en),
-        .gated_clk (estimate_clk)
-    );
-
-    always @(posedge estimate_clk) begin
-        estimate_set <= estimate_target;
-        estimate_start <= sequence_start;
-        estimate_first <= sequence_first;
-        estimate_group <= sequence_group;
-        estimate_count <= sequence_count;
+    // The sequence record holds until the next header takes effect, two slots after estimate_done at the earliest.
+    always @(posedge clk) begin
+        if (round_done) begin
+            estimate_set <= estimate_target;
+        end
     end
+
+    assign estimate_start = sequence_start;
+    assign estimate_first = sequence_first;
+    assign estimate_group = sequence_group;
+    assign estimate_count = sequence_count;
 
 endmodule
