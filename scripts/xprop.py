@@ -50,6 +50,14 @@ def main():
     if "xprop done" not in log_text:
         fail(f"simulation ended early, log {log_path}")
 
+    # Make sure that the datapath ran, so that the outputs were driven from the running core
+    loaded = re.search(r"^xprop table loaded .*, (\d+) access errors$", log_text, re.M)
+    symbols = re.search(r"^xprop checked .*, (\d+) output symbols", log_text, re.M)
+    if not loaded or not symbols:
+        fail(f"no record of the table load or the output, log {log_path}")
+    if int(loaded.group(1)) > 0 or int(symbols.group(1)) == 0:
+        fail(f"the datapath did not run: {loaded.group(1)} table access errors, {symbols.group(1)} output symbols")
+
     # Read the unknown count of each control output
     misses = 0
     for name in CONTROL_OUTPUTS:

@@ -1,7 +1,7 @@
 // Unknown control outputs after reset
 `timescale 1ns/10ps
 module xprop_tb;
-  localparam CYCLES = 600;
+  localparam RUN_CYCLES = 3000;
 
   reg clk = 1'b0;
   reg rst_n = 1'b0;
@@ -114,7 +114,8 @@ module xprop_tb;
   end
 
   // Run one APB access and wait for pready, giving up after 200 periods
-  task apb_access(input write, input [11:0] address, input [31:0] data);
+  integer apb_errors = 0;
+  task apb_access(input write, input [11:0] address, input [31:0] data, input show);
     integer wait_count;
     begin
       @(posedge pclk);
@@ -130,14 +131,19 @@ module xprop_tb;
         wait_count = wait_count + 1;
         @(posedge pclk);
       end
-      $display("xprop apb %s 0x%03h pready %b pslverr %b prdata 0x%08h after %0d waits",
-               write ? "write" : "read", address, pready, pslverr, prdata, wait_count);
+      if (pready !== 1'b1 || pslverr !== 1'b0)
+        apb_errors = apb_errors + 1;
+      if (show)
+        $display("xprop apb %s 0x%03h pready %b pslverr %b prdata 0x%08h after %0d waits",
+                 write ? "write" : "read", address, pready, pslverr, prdata, wait_count);
       psel <= 1'b0;
       penable <= 1'b0;
     end
   endtask
 
   // Release both resets, then traffic on both ports
+  reg running = 1'b0;
+  integer word;
   initial begin
     $timeformat(-9, 1, " ns", 0);
     repeat (10) @(posedge clk);
@@ -146,18 +152,41 @@ module xprop_tb;
     #2 rst_n = 1'b1;
     checking = 1'b1;
     $display("xprop resets released at %0t", $time);
-    apb_access(1'b0, 12'h000, 32'd0);
-    apb_access(1'b1, 12'h00C, 32'd6);
-    apb_access(1'b0, 12'h00C, 32'd0);
-    apb_access(1'b0, 12'h008, 32'd0);
-    apb_access(1'b1, 12'h004, 32'd1);
-    apb_access(1'b0, 12'hFFC, 32'd0);
+    apb_access(1'b0, 12'h000, 32'd0, 1'b1);
+    apb_access(1'b1, 12'h00C, 32'd6, 1'b1);
+    apb_access(1'b0, 12'h00C, 32'd0, 1'b1);
+    apb_access(1'b0, 12'h008, 32'd0, 1'b1);
+    apb_access(1'b1, 12'h004, 32'd1, 1'b1);
+    apb_access(1'b0, 12'hFFC, 32'd0, 1'b1);
+
+    // Load a table of zeros and start the datapath, so that the output runs from memory words written since reset
+    apb_errors = 0;
+    apb_access(1'b1, 12'h018, 32'd0, 1'b0);
+    for (word = 0; word < 512; word = word + 1) begin
+      apb_access(1'b1, 12'h01C, 32'd0, 1'b0);
+      apb_access(1'b1, 12'h020, 32'd0, 1'b0);
+    end
+    apb_access(1'b1, 12'h004, 32'd2, 1'b1);
+    apb_access(1'b1, 12'h004, 32'd3, 1'b1);
+    $display("xprop table loaded and datapath started at %0t, %0d access errors", $time, apb_errors);
+    running = 1'b1;
   end
 
+  // Count output symbols once the datapath runs
+  integer output_symbols = 0;
+  integer unknown_symbols = 0;
+  always @(posedge clk)
+    if (running && out_valid === 1'b1) begin
+      output_symbols = output_symbols + 1;
+      if (^{out_soft, out_decision} === 1'bx)
+        unknown_symbols = unknown_symbols + 1;
+    end
+
   initial begin
-    wait (checking);
-    repeat (CYCLES) @(posedge clk);
-    $display("xprop checked %0d clk and %0d pclk samples", clk_samples, pclk_samples);
+    wait (running);
+    repeat (RUN_CYCLES) @(posedge clk);
+    $display("xprop checked %0d clk and %0d pclk samples, %0d output symbols, %0d of them with unknown data bits",
+             clk_samples, pclk_samples, output_symbols, unknown_symbols);
     $display("xprop output out_valid unknown %0d", unknown_out_valid);
     $display("xprop output out_seg_sync unknown %0d", unknown_out_seg_sync);
     $display("xprop output out_group_start unknown %0d", unknown_out_group_start);
