@@ -7,12 +7,12 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 build=${BUILD:-build/mangaba_dfe}
 work=${CHECKS_WORK:-build/checks/bad_inputs}
-scan_netlist=${SCAN_NETLIST:-$build/6_stitch.v}
+scan_netlist=${SCAN_NETLIST:-$build/7_dpl.v}
 scan_chains=${SCAN_CHAINS:-$build/6_stitch.chains}
 xprop_netlist=${XPROP_NETLIST:-$build/1_synth.v}
 clock_db=${CLOCK_DB:-$build/8_cts.odb}
 clock_sdc=${CLOCK_SDC:-$build/1_synth.sdc}
-pin_def=${PIN_DEF:-$build/12_final.def}
+pin_def=${PIN_DEF:-$build/7_dpl.def}
 tech_lef=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 export DESIGN=${DESIGN:-mangaba_dfe} BUILD_DIR=$build FLOW_THREADS=${FLOW_THREADS:-2}
 mkdir -p "$work"
