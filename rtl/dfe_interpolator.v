@@ -415,7 +415,13 @@ module dfe_interpolator #(
 
     always @(posedge update_clk) begin
         update_values <= (value_step <= 4'd2) ? kept_value : bank_values;
-        if (update_now) begin
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_half <= 1'b0;
+            update_load <= 1'b0;
+        end else if (update_now) begin
             update_half <= ~opens_now;
             update_load <= opens_now ? (next_action == ACTION_LOAD) : (late_action == ACTION_LOAD);
         end

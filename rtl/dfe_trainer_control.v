@@ -275,18 +275,22 @@ module dfe_trainer_control #(
         if (!rst_n) begin
             table_read <= 1'b0;
             table_pending <= 3'd0;
+            read_is_header <= 1'b0;
+            table_is_header <= 3'd0;
         end else begin
             table_read <= table_request;
             table_pending <= {table_pending[1:0], table_read};
+            if (table_request) begin
+                read_is_header <= header_wanted;
+            end
+            table_is_header <= {table_is_header[1:0], read_is_header};
         end
     end
 
     always @(posedge clk) begin
         if (table_request) begin
             table_address <= header_wanted ? pointer[8:0] : level_address;
-            read_is_header <= header_wanted;
         end
-        table_is_header <= {table_is_header[1:0], read_is_header};
         if (table_pending[2] && table_is_header[2]) begin
             header <= table_data[31:0];
         end
@@ -332,29 +336,37 @@ module dfe_trainer_control #(
         end
     end
 
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            replay_position <= 3'd0;
+            level_position <= 5'd0;
+        end else begin
+            if (slot_start && collect_event) begin
+                replay_position <= symbol_position;
+            end else if (train_go) begin
+                replay_position <= (replay_position == 3'd5) ? 3'd0 : replay_position + 3'd1;
+            end
+            if (slot_start && ready_event) begin
+                level_position <= 5'd0;
+            end else if (train_go) begin
+                level_position <= (level_position == 5'd20) ? 5'd0 : level_position + 5'd1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (slot_start && collect_event) begin
             replay_address <= symbol_address + 12'd3;
-            replay_position <= symbol_position;
-        end else begin
-            if (replay_read) begin
-                replay_address <= replay_address + 12'd1;
-            end
-            if (train_go) begin
-                replay_position <= (replay_position == 3'd5) ? 3'd0 : replay_position + 3'd1;
-            end
+        end else if (replay_read) begin
+            replay_address <= replay_address + 12'd1;
         end
         if (slot_start && ready_event) begin
             level_address <= pointer[8:0] + 9'd1;
-            level_position <= 5'd0;
-        end else begin
-            if (table_read && !read_is_header) begin
-                level_address <= level_address + 9'd1;
-            end
-            if (train_go) begin
-                level_position <= (level_position == 5'd20) ? 5'd0 : level_position + 5'd1;
-                pass_history_level <= pass_level;
-            end
+        end else if (table_read && !read_is_header) begin
+            level_address <= level_address + 9'd1;
+        end
+        if (train_go) begin
+            pass_history_level <= pass_level;
         end
     end
 
@@ -450,8 +462,10 @@ module dfe_trainer_control #(
 
     // publish the finished estimate
     // The sequence record holds until the next header takes effect, two slots after estimate_done at the earliest.
-    always @(posedge clk) begin
-        if (round_done) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            estimate_set <= 1'b0;
+        end else if (round_done) begin
             estimate_set <= estimate_target;
         end
     end

@@ -171,10 +171,19 @@ module dfe_trainer_pass (
             accumulator <= (delay_first[4] ? 30'sd0 : accumulator) + 30'(product_sum_low) + 30'(product_sum_high);
         end
         if (issue_last) begin
+            error_level <= active_level;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_round <= 1'b0;
+            error_parity <= 1'b0;
+            error_enable <= 1'b0;
+        end else if (issue_last) begin
             write_round <= active_mode == MODE_ROUND;
             error_parity <= active_parity;
             error_enable <= active_error;
-            error_level <= active_level;
         end
     end
 
