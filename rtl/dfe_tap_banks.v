@@ -156,16 +156,17 @@ module dfe_tap_banks (
 
 `ifndef SYNTHESIS
     // check the fixed port schedule
-    a_port_one_user: assert property (@(posedge clk) !(trainer_read && interp_read))
+    // Case equality keeps the checks quiet while the request flops are still unknown before the reset.
+    a_port_one_user: assert property (@(posedge clk) !(trainer_read === 1'b1 && interp_read === 1'b1))
         else $error("tap banks: port A requested by trainer and interpolator in one cycle");
 
-    b_port_one_user: assert property (@(posedge clk) !(trainer_write && interp_write))
+    b_port_one_user: assert property (@(posedge clk) !(trainer_write === 1'b1 && interp_write === 1'b1))
         else $error("tap banks: port B requested by trainer and interpolator in one cycle");
 
-    row_read_while_written: assert property (@(posedge clk) !(a_enable && b_enable && a_address == b_address))
+    row_read_while_written: assert property (@(posedge clk) !(a_enable === 1'b1 && b_enable === 1'b1 && a_address === b_address))
         else $error("tap banks: row %0d read on port A while written on port B", a_address);
 
-    no_request_in_bist: assert property (@(posedge clk) !(bist_en && (trainer_read || interp_read || trainer_write || interp_write)))
+    no_request_in_bist: assert property (@(posedge clk) !(bist_en === 1'b1 && (trainer_read === 1'b1 || interp_read === 1'b1 || trainer_write === 1'b1 || interp_write === 1'b1)))
         else $error("tap banks: functional request while BIST is enabled");
 `endif
 

@@ -211,7 +211,7 @@ module dfe_trainer_pass (
 
 `ifndef SYNTHESIS
     // check the pass spacing of eighteen cycles
-    pass_spacing: assert property (@(posedge clk) !(slot_start && pass_go && (second_pending || burst_active)))
+    pass_spacing: assert property (@(posedge clk) !(slot_start === 1'b1 && pass_go === 1'b1 && (second_pending === 1'b1 || burst_active === 1'b1)))
         else $error("trainer pass started while the previous pass still issues rows");
 `endif
 
