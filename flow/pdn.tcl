@@ -10,7 +10,9 @@ set_voltage_domain -name Core -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains Core -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset [expr {$strap_tm1_pitch / 4.0}]
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Keep the rail stacks narrow, because each one closes the Metal2 to Metal4 tracks it crosses
+# and carries only some microamperes
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # Cross the upright Metal4 supply pins of the buffer and tap banks with Metal5
 define_pdn_grid -macro -name macro_rows -cells [list $buffer_master $bank_master] -grid_over_boundary

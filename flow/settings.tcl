@@ -64,6 +64,7 @@ set strap_m5_width      2.2
 set strap_m5_pitch      40.0
 set strap_tm1_width     6.0
 set strap_tm1_pitch     100.0
+set rail_via_columns    2
 
 # Scan
 set scan_chain_count    8
