@@ -182,7 +182,8 @@ module dfe_registers (
     wire       req_seen;
     reg  [2:0] startup_count;
     reg        armed;
-    reg        table_wait;
+    reg        read_wait;
+    reg  [1:0] write_wait;
     reg        table_step;
     wire       answer_clk;
     reg        answer_load;
@@ -215,7 +216,8 @@ module dfe_registers (
             armed <= 1'b1;
     end
 
-    wire request_new = core_up & req_seen & ~ack & ~table_wait;
+    wire table_busy_wait = read_wait | table_write | (|write_wait);
+    wire request_new     = core_up & req_seen & ~ack & ~table_busy_wait;
     wire perform     = request_new & armed;
     wire refuse      = request_new & ~armed;
 
@@ -255,7 +257,8 @@ module dfe_registers (
     assign table_wdata = {held_wdata, table_low};
 
     wire table_low_write  = do_write & sel_tlo;
-    wire table_fill       = table_wait & table_rdata_valid;
+    wire table_fill       = read_wait & table_rdata_valid;
+    wire write_landed     = write_wait[1];
     wire table_words_load = table_low_write | table_fill;
     wire table_words_clk;
 
@@ -300,7 +303,8 @@ module dfe_registers (
             read_value = {sequences_lost, sequences_trained};
     end
 
-    // Answer a request, through the table for a low word read
+    // Answer a table low read once the word is back, and a table high write one cycle after the macro took it,
+    // so that a core reset can never drop a write that APB saw complete
     always @(*) begin
         answer_load       = 1'b0;
         answer_rdata_next = 32'd0;
@@ -308,7 +312,7 @@ module dfe_registers (
         if (refuse) begin
             answer_load       = 1'b1;
             answer_error_next = 1'b1;
-        end else if (perform && !(do_read && sel_tlo)) begin
+        end else if (perform && !(do_read && sel_tlo) && !(do_write && sel_thi)) begin
             answer_load       = 1'b1;
             answer_error_next = held_write ? write_error : read_error;
             if (do_read)
@@ -316,13 +320,16 @@ module dfe_registers (
         end else if (table_fill) begin
             answer_load       = 1'b1;
             answer_rdata_next = table_rdata[31:0];
+        end else if (write_landed) begin
+            answer_load       = 1'b1;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ack         <= 1'b0;
-            table_wait  <= 1'b0;
+            read_wait   <= 1'b0;
+            write_wait  <= 2'd0;
             table_read  <= 1'b0;
             table_write <= 1'b0;
             table_step  <= 1'b0;
@@ -330,10 +337,11 @@ module dfe_registers (
             table_read  <= do_read & sel_tlo;
             table_write <= do_write & sel_thi;
             table_step  <= (do_write | do_read) & sel_thi;
+            write_wait  <= {write_wait[0], table_write};
             if (do_read && sel_tlo)
-                table_wait <= 1'b1;
+                read_wait <= 1'b1;
             else if (table_fill)
-                table_wait <= 1'b0;
+                read_wait <= 1'b0;
             if (answer_load)
                 ack <= 1'b1;
             else if (!req_seen)
