@@ -171,9 +171,31 @@ proc finish_stage {stage {placed 1}} {
 
     # Check constraints
     tee -file $report_dir/$stage.setup_check.rpt {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
-    tee -variable ::setup_log -quiet {check_setup -unconstrained_endpoints}
-    if {[regexp {(\d+) unconstrained endpoint} $::setup_log -> count] && $count > 0} {
-        lappend faults "$count unconstrained endpoints"
+
+    # An input port that drives nothing is listed too, and is not counted as an endpoint
+    tee -variable ::setup_log -quiet {check_setup -verbose -unconstrained_endpoints}
+    set listed 0
+    set unused 0
+    set unconstrained 0
+    foreach line [split $::setup_log "\n"] {
+        if {[regexp {(\d+) unconstrained endpoint} $line -> count]} {
+            set listed $count
+            continue
+        }
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+            puts "unused input port, not counted as an endpoint: $name"
+            incr unused
+        } else {
+            incr unconstrained
+        }
+    }
+    if {$unconstrained > 0 || $listed > $unused + $unconstrained} {
+        lappend faults "[expr {$listed - $unused}] unconstrained endpoints"
     }
 
     # Report timing at the slow corner
@@ -184,6 +206,12 @@ proc finish_stage {stage {placed 1}} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set summary [open $report_dir/$stage.summary.rpt w]
     puts $summary "worst setup slack (slow): [format %.3f $worst] ns"
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        tee -file $report_dir/$stage.hold.rpt {report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -format full -digits 3}
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        puts $summary "worst hold slack (all corners): [format %.3f $hold] ns"
+        puts "$stage: worst hold slack [format %.3f $hold] ns"
+    }
     close $summary
     puts "$stage: worst setup slack at slow [format %.3f $worst] ns"
 

@@ -99,7 +99,12 @@ set layer_adjustments   {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.
 
 # Clock tree
 set cts_max_fanout      8
-set cts_buffer          sg13g2_buf_8
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer     sg13g2_buf_16
+set cts_cluster_diameter 100
+set cts_max_skew        0.25
+set cts_setup_margin    0.0
+set cts_hold_margin     0.1
 
 # Take trial overrides from a file of the same form
 if {[info exists ::env(FLOW_SETTINGS_EXTRA)]} {
