@@ -1,8 +1,9 @@
 // Tap interpolator
-// The bank layout alone fixes the rows of each half, so FB_TAPS is taken for a uniform instance only
-/* verilator lint_off UNUSEDPARAM */
 module dfe_interpolator #(
+    // The bank layout alone fixes the rows of each half, so FB_TAPS only keeps the instances alike
+    /* verilator lint_off UNUSEDPARAM */
     parameter FB_TAPS = 96
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  wire         clk,
     input  wire         rst_n,
@@ -47,8 +48,6 @@ module dfe_interpolator #(
     output reg          update_load,
     output reg  [119:0] update_values
 );
-
-    /* verilator lint_on UNUSEDPARAM */
 
     localparam [1:0] ACTION_HOLD = 2'd0;
     localparam [1:0] ACTION_LOAD = 2'd1;
@@ -203,7 +202,7 @@ module dfe_interpolator #(
         record_count[pending_set] <= pending_count;
     end
 
-    // mark symbols in_window a trained window
+    // mark symbols inside a trained window
     reg [1:0] in_window;
 
     always @(*) begin

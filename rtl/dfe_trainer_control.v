@@ -132,7 +132,7 @@ module dfe_trainer_control #(
 
     assign pass_go = train_go | load_go;
 
-    // work through one slot's events in the model's order
+    // work through one slot's events in order
     reg  [2:0] next_state;
     reg [10:0] next_pointer;
     reg  [1:0] next_effect_wait;
