@@ -36,6 +36,10 @@ if {$east_place_density ne ""} {
 }
 set front [expr {round($halo_pin_side * $dbu)}]
 set depth [expr {round(($halo_pin_side + $capture_strip) * $dbu)}]
+
+# Rows beside an upright pin edge stop at the wider halo, so that strip starts there
+set side_front [expr {round(max($halo_pin_side, $halo_other_sides) * $dbu)}]
+set side_depth [expr {$side_front + round($capture_strip_side * $dbu)}]
 foreach inst [$block getInsts] {
     if {$capture_density eq "" || ![[$inst getMaster] isBlock]} {
         continue
@@ -44,9 +48,47 @@ foreach inst [$block getInsts] {
     switch [pin_edge $inst] {
         N {lappend partial_blockages [add_partial_blockage [$box xMin] [expr {[$box yMax] + $front}] [$box xMax] [expr {[$box yMax] + $depth}] $capture_density]}
         S {lappend partial_blockages [add_partial_blockage [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [expr {[$box yMin] - $front}] $capture_density]}
-        E {lappend partial_blockages [add_partial_blockage [expr {[$box xMax] + $front}] [$box yMin] [expr {[$box xMax] + $depth}] [$box yMax] $capture_density]}
-        W {lappend partial_blockages [add_partial_blockage [expr {[$box xMin] - $depth}] [$box yMin] [expr {[$box xMin] - $front}] [$box yMax] $capture_density]}
+        E {lappend partial_blockages [add_partial_blockage [expr {[$box xMax] + $side_front}] [$box yMin] [expr {[$box xMax] + $side_depth}] [$box yMax] $capture_density]}
+        W {lappend partial_blockages [add_partial_blockage [expr {[$box xMin] - $side_depth}] [$box yMin] [expr {[$box xMin] - $side_front}] [$box yMax] $capture_density]}
     }
+}
+
+# Keep the read data capture flops in the strip in front of their macro's pins
+set capture_index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set flops {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match *DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+                lappend flops [$load getInst]
+            }
+        }
+    }
+    if {[llength $flops] == 0} {
+        continue
+    }
+    set box [$inst getBBox]
+    switch [pin_edge $inst] {
+        N {set strip [list [$box xMin] [expr {[$box yMax] + $front}] [$box xMax] [expr {[$box yMax] + $depth}]]}
+        S {set strip [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [expr {[$box yMin] - $front}]]}
+        E {set strip [list [expr {[$box xMax] + $side_front}] [$box yMin] [expr {[$box xMax] + $side_depth}] [$box yMax]]}
+        W {set strip [list [expr {[$box xMin] - $side_depth}] [$box yMin] [expr {[$box xMin] - $side_front}] [$box yMax]]}
+    }
+    set region [odb::dbRegion_create $block "capture_$capture_index"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$strip
+    foreach flop $flops {
+        $region addInst $flop
+    }
+    puts "[llength $flops] capture flops of [$inst getName] held in front of its pins"
+    incr capture_index
 }
 
 # Place for timing

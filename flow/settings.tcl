@@ -40,6 +40,7 @@ set table_east_margin   0.0
 set halo_pin_side       5.0
 set halo_other_sides    10.0
 set capture_strip       20.0
+set capture_strip_side  40.0
 set row_min_width       10.0
 set slit_width          20.0
 set min_channel         100.0

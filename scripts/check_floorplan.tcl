@@ -260,6 +260,52 @@ foreach blockage [$block getBlockages] {
 }
 result channel_mouths [expr {$soft_count >= [llength $channel_mouth_blockages]}] "$soft_count soft blockages, [llength $channel_mouth_blockages] in the settings"
 
+# Know flops by name, as the layout alone carries no Liberty
+set flop_pattern {^sg13g2_s?df}
+
+# Check that the read data capture flops sit in the strip in front of their macro's pins
+set far_flops 0
+set capture_count 0
+set buffered_outputs 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set edge [pin_edge $inst]
+    set reach [expr {round(($edge in {N S} ? $halo_pin_side + $capture_strip + $row_height : max($halo_pin_side, $halo_other_sides) + $capture_strip_side + $site_width) * $dbu)}]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match *DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set direct 0
+        foreach load [$net getITerms] {
+            set flop [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || ![regexp $flop_pattern [[$flop getMaster] getName]]} {
+                continue
+            }
+            set direct 1
+            incr capture_count
+            set flop_box [$flop getBBox]
+            switch $edge {
+                N {set distance [expr {[$flop_box yMax] - [$box yMax]}]}
+                S {set distance [expr {[$box yMin] - [$flop_box yMin]}]}
+                E {set distance [expr {[$flop_box xMax] - [$box xMax]}]}
+                W {set distance [expr {[$box xMin] - [$flop_box xMin]}]}
+            }
+            if {$distance > $reach || $distance < 0} {
+                incr far_flops
+                if {$far_flops <= 3} {
+                    puts [format "        %s lies %.1f um from the pins of %s" [$flop getName] [um $distance] [$inst getName]]
+                }
+            }
+        }
+        if {!$direct} {
+            incr buffered_outputs
+        }
+    }
+}
+result capture_flops [expr {$far_flops == 0 && $capture_count > 0}] \
+    "$capture_count capture flops, $far_flops outside the strip, $buffered_outputs read outputs reach their flop through a buffer"
+
 # Check utilization by the plan's definition from the synthesized netlist
 set channel [open $netlist_file]
 set netlist_area 0.0
@@ -610,8 +656,7 @@ if {[llength $core_lengths] > 0 && [tcl::mathfunc::max {*}$core_lengths] - [tcl:
 }
 set plain_flops 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && [$inst findITerm SCD] eq "NULL" && [$inst findITerm GATE] eq "NULL"} {
+    if {[regexp $flop_pattern [[$inst getMaster] getName]] && [$inst findITerm SCD] eq "NULL"} {
         incr plain_flops
     }
 }
