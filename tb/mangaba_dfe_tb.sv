@@ -38,6 +38,7 @@ module mangaba_dfe_tb;
     logic pclk = 1'b0;
 
     string test_name = "workload";
+    string case_root = "tests/cases";
 
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -56,8 +57,8 @@ module mangaba_dfe_tb;
     end
 
     // Pins
-    logic        rst_n = 1'b0;
-    logic        presetn = 1'b0;
+    logic        rst_n;
+    logic        presetn;
 
     logic        in_valid = 1'b0;
     logic [9:0]  in_symbol = '0;
@@ -161,7 +162,6 @@ module mangaba_dfe_tb;
     logic [15:0] case_expected  [0:MAX_SYMBOLS-1];
 
     string case_name = "";
-    string case_root = "tests/cases";
     int    case_seg_length;
     int    case_inputs;
     int    case_outputs;
@@ -430,7 +430,9 @@ module mangaba_dfe_tb;
         seg_length_register = 832;
     endtask
 
+    // Assert both resets after time 0, so that the asynchronous resets see an edge
     task automatic initial_reset();
+        #0.1;
         rst_n = 1'b0;
         presetn = 1'b0;
         repeat (5) pclk_step();
@@ -609,8 +611,8 @@ module mangaba_dfe_tb;
         real cycles_per_symbol;
         int symbols;
 
-        // Keep the run inside the bench's time budget unless asked for the whole case
-        symbols = 30000;
+        // Run two groups by default, inside the time budget of the runs, or the whole case with +symbols
+        symbols = 64000;
         void'($value$plusargs("symbols=%d", symbols));
         run_case_prefix("in_service", symbols);
         if (out_count > 1) begin
