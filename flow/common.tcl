@@ -204,8 +204,13 @@ proc finish_stage {stage {placed 1}} {
     }
     tee -file $report_dir/$stage.timing.rpt {report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -format full -fields {slew capacitance fanout} -digits 3}
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    tee -file $report_dir/$stage.limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set limit_misses [llength [regexp -all -inline {VIOLATED} [read [set channel [open $report_dir/$stage.limits.rpt]]]]]
+    close $channel
     set summary [open $report_dir/$stage.summary.rpt w]
     puts $summary "worst setup slack (slow): [format %.3f $worst] ns"
+    puts $summary "slew, capacitance and fanout misses: $limit_misses"
+    puts "$stage: $limit_misses slew, capacitance and fanout misses"
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         tee -file $report_dir/$stage.hold.rpt {report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -format full -digits 3}
         set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]

@@ -17,7 +17,11 @@ repair_timing -setup -setup_margin $placement_setup_margin
 detailed_placement -max_displacement $max_displacement
 improve_placement
 optimize_mirroring
-detailed_placement
+
+# Repair the slews that the moves left, and legalize again
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $max_displacement
 
 finish_stage 7_dpl
 

@@ -100,7 +100,115 @@ foreach blockage $partial_blockages {
     }
 }
 
-# Buffer the high-fanout nets, scan enable among them
+# Build the scan enable tree from the placed pins, eight loads a buffer
+# Each level groups the loads along upright columns and puts a buffer at the middle of each group.
+proc group_loads {loads band} {
+    set keyed {}
+    foreach load $loads {
+        lassign $load item x y
+        set column [expr {int($x / $band)}]
+        lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $load]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    return $ordered
+}
+# Take out the buffers that placement put on scan enable, so that the tree is built once
+proc tree_loads {net inversions repeaters} {
+    upvar $repeaters found
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+            lappend found $inst
+            set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+            set step [string match *inv* $master]
+            if {[$output getNet] ne "NULL"} {
+                set loads [concat $loads [tree_loads [$output getNet] [expr {$inversions + $step}] found]]
+            }
+        } else {
+            if {$inversions % 2} {
+                error "scan enable reaches [$inst getName] inverted"
+            }
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+set db [ord::get_db]
+set enable_net [[$block findBTerm scan_en] getNet]
+set repeaters {}
+set pins [tree_loads $enable_net 0 repeaters]
+foreach inst $repeaters {
+    set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+    set net [$output getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan enable: [llength $repeaters] placement buffers taken out, [llength $pins] loads"
+set loads {}
+foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $enable_net
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set level 0
+set tree_cells {}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+while {[llength $loads] > $scan_enable_max_fanout} {
+    set band [expr {max(2 * $row_height * $dbu, sqrt($core_area * $scan_enable_max_fanout / [llength $loads]))}]
+    set ordered [group_loads $loads $band]
+    set next {}
+    for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_max_fanout} {
+        set group [lrange $ordered $first [expr {$first + $scan_enable_max_fanout - 1}]]
+        set name "scan_enable_${level}_[llength $next]"
+        set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
+        set buffer [odb::dbInst_create $block $master $name]
+        lappend tree_cells $name
+        set net [odb::dbNet_create $block "${name}_net"]
+        [$buffer findITerm X] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+    }
+    puts "scan enable level $level: [llength $next] buffers for [llength $loads] loads"
+    set loads $next
+    incr level
+}
+foreach load $loads {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $enable_net
+}
+connect_supplies
+
+# Keep the tree as built, because timing repair would otherwise chain it through rebuffers
+foreach name $tree_cells {
+    set_dont_touch [get_cells $name]
+    set_dont_touch [get_nets ${name}_net]
+}
+
+# Buffer the other high-fanout nets
 estimate_parasitics -placement
 repair_design
 

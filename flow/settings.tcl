@@ -80,6 +80,8 @@ set scan_band_width     30.0
 set sync_first_stage_pattern {sync[^.]*\.meta}
 set scan_output_buffer  sg13g2_buf_2
 set scan_enable_max_fanout 8
+set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_enable_max_depth 8
 
 # Global placement
 set place_density       0.60

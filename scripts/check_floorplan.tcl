@@ -679,10 +679,34 @@ foreach inst [$block getInsts] {
         incr enable_faults
     }
 }
-set root_net [[$block findBTerm scan_en] getNet]
-set root_loads [expr {$root_net eq "NULL" ? 0 : [llength [$root_net getITerms]]}]
-result scan_enable [expr {$enable_faults == 0 && $enable_pins > 0 && $root_loads <= $scan_enable_max_fanout}] \
-    "$enable_pins scan enable pins, $enable_faults not fed from scan_en, $root_loads loads on the port net"
+set tree_depth 0
+set tree_fanout 0
+set level_nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $level_nets] > 0 && $tree_depth <= 64} {
+    incr tree_depth
+    set next {}
+    foreach net $level_nets {
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+                lappend next [$output getNet]
+            }
+        }
+        set tree_fanout [expr {max($tree_fanout, $loads)}]
+    }
+    set level_nets $next
+}
+result scan_enable [expr {$enable_faults == 0 && $enable_pins > 0 && $tree_fanout <= $scan_enable_max_fanout && $tree_depth <= $scan_enable_max_depth}] \
+    "$enable_pins scan enable pins, $enable_faults not fed from scan_en, tree of $tree_depth levels with up to $tree_fanout loads a net"
 
 if {$failures > 0} {
     puts "check_floorplan: FAIL, $failures checks failed"
