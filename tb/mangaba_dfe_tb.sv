@@ -1445,10 +1445,25 @@ module mangaba_dfe_tb;
         apb_expect(ADDR_SEG_LENGTH, 32'd32, "settings: SEG_LENGTH read back while running");
         apb_expect(ADDR_TRAIN_STEP, 32'd11, "settings: TRAIN_STEP read back while running");
         seg_length_register = 32;
-        drive_symbols(24 * 64 + 400, 24 * 64 + 1400);
-        wait_outputs(1400);
-        stop_datapath();
-        $display("tb: settings written while running left %0d outputs unchanged", out_count);
+
+        // Clear run with symbols in flight, and expect no output once the write has ended
+        fork
+            drive_symbols(24 * 64 + 400, 24 * 64 + 1400);
+            begin
+                while (out_count < 900)
+                    clk_step();
+                datapath_run = 1'b0;
+                apb_write(ADDR_CTRL, 32'd2);
+                compare_stop_cycle = cycle;
+                compare_stopping = 1'b1;
+                traffic_abort = 1'b1;
+            end
+        join
+        traffic_abort = 1'b0;
+        if (out_count < 900)
+            fail("settings: outputs stopped before run was cleared");
+        repeat (PIPELINE_CYCLES + 20) clk_step();
+        $display("tb: settings written while running left %0d outputs unchanged, run cleared in mid-traffic", out_count);
 
         // The next start uses them, so the case runs without its register writes
         load_case("flags_spacing");
