@@ -110,7 +110,7 @@ proc connect_supplies {} {
 }
 
 # Run the stage checks, write the reports and fail on a fault
-proc finish_stage {stage {placed 1}} {
+proc finish_stage {stage {placed 1} {parasitics placement}} {
     global build_dir report_dir
     set faults {}
     set block [ord::get_db_block]
@@ -200,7 +200,7 @@ proc finish_stage {stage {placed 1}} {
 
     # Report timing at the slow corner
     if {$placed} {
-        estimate_parasitics -placement
+        estimate_parasitics -$parasitics
     }
     tee -file $report_dir/$stage.timing.rpt {report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -format full -fields {slew capacitance fanout} -digits 3}
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]

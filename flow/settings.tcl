@@ -96,6 +96,9 @@ set max_displacement    {200 40}
 set placement_setup_margin 0.0
 
 # Routing
+set route_setup_margin  0.0
+set route_iterations    64
+set route_time_limit    0
 set signal_layers       Metal1-Metal5
 set clock_layers        Metal2-Metal5
 set layer_adjustments   {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
