@@ -2,44 +2,35 @@
 # Equivalence of a netlist with the RTL
 set -euo pipefail
 
-if [ $# -ne 2 ]; then
-    echo "usage: tools/equiv.sh NETLIST WORK_DIR" >&2
+if [ $# -ne 3 ]; then
+    echo "usage: tools/equiv.sh BUILD_DIR NETLIST WORK_DIR" >&2
     exit 2
 fi
-netlist=$1
-design_json=${DESIGN_JSON:-design.json}
+synth_netlist=$1/1_synth.v
+reference=$1/1_synth_ref.v
+netlist=$2
 top=${DESIGN:-mangaba_dfe}
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL:-1800}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # Run in the real folder with the inputs one level below, as eqcheck refuses links and its own folder
-mkdir -p "$2"
-work=$(realpath "$2")
-rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
-mkdir -p "$work/in"
+mkdir -p "$3"
+work=$(realpath "$3")
+rm -rf "$work/rtl" "$work/layout"
+mkdir -p "$work/rtl/in" "$work/layout/in"
 
 # List the libraries, SRAM macros last
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
     libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
+lib_list=$(printf "'%s', " "${libs[@]}")
+lib_list="[${lib_list%, }]"
 
-# Read the RTL file list
-mapfile -t rtl_files < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")
-echo "equiv: ${#rtl_files[@]} RTL files, netlist $netlist"
-
-# Write the reference without the scan outputs, which the RTL ties low
-lib_words=()
-for lib in "${libs[@]}"; do
-    lib_words+=(--lib "$lib")
-done
-gatesyn ref --top "$top" "${lib_words[@]}" --remove-port scan_out --threads "$threads" \
-    --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${rtl_files[@]}"
-echo "equiv: reference written"
-
-# Copy the netlist with scan_out turned into an inner wire
-python3 - "$netlist" "$work/in/net.v" "$top" <<'PYTHON'
+# Copy a netlist with scan_out turned into an inner wire, since the RTL ties it low
+strip_scan_out() {
+    python3 - "$1" "$2" "$top" <<'PYTHON'
 import re, sys
 source, target, top = sys.argv[1:]
 text = open(source).read()
@@ -51,34 +42,67 @@ kept = [p for p in ports if p.strip("\\ ") != "scan_out"]
 if len(kept) != len(ports) - 1:
     sys.exit(f"equiv: scan_out is not a port of {top} in {source}")
 text = text[:head.start(1)] + ", ".join(kept) + text[head.end(1):]
-text, count = re.subn(r"\boutput(\s+\[\d+:\d+\])?\s+scan_out\s*;", r"wire\1 scan_out;", text)
+declaration = r"\boutput(\s+\[\d+:\d+\])?\s+scan_out\s*;"
+wired = re.search(r"\bwire(\s+\[\d+:\d+\])?\s+scan_out\s*;", text)
+text, count = re.subn(declaration, "" if wired else r"wire\1 scan_out;", text)
 if count != 1:
-    sys.exit(f"equiv: found {count} declarations of scan_out in {source}")
+    sys.exit(f"equiv: found {count} output declarations of scan_out in {source}")
 open(target, "w").write(text)
 PYTHON
+}
+
+# Run one job, passing only on exit 0
+prove() {
+    local folder=$1 title=$2 status
+    set +e
+    (cd "$folder" && eqcheck --config job.yaml)
+    status=$?
+    set -e
+    case $status in
+        0) echo "equiv: PASS, $title" ;;
+        1) echo "equiv: FAIL, $title: the designs differ (see $folder/report.json)" ;;
+        2) echo "equiv: FAIL, $title: no answer within the budget (see $folder/report.json)" ;;
+        *) echo "equiv: FAIL, $title: eqcheck could not run (exit $status)" ;;
+    esac
+    return $status
+}
+
+# Take the reference that synthesis wrote from the sources it read, without the scan outputs
+for file in "$synth_netlist" "$reference" "$reference.boxes" "$1/1_synth_ref.findings"; do
+    if [ ! -s "$file" ]; then
+        echo "equiv: FAIL, missing $file"
+        exit 5
+    fi
+done
+echo "equiv: reference $reference, synthesized $synth_netlist, placed $netlist"
+strip_scan_out "$reference" "$work/rtl/in/ref.v"
+cp "$reference.boxes" "$work/rtl/in/ref.v.boxes"
+cp "$1/1_synth_ref.findings" "$work/rtl/in/ref.findings"
+strip_scan_out "$synth_netlist" "$work/rtl/in/net.v"
 
 # Let an x of the RTL take any value where the reference holds one
 golden_x=free
-if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/rtl/in/ref.findings"; then
     golden_x=dont_care
     echo "equiv: the RTL leaves values open, so its x may take any value:"
-    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings" | sed 's/^/    /'
+    grep -E '^(x|undriven|full_case|parallel_case) ' "$work/rtl/in/ref.findings" | sed 's/^/    /'
 fi
 
-# Write the job
+# Guide the first proof by the stages of synthesis
 hints=""
 if [ -n "${EQUIV_HINTS:-}" ]; then
-    cp -r "$EQUIV_HINTS" "$work/in/stages"
+    cp -r "$EQUIV_HINTS" "$work/rtl/in/stages"
     hints="hints: ['in/stages']"
 fi
-lib_list=$(printf "'%s', " "${libs[@]}")
-cat > "$work/job.yaml" <<JOB
+
+# Prove the synthesized netlist against the RTL
+cat > "$work/rtl/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
-liberty_files: [${lib_list%, }]
+liberty_files: $lib_list
 mode: replace
 golden_x: $golden_x
 coarse_cells: true
@@ -91,17 +115,29 @@ report_json: report.json
 log_file: eqcheck.log
 $hints
 JOB
+prove "$work/rtl" "$synth_netlist equals the RTL"
 
-# Prove, passing only on exit 0
-cd "$work"
-set +e
-eqcheck --config job.yaml
-status=$?
-set -e
-case $status in
-    0) echo "equiv: PASS, $netlist equals the RTL" ;;
-    1) echo "equiv: FAIL, $netlist differs from the RTL (see $work/report.json)" ;;
-    2) echo "equiv: FAIL, no answer within the budget" ;;
-    *) echo "equiv: FAIL, eqcheck could not run (exit $status)" ;;
-esac
-exit $status
+# Prove the placed netlist against the synthesized one, register by register. The placed
+# netlist alone gives the checker no relation to the RTL's registers, so the two proofs are chained.
+if [ "$(realpath "$netlist")" = "$(realpath "$synth_netlist")" ]; then
+    exit 0
+fi
+strip_scan_out "$synth_netlist" "$work/layout/in/golden.v"
+strip_scan_out "$netlist" "$work/layout/in/net.v"
+cat > "$work/layout/job.yaml" <<JOB
+input_paths:
+  - ['in/golden.v']
+  - ['in/net.v']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: $lib_list
+registers: paired
+clock: [clk, pclk]
+control_rule: off
+constants: {scan_en: 0}
+threads: $threads
+budget_wall_s: $wall
+report_json: report.json
+log_file: eqcheck.log
+JOB
+prove "$work/layout" "$netlist equals $synth_netlist"

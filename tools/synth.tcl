@@ -4,6 +4,7 @@ set build_dir $::env(BUILD_DIR)
 set top $::env(DESIGN)
 set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
 set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
+file delete -force $build_dir/synth_stages
 file mkdir $build_dir/reports $build_dir/synth_stages
 
 # Take a list of strings from a top-level key of a JSON file
@@ -78,6 +79,9 @@ set_dont_touch $clock_gates
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort high -stages $build_dir/synth_stages
+
+# Write the reference for the equivalence proof from the sources that synthesis read
+write_reference -findings $build_dir/1_synth_ref.findings $build_dir/1_synth_ref.v
 
 # Write the reports
 report_results > $build_dir/reports/synth_results.rpt
