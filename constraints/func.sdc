@@ -17,4 +17,8 @@ set_case_analysis 0 [get_ports scan_mode]
 # sets FLOW_SCAN_FREE to leave it free, so that the shift paths get hold repair too.
 if {![info exists ::env(FLOW_SCAN_FREE)]} { set_case_analysis 0 [get_ports scan_en] }
 
+# Budget the scan ports like the memory test port, since the shift budget of 10 ns would leave the
+# chain ends no time at the functional period
+set scan_budget 5.0
+
 source [file join [file dirname [info script]] ports.sdc]

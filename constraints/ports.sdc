@@ -49,18 +49,18 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports mbist_rdata[*]]
 # Scan chains 0 to 6 on clk, chain 7 on pclk
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_edge -max 10.0 $core_scan_inputs
+set_input_delay {*}$core_edge -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_edge -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_edge -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_edge -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_edge -min 0.0 $core_scan_outputs
-set_input_delay {*}$apb_edge -max 10.0 [get_ports scan_in[7]]
+set_input_delay {*}$apb_edge -max $scan_budget [get_ports scan_in[7]]
 set_input_delay {*}$apb_edge -min 0.0 [get_ports scan_in[7]]
-set_output_delay {*}$apb_edge -max 10.0 [get_ports scan_out[7]]
+set_output_delay {*}$apb_edge -max $scan_budget [get_ports scan_out[7]]
 set_output_delay {*}$apb_edge -min 0.0 [get_ports scan_out[7]]
 
 # Scan enable while the flow leaves it free
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
-    set_input_delay {*}$core_edge -max 10.0 [get_ports scan_en]
+    set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 }
 

@@ -16,4 +16,7 @@ set_case_analysis 1 [get_ports scan_mode]
 # Hold scan_en high because this mode times the shift only, not the capture cycle.
 set_case_analysis 1 [get_ports scan_en]
 
+# Scan port budget
+set scan_budget 10.0
+
 source [file join [file dirname [info script]] ports.sdc]

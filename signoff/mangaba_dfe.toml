@@ -24,12 +24,12 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = ["clk", "pclk", "rst_n", "presetn", "scan_en", "scan_mode"]
 driver = "sg13g2_buf_4"
 
-# Scan data in functional mode, at the budget of the shift mode
+# Scan data in functional mode, at the budget of the memory test port
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
