@@ -27,10 +27,10 @@ all: gds
 $(STAMPS)/synth: FORCE
 	@scripts/content_stamp $@ --text "$(SYNTH_RUN)" $(SYNTH_INPUTS) $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES)
 
-$(BUILD)/1_synth.v $(BUILD)/1_synth.sdc &: $(STAMPS)/synth
+$(BUILD)/1_synth.v $(BUILD)/1_synth.sdc $(BUILD)/1_synth_ref.v &: $(STAMPS)/synth
 	mkdir -p $(BUILD)/logs
 	time $(SYNTH_RUN) 2>&1 | tee $(BUILD)/logs/1_synth.log
-	test -s $(BUILD)/1_synth.v -a -s $(BUILD)/1_synth.sdc
+	test -s $(BUILD)/1_synth.v -a -s $(BUILD)/1_synth.sdc -a -s $(BUILD)/1_synth_ref.v
 
 synth: $(BUILD)/1_synth.v
 
@@ -91,8 +91,8 @@ $(BUILD)/7_dpl.v: $(BUILD)/7_dpl.odb
 ci-flow: $(BUILD)/7_dpl.def $(BUILD)/7_dpl.v
 
 # Prove the placed netlist equal to the RTL
-equiv: $(BUILD)/7_dpl.v
-	time $(EQUIV_RUN) $< $(BUILD)/equiv 2>&1 | tee $(BUILD)/logs/equiv.log
+equiv: $(BUILD)/1_synth_ref.v $(BUILD)/7_dpl.v
+	time $(EQUIV_RUN) $(BUILD)/7_dpl.v $(BUILD)/equiv 2>&1 | tee $(BUILD)/logs/equiv.log
 
 # Constraints and taps on the placed design
 early: $(BUILD)/7_dpl.def
@@ -114,28 +114,29 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	time signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
 
 # Run every part of the test, the testbench group beside the layout group, and count them.
-# A part whose input failed is counted as failed without running.
+# The first part of a group makes the input of the others, which count as failed without it.
 TEST_GROUPS := "bench mutants" "ci-flow equiv early check-floorplan"
 TEST_PARTS := bench mutants ci-flow equiv early check-floorplan
 test:
 	@mkdir -p $(BUILD)/logs
+	rm -f $(BUILD)/logs/test_*.status
 	run_group() {
-	  local previous=passed
+	  local first=
 	  for part in $$1; do
-	    if [ $$previous != passed ]; then
-	      echo "test: $$part FAILED, not run because an earlier part of its group failed"
+	    if [ -n "$$first" ] && [ $$first != passed ]; then
+	      echo "test: $$part FAILED, not run because its input failed"
 	      echo failed > $(BUILD)/logs/test_$$part.status
 	      continue
 	    fi
-	    local start=$$(date +%s)
+	    local start=$$(date +%s) verdict=failed
 	    if $(MAKE) --no-print-directory $$part > $(BUILD)/logs/test_$$part.log 2>&1; then
-	      previous=passed
+	      verdict=passed
 	    else
-	      previous=failed
 	      tail -n 20 $(BUILD)/logs/test_$$part.log | sed "s/^/  $$part: /"
 	    fi
-	    echo $$previous > $(BUILD)/logs/test_$$part.status
-	    echo "test: $$part $$previous in $$(( $$(date +%s) - start )) s"
+	    first=$${first:-$$verdict}
+	    echo $$verdict > $(BUILD)/logs/test_$$part.status
+	    echo "test: $$part $$verdict in $$(( $$(date +%s) - start )) s"
 	  done
 	}
 	for group in $(TEST_GROUPS); do
