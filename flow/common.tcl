@@ -199,7 +199,9 @@ proc finish_stage {stage {placed 1} {parasitics placement}} {
     }
 
     # Report timing at the slow corner
-    if {$placed} {
+    if {$parasitics eq "extraction"} {
+        extract_parasitics -ext_model_file $::rc_rules -for_timing
+    } elseif {$placed} {
         estimate_parasitics -$parasitics
     }
     tee -file $report_dir/$stage.timing.rpt {report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -format full -fields {slew capacitance fanout} -digits 3}

@@ -103,6 +103,9 @@ set signal_layers       Metal1-Metal5
 set clock_layers        Metal2-Metal5
 set layer_adjustments   {Metal1 0.5 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# Extraction rules of the open flow's platform, read where they lie
+set rc_rules            $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
 # Clock tree
 set cts_max_fanout      8
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -111,6 +114,15 @@ set cts_cluster_diameter 100
 set cts_max_skew        0.25
 set cts_setup_margin    0.0
 set cts_hold_margin     0.1
+
+# Fill
+# Fill cells only, because the kit's decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final views
+set stdcell_gds   $kit_dir/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds_dir $kit_dir/sg13g2_sram/gds
+set layer_map     $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 # Take trial overrides from a file of the same form
 if {[info exists ::env(FLOW_SETTINGS_EXTRA)]} {
