@@ -932,6 +932,23 @@ module mangaba_dfe_tb;
         core_reset_pulse(clk_period * 3.0);
         wait_core_up();
         check_reset_values("apb_core_reset: after the sweeps");
+
+        // Check that scan mode passes both resets straight through
+        scan_mode = 1'b1;
+        repeat (4) pclk_step();
+        apb_expect(ADDR_ID, ID_VALUE, "apb_core_reset: ID in scan mode");
+        rst_n = 1'b0;
+        repeat (3) pclk_step();
+        apb_transfer(1'b0, ADDR_ID, 32'd0, 1'b0);
+        if (apb_aborted || !apb_error)
+            fail("apb_core_reset: read with rst_n low in scan mode ended without pslverr");
+        rst_n = 1'b1;
+        wait_core_up();
+        apb_write(ADDR_TRACK_STEP, 32'd6);
+        apb_expect(ADDR_TRACK_STEP, 32'd6, "apb_core_reset: TRACK_STEP in scan mode");
+        scan_mode = 1'b0;
+        repeat (4) pclk_step();
+        apb_expect(ADDR_TRACK_STEP, 32'd6, "apb_core_reset: TRACK_STEP after scan mode");
     endtask
 
     // table: loading, read-back and the access rules
