@@ -13,8 +13,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 # Hold the reset bypass off because scan_mode is strapped low in functional use.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Hold the scan enable low because the tester drives it only while shifting. The layout flow
-# sets FLOW_SCAN_FREE to leave it free, so that the shift paths get hold repair too.
+# Hold the scan enable low because the tester drives it only while shifting. A layout stage can set
+# FLOW_SCAN_FREE to leave it free, so that the shift paths get hold repair too.
 if {![info exists ::env(FLOW_SCAN_FREE)]} { set_case_analysis 0 [get_ports scan_en] }
 
 # Budget the scan ports like the memory test port, since the shift budget of 10 ns would leave the
