@@ -13,7 +13,7 @@ registers seen from outside, with their reset and collision rules, are in the do
 Mangaba-DFE interface. The reference model (``model/dfe_model.py``) implements
 every rule below at the level of one slot, and it is the arbiter wherever the RTL and this text
 seem to differ. ``FB_TAPS`` is a parameter of the top level and of every unit that depends on it,
-default 96, legal 72 to 104.
+72 in this design (chosen after trial synthesis), legal 72 to 104.
 
 
 Number formats and arithmetic
@@ -885,9 +885,9 @@ Updates happen only when ``count > FB_TAPS``. Some maximum counts at ``f = 0``:
 
 The model check (``make -C model test``) runs the largest legal count at segment lengths 12 to
 1,024 and three first-symbol positions each, and every estimate takes effect at least 25 slots
-before its bracket is decided. At segment lengths below about 50 no sequence can be long enough
+before its bracket is decided. At segment lengths below 37 no sequence can be long enough
 to update a tap with
-``FB_TAPS`` 96, and at 6 the table must be empty (a first header with count 0), so such lengths
+``FB_TAPS`` 72, and at 6 the table must be empty (a first header with count 0), so such lengths
 run with held taps. A table that breaks these limits cannot hang the block, but
 its estimates and the time they become valid are not specified.
 

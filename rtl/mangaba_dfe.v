@@ -1,7 +1,7 @@
 // Mangaba-DFE channel equalizer
 
 module mangaba_dfe #(
-    parameter FB_TAPS = 96
+    parameter FB_TAPS = 72
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -20,7 +20,7 @@ module mangaba_dfe_tb;
     localparam logic [31:0] STATUS_RESET = 32'h0000_0010;
 
     // The top stands with its default parameter, which the cases name
-    localparam int DUT_FB_TAPS = 96;
+    localparam int DUT_FB_TAPS = 72;
 
     localparam int PIPELINE_CYCLES = 16;
     localparam int SLOT_CYCLES     = 9;
