@@ -60,8 +60,8 @@ $(eval $(call layout_stage,fill,11_fill,10_drt.odb))
 
 # Final views
 $(STAMPS)/12_final: FORCE $(BUILD)/11_fill.odb $(BUILD)/1_synth.sdc
-	@scripts/content_stamp $@ --text "$(PNR_RUN)" flow/final.tcl $(FLOW_SHARED) $(SDC_FILES) $(BUILD)/1_synth.sdc \
-		$(BUILD)/11_fill.odb
+	@scripts/content_stamp $@ --text "$(PNR_RUN)" flow/final.tcl $(wildcard flow/merge_gds.py) $(FLOW_SHARED) \
+		$(SDC_FILES) $(BUILD)/1_synth.sdc $(BUILD)/11_fill.odb
 
 $(BUILD)/12_final.odb $(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_final.gds &: $(STAMPS)/12_final
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
