@@ -36,6 +36,13 @@ proc read_constraints {sdc_file} {
     if {[llength $misses] > 0} {
         error "unmatched constraints in $sdc_file:\n[join $misses \n]"
     }
+
+    # Drop the setup checks from scan_en where the flow leaves it free
+    # Every mode holds scan_en constant, so none of its own paths is timed at sign-off. It is freed
+    # only to time the shift paths for hold, and its functional budget can't be met at the core period.
+    if {[info exists ::env(FLOW_SCAN_FREE)]} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
     puts "constraints read: $sdc_file"
 }
 
@@ -244,4 +251,61 @@ proc finish_stage {stage {placed 1} {parasitics placement}} {
     tee -file $report_dir/$stage.timing_functional.rpt {report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -format full -fields {slew capacitance fanout} -digits 3}
     puts "$stage: worst setup slack at slow without scan ports [format %.3f $functional] ns"
     puts "$stage written"
+}
+
+# Put a buffer on each input port whose net meets other logic
+# Timing repair can take a port's buffer out, and every switching input needs one.
+proc buffer_bare_ports {buffer_cell} {
+    set block [ord::get_db_block]
+    set clock_nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_nets [[$block findBTerm [get_full_name $source]] getNet]
+        }
+    }
+    set names {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [lsearch -exact $clock_nets $net] >= 0} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            set library_cell [lindex [get_lib_cells [[[$iterm getInst] getMaster] getName]] 0]
+            if {![get_property $library_cell is_buffer]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set name [string map {[ _ ] _} [$bterm getName]]
+        insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buffer_$name -net_name port_net_$name
+        lappend names [$bterm getName]
+    }
+    puts "port buffers added: [llength $names] [lrange $names 0 19]"
+    return [llength $names]
+}
+
+# Widen the hold margin at the SRAM clock pins
+# Hold into the SRAMs needs about 0.1 ns in hand, more than the other registers, and a hold
+# uncertainty on their clock pins lets one repair keep both margins.
+proc widen_macro_hold {uncertainty} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "no SRAM clock pin found"
+    }
+    set_clock_uncertainty -hold $uncertainty [get_pins $pins]
+    puts "hold uncertainty $uncertainty ns on [llength $pins] SRAM clock pins"
 }

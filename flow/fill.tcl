@@ -22,4 +22,4 @@ if {$fill_count == 0} {
 }
 puts "11_fill: $fill_count fill cells"
 
-finish_stage 11_fill 1 global_routing
+finish_stage 11_fill 1 extraction

@@ -2,9 +2,10 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 8_cts
+set ::env(FLOW_SCAN_FREE) 1
 set ::clock_tree_built 1
-read_constraints $build_dir/1_synth.sdc
+load_stage 8_cts
+widen_macro_hold $macro_hold_uncertainty
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -13,13 +14,26 @@ foreach {layer adjustment} $layer_adjustments {
 # Route and report the congestion
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/9_grt.congestion.rpt
 
-# Repair timing on the routed estimates
+# Repair slew, capacitance and fanout on the routed estimates
+# The margins cover the step from these estimates to extracted wires.
 estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+
+# Repair timing on the routed estimates
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
+buffer_bare_ports $port_buffer
+
+# Repair the limits again, since timing repair sizes and buffers past them
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 detailed_placement -max_displacement $max_displacement
 global_route -start_incremental
 global_route -end_incremental -allow_congestion
+
+# Repair antennas with diodes
+repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
+connect_supplies
+check_antennas -report_file $report_dir/9_grt.antenna.rpt
 estimate_parasitics -global_routing
 
 finish_stage 9_grt 1 global_routing

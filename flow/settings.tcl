@@ -97,6 +97,12 @@ set placement_setup_margin 0.0
 
 # Routing
 set route_setup_margin  0.0
+set route_slew_margin   20
+set route_cap_margin    20
+set port_buffer         sg13g2_buf_4
+set antenna_diode       sg13g2_antennanp
+set antenna_ratio_margin 20
+set antenna_rounds      2
 set route_iterations    64
 set route_time_limit    0
 set signal_layers       Metal1-Metal5
@@ -110,10 +116,16 @@ set rc_rules            $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rule
 set cts_max_fanout      8
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
-set cts_cluster_diameter 100
+# Tap registers come in gated groups of 18 that span about 200 um, and a cluster of 100 um
+# splits each group over five to seven leaves. Larger clusters than 150 um leave long leaf
+# wires, whose skew on global routes then costs more hold buffers than the tree saves.
+set cts_cluster_diameter 150
+set cts_buffer_distance {}
 set cts_max_skew        0.25
 set cts_setup_margin    0.0
-set cts_hold_margin     0.1
+set cts_hold_margin     0.06
+# The SDC's hold uncertainty of 0.05 ns and 0.04 ns more, so that repair leaves 0.1 ns at the SRAM inputs
+set macro_hold_uncertainty 0.09
 
 # Fill
 # Fill cells only, because the kit's decap cells break rule M1.b.
