@@ -68,7 +68,13 @@ set include_options {}
 foreach dir $include_dirs {
     lappend include_options -include $dir
 }
-read_rtl -top $top {*}$include_options {*}$rtl_files
+# Take a feedback tap count other than the top's default, for floorplan trials
+set parameter_options {}
+if {[info exists ::env(FB_TAPS)] && $::env(FB_TAPS) ne ""} {
+    lappend parameter_options -parameter FB_TAPS=$::env(FB_TAPS)
+    puts "synth: FB_TAPS $::env(FB_TAPS)"
+}
+read_rtl -top $top {*}$include_options {*}$parameter_options {*}$rtl_files
 link_design $top
 
 # Keep the instantiated clock gates, the always-enabled ones too

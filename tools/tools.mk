@@ -5,7 +5,9 @@ SYNTH ?= gatesyn
 SYNTH_THREADS ?= 4
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_INPUTS := $(SYNTH_SCRIPT)
-SYNTH_RUN = BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) DESIGN_JSON=$(DESIGN_JSON) SDC_FILE=constraints/func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+# Feedback tap count for floorplan trials; empty takes the top's default
+FB_TAPS ?=
+SYNTH_RUN = FB_TAPS=$(FB_TAPS) BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) DESIGN_JSON=$(DESIGN_JSON) SDC_FILE=constraints/func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
 	$(SYNTH) $(SYNTH_SCRIPT)
 
 # Place and route
