@@ -20,7 +20,7 @@ FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl)
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
-	bench mutants signoff test clean FORCE
+	scan-sim xprop clock-skew pin-file grid-em checks bench mutants signoff test clean FORCE
 all: gds
 
 # Synthesis
@@ -102,6 +102,36 @@ check-floorplan: $(BUILD)/7_dpl.def $(BUILD)/1_synth.v
 	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DEF=$(BUILD)/7_dpl.def \
 		CHECK_NETLIST=$(BUILD)/1_synth.v $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
+# Project checks beside sign-off
+scan-sim: $(BUILD)/7_dpl.v
+	SIM_RUN="$(SIM_RUN)" python3 scripts/scan_sim.py --netlist $< --chains $(BUILD)/6_stitch.chains \
+		--work $(BUILD)/checks/scan_sim 2>&1 | tee $(BUILD)/logs/scan_sim.log
+
+xprop: $(BUILD)/1_synth.v
+	SIM_RUN="$(SIM_RUN)" python3 scripts/xprop.py --netlist $< --work $(BUILD)/checks/xprop 2>&1 \
+		| tee $(BUILD)/logs/xprop.log
+
+clock-skew: $(BUILD)/8_cts.odb
+	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$< CHECK_SDC=$(BUILD)/1_synth.sdc \
+		$(PNR_RUN) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew.log
+
+pin-file: $(BUILD)/12_final.def
+	python3 scripts/pin_file.py --def $< --out $(BUILD)/$(DESIGN).pins 2>&1 | tee $(BUILD)/logs/pin_file.log
+
+# Grid current density from the currents of the whole sign-off run
+grid-em: $(BUILD)/12_final.odb
+	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$< SHAPES_FILE=$(BUILD)/grid_shapes.txt \
+		$(PNR_RUN) scripts/grid_shapes.tcl 2>&1 | tee $(BUILD)/logs/grid_shapes.log
+	python3 scripts/grid_em.py --ir-dir build/signoff/$(DESIGN)/ir --shapes $(BUILD)/grid_shapes.txt \
+		--tech-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef 2>&1 | tee $(BUILD)/logs/grid_em.log
+
+# Each project check on its bad input
+checks: $(BUILD)/7_dpl.v $(BUILD)/7_dpl.def $(BUILD)/1_synth.v $(BUILD)/8_cts.odb
+	BUILD=$(BUILD) PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" CHECKS_WORK=$(BUILD)/checks/bad_inputs \
+		tests/checks/run_bad_inputs.sh 2>&1 | tee $(BUILD)/logs/checks.log
+	BUILD_DIR=$(BUILD) PNR="$(PNR_RUN)" CHECK_DEF=$(BUILD)/7_dpl.def tests/check_floorplan_rejects.sh 2>&1 \
+		| tee $(BUILD)/logs/check_floorplan_rejects.log
+
 # Testbench, coverage and mutants
 bench:
 	time signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_THREADS)
@@ -109,14 +139,20 @@ bench:
 mutants:
 	time signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_THREADS)
 
-# Full sign-off from the final views
+# Full sign-off from the final views, then the project checks. Every part runs, and the target fails if one did.
+SIGNOFF_CHECKS := scan-sim xprop clock-skew pin-file grid-em checks
 signoff: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
-	time signoff run $(CONFIG) -j $(SIGNOFF_THREADS)
+	failed=0
+	time signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || failed=1
+	for check in $(SIGNOFF_CHECKS); do
+	  if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check passed"; else echo "signoff: $$check FAILED"; failed=1; fi
+	done
+	[ $$failed -eq 0 ]
 
 # Run every part of the test, the testbench group beside the layout group, and count them.
 # The first part of a group makes the input of the others, which count as failed without it.
-TEST_GROUPS := "bench mutants" "ci-flow equiv early check-floorplan"
-TEST_PARTS := bench mutants ci-flow equiv early check-floorplan
+TEST_GROUPS := "bench mutants" "ci-flow equiv early check-floorplan scan-sim xprop"
+TEST_PARTS := bench mutants ci-flow equiv early check-floorplan scan-sim xprop
 test:
 	@mkdir -p $(BUILD)/logs
 	rm -f $(BUILD)/logs/test_*.status
