@@ -6,8 +6,12 @@ set build_dir     $::env(BUILD_DIR)
 set report_dir    $build_dir/reports
 set flow_threads  $::env(FLOW_THREADS)
 set kit_dir       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef      $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Read the technology and cell LEFs that sign-off reads, from the open flow's platform. The
+# kit's own technology LEF has a TopVia1 generate rule that the platform's lacks, and a layout
+# built with it cannot be read back by sign-off.
+set platform_lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef      $platform_lef_dir/sg13g2_tech.lef
+set cell_lef      $platform_lef_dir/sg13g2_stdcell.lef
 set buffer_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set table_master  RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_master   RM_IHPSG13_2P_256x32_c2_bm_bist
