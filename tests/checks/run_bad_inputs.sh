@@ -89,7 +89,7 @@ fi
 
 # Put one grid segment over its limit
 echo "grid-em on a current file with one Metal1 segment over its limit"
-python3 scripts/grid_em.py --ir-dir tests/checks/grid_em --shapes tests/checks/grid_em/shapes.txt --tech-lef "$tech_lef" \
+python3 scripts/grid_em.py --ir-dir tests/cases/grid_em --shapes tests/cases/grid_em/shapes.txt --tech-lef "$tech_lef" \
     > "$work/grid-em.log" 2>&1
 expect_failure grid-em $? "over  Metal1" "grid-em: FAIL, 1 segments over their current density limit"
 
