@@ -1,0 +1,62 @@
+Floorplan fit at 72 and 104 feedback taps
+=========================================
+
+The floorplan was run through the clock tree and global routing at ``FB_TAPS`` 72 (the chosen
+value) and 104, to show that the plan's macro arrangement holds both ends of the legal range
+(design review R4 to R6). The core is derived from 50% utilization of each netlist, so it grows
+with the tap count. Both runs used 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FB_TAPS``
+     - Cells
+     - Core (um)
+     - Setup slack after placement (ns)
+     - Setup slack at global route (ns)
+     - Hold at global route (ns)
+     - Gcells over capacity
+     - Tightest gcell
+   * - 72
+     - 40,752
+     - 2,580.5 x 1,277.6
+     - +1.67
+     - +1.26
+     - +0.044
+     - 6 to 7% of the die
+     - 135%, south channel (1,397, 446)
+   * - 104
+     - 44,916
+     - 2,641.0 x 1,307.9
+     - +1.56
+     - +0.67
+     - +0.041
+     - 7.3% of the die
+     - 131%, north channel (1,440, 835)
+
+The 72-tap placement holds every floorplan target of ``scripts/check_floorplan.tcl``: 49.4%
+utilization by the plan's definition, 43.2% in the east part (at most 45% wanted), channels of
+162 um, 541 read capture flops in the strips in front of their macros, eight chains of 1,175 to
+1,176 flops on ``clk`` and 90 on ``pclk``.
+
+.. image:: placement_fb72.png
+   :width: 100%
+
+The channels are the crowded part. Holding the east part at 45% local density, to leave room for
+the final revision, pushes the trainer halves and the buffer read logic into the channels at
+about 70% local density. The global router then leaves overflow in the channels near their east
+mouths, in the south one at 72 taps and in the north one at 104. A 96-tap run of the same
+scripts, with the same overflow pattern, routed in detail with no violations (the first routing
+pass, routed netlist of 43,813 cells), so the overflow is local and within what the detailed
+router clears. It is still an open point against the rule of starting detailed routing with no
+overflow. The cause is the trainer's feedforward half, which is about twice the feedback half and
+sits in the south channel.
+
+Records and limits of these runs:
+
+* The 72-tap run used the committed scripts of commit 123140c with the clock tree and global
+  route scripts still being edited in the working tree. The 104-tap run used commit 1306418, which
+  still read the kit's own technology LEF.
+* The per-region density of the 104-tap run and its floorplan check were lost when a later make
+  call rebuilt that folder at the default tap count. Only its logs of global routing remain.
+* The channel net counts against derated tracks (design review R4) were not counted.
