@@ -134,7 +134,7 @@ checks: $(BUILD)/7_dpl.v $(BUILD)/7_dpl.def $(BUILD)/1_synth.v $(BUILD)/8_cts.od
 
 # Testbench, coverage and mutants
 bench:
-	time signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_THREADS)
+	time signoff run $(CONFIG) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench -j $(SIGNOFF_THREADS)
 
 mutants:
 	time signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_THREADS)
