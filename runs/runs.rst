@@ -1,0 +1,82 @@
+Runs
+====
+
+One line per run that decided something. Slack is the worst setup slack at the slow corner with
+5% OCV and 0.3 ns uncertainty, from the flow's own timer unless the stage says sign-off. Hold is
+the worst over both corners. Area is the standard-cell area without macros. A dash means not
+reached or not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 9 9 9 12 8 9
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - synthesis, ``FB_TAPS`` 96
+     - ``synthesis_trial.rst``
+     - synthesis
+     - -1.93
+     - -310.9
+     - -
+     - -
+     - -
+     - 725,735
+   * - synthesis, ``FB_TAPS`` 72
+     - ``synthesis_trial.rst``
+     - synthesis
+     - -1.90
+     - -265.5
+     - -
+     - -
+     - -
+     - 721,836
+   * - synthesis, ``FB_TAPS`` 104
+     - ``synthesis_trial.rst``
+     - synthesis
+     - -1.72
+     - -
+     - -
+     - -
+     - -
+     - 808,244
+   * - first layout, ``FB_TAPS`` 96
+     - this table
+     - detailed route
+     - +0.81
+     - -
+     - -0.018
+     - 41,436 tracks after the tree
+     - 0 (router)
+     - 924,254 with scan
+   * - fit, ``FB_TAPS`` 72
+     - ``floorplan_fit.rst``
+     - global route
+     - +1.26
+     - -
+     - +0.044
+     - 17,214 tracks, 7% of gcells
+     - -
+     - 842,756 with scan
+   * - fit, ``FB_TAPS`` 104
+     - ``floorplan_fit.rst``
+     - global route
+     - +0.67
+     - -
+     - +0.041
+     - 21,750 tracks, 7.3% of gcells
+     - -
+     - -
+
+The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
+working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
+buffers for 9,214 sinks, 238 ps skew, about 2.2 ns insertion delay) and hold repair that added
+1,649 buffers without reaching its 0.1 ns margin. With the scan ports timed at 10 ns in the
+functional mode its worst slack read -1.8 ns on the chain ends, which led to the functional scan
+budget of 5 ns in the constraints.
