@@ -1035,8 +1035,12 @@ Output equalizer
 
 The equalizer has 4 feedforward lanes and ``ceil(FB_TAPS / 9)`` feedback lanes, each working
 through one tap per cycle. In slots with ``slot_valid`` the sample line shifts in ``slot_sample``
-in cycle 0. Lane products are summed over the slot, the lane sums are added in a tree, and the
-last stage adds ``b_1`` times the previous decision and slices in cycle 13. The decision history
+in cycle 0. Lane products are summed over the slot and are final in cycle 10. The previous
+decision, registered in cycle 13 of the slot before (cycle 4 of this one at the latest), selects
+``b_1`` times its level in cycle 10. The tree adds the lane sums and that term in cycles 11 and
+12, and the slicer registers the decision in cycle 13, so the decision loop has no path of one
+cycle. When the previous symbol is not decided yet at a feedback lane's read, that lane reads
+one place nearer the head of its decision line. The decision history
 shifts only in slots with ``slot_output``. The output pins carry the result in cycle 14.
 ``out_seg_sync`` and ``out_group_start`` are the stored flags of the decided symbol and
 ``out_training`` is ``slot_training``.
@@ -1052,7 +1056,9 @@ code 0. The trainer writes the WORK rows in the first two slots. The core reset 
 in the same state, with ``run`` low.
 
 While ``run`` is low no symbol is accepted and ``out_valid`` is low. Clearing ``run`` stops the
-datapath at once. A slot in progress is abandoned and its output is not given.
+datapath at once. A slot in progress is abandoned and its output is not given, unless ``run``
+was still high in its cycle 13, when the decision is registered. Such a slot gives its output in
+cycle 14 with ``run`` already low, because the output pins come straight from flops.
 
 
 Clocking
