@@ -167,7 +167,8 @@ Budgets are the external delays of the specification's limits, relative to the n
      - in
      - ``clk``
      - 5.0 ns
-     - write data and bit mask (the low 32 bits for the tap banks)
+     - write data and bit mask (the low 32 bits for the tap banks); a mask bit of 1 writes its
+       data bit, as at the macros' pins
    * - ``mbist_men``, ``mbist_wen``, ``mbist_ren``
      - 1 each
      - in
@@ -402,7 +403,8 @@ clock domain. ``scan_mode`` bypasses both synchronizers.
 No port accepts a transfer while the logic behind it is in reset. During ``rst_n`` the symbol
 input and the memory test port ignore their pins, and ``out_valid`` and ``mbist_rdata`` are 0.
 During ``presetn`` the APB slave completes no transfer (``pready`` stays low). During a core reset
-the APB slave answers every transfer at once with an error.
+the APB slave answers every transfer at once with an error: ``pready`` and ``pslverr`` rise
+after one wait state of the access phase.
 
 A transfer whose setup phase comes in the first cycle after a reset is released either ends with
 ``pslverr`` and no effect, or is performed completely. It is never performed wrongly or twice.
@@ -436,7 +438,9 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
      - The register takes the value at once. The datapath keeps the old value until ``run`` is
        cleared and set again, which restarts the fill, so the latency never changes within a run.
    * - Clearing ``run`` in mid-traffic
-     - The datapath stops at once. A symbol in flight gives no output. Setting ``run`` again
+     - The datapath stops at once. A symbol in flight gives no output, unless its decision was
+       registered before ``run`` fell (see the specification's section Datapath start and stop).
+       The sticky status bits keep their values. Setting ``run`` again
        restarts the datapath from its start state.
    * - Core reset during a read
      - The read data and error holding registers have no reset and are loaded only before the
