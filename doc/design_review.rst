@@ -45,28 +45,34 @@ First review
      - high
      - Tap banks turned back to back to face the buffer rows, giving two channels of about 127 um
        open at both ends; one 64-bit bus leaves each channel.
-     - Placement and global route at ``FB_TAPS`` 72, 104 and the chosen value (``runs/``)
+     - Placement and global route at ``FB_TAPS`` 72 (chosen) and 104
+       (``runs/floorplan_fit.rst``). Open: the channels still overflow at their east mouths, and
+       the net counts against derated tracks were not counted
    * - R5
      - The trainer channel needed 73% density before the tree and repair.
      - high
      - Covered by the R4 arrangement, with one trainer half in each channel.
-     - Per-region density at placement (``runs/``)
+     - Per-region density at placement (``runs/floorplan_fit.rst``): channels about 70%, east
+       part 43%
    * - R6
      - The south row left 9 to 51 um, and the channel height fell below plan with a larger netlist.
      - medium
      - The table is turned 90 degrees onto the east edge; the channels absorb the core height.
-     - Floorplan fit at ``FB_TAPS`` 72, 104 and the chosen value (``runs/``)
+     - Floorplan fit at ``FB_TAPS`` 72 and 104 (``runs/floorplan_fit.rst``)
    * - R7
      - The trainer's last writes could meet the interpolator's reads on port B of a tap bank.
      - medium
      - The interpolator reads on port A only, in the first two slots of a segment, and the bank
        schedule gives every port cycle to one user.
-     - RTL assertion that no tap-bank port has two users in a cycle, active in every bench run
+     - Assertions ``a_port_one_user``, ``b_port_one_user`` and ``row_read_while_written`` in
+       ``dfe_tap_banks``, active in every bench run
    * - R8
      - Steps were not exact (a 17-bit difference in a 16-bit field, 6 fraction bits needed).
      - medium
      - Estimates are rounded to 14 bits, so a step is 15 bits and exact with 4 fraction bits.
-     - Bench assertion that the live taps equal the next estimate after 16 steps
+     - The model asserts that the sixteenth add lands on the next estimate, in every case and in
+       ``make -C model test``. The bench cannot see the live taps, so it covers R8 through the
+       bit-exact output of ``test=short``, ``test=lost`` and ``test=workload``
    * - R9
      - The first ``FB_TAPS`` symbols of a run had no known feedback regressor.
      - medium
@@ -77,7 +83,8 @@ First review
      - medium
      - The test port sequences ``BIST_EN`` with every enable low around the change, and leaving
        BIST restarts the datapath.
-     - ``test=bist`` (entered and left in mid-traffic, assertion on the memory enables)
+     - ``test=bist`` (entered and left in mid-traffic); assertion ``bist_change_quiet`` in
+       ``dfe_test_port`` and ``no_request_in_bist`` in ``dfe_tap_banks``
    * - R11
      - Writing ``seg_length`` while running broke the latency; 1,025 and 1,024 broke the ring.
      - medium
@@ -88,7 +95,8 @@ First review
      - Per-lane clock gates needed a hold mux on every tap bit.
      - medium
      - One clock gate per tap.
-     - Clock-gate count per tap in the synthesis report (``runs/``)
+     - Synthesis at ``FB_TAPS`` 72 has 104 tap clock gates for 104 live taps
+       (``runs/synthesis_trial.rst``)
    * - R13
      - A memory-mapped table would fill the APB space.
      - low
@@ -98,7 +106,7 @@ First review
      - Two figures were wrong: the buffer read margin and the number of macro clock pins.
      - low
      - Both corrected; capture flops at the DOUT pins are a placement constraint.
-     - The timing run that measures both read margins (``runs/``)
+     - Not measured yet: the sign-off timing run of the routed block gives both read margins
 
 Second review
 -------------
