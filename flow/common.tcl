@@ -253,8 +253,12 @@ proc finish_stage {stage {placed 1} {parasitics placement}} {
     puts "$stage written"
 }
 
-# Put a buffer on each input port whose net meets other logic
-# Timing repair can take a port's buffer out, and every switching input needs one.
+# Put a buffer at each port that meets other logic
+# Timing repair can take a port's buffer out, and every switching port needs one. An input's
+# buffer takes all its loads, and an output's drives the port alone.
+proc is_buffer {inst} {
+    return [get_property [lindex [get_lib_cells [[$inst getMaster] getName]] 0] is_buffer]
+}
 proc buffer_bare_ports {buffer_cell} {
     set block [ord::get_db_block]
     set clock_nets {}
@@ -266,22 +270,36 @@ proc buffer_bare_ports {buffer_cell} {
     set names {}
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [lsearch -exact $clock_nets $net] >= 0} {
-            continue
-        }
-        set bare 0
-        foreach iterm [$net getITerms] {
-            set library_cell [lindex [get_lib_cells [[[$iterm getInst] getMaster] getName]] 0]
-            if {![get_property $library_cell is_buffer]} {
-                set bare 1
-            }
-        }
-        if {!$bare} {
+        if {$net eq "NULL" || [lsearch -exact $clock_nets $net] >= 0 || [llength [$net getITerms]] == 0} {
             continue
         }
         set name [string map {[ _ ] _} [$bterm getName]]
-        insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buffer_$name -net_name port_net_$name
-        lappend names [$bterm getName]
+        if {[$bterm getIoType] eq "INPUT"} {
+            set bare 0
+            foreach iterm [$net getITerms] {
+                if {![is_buffer [$iterm getInst]]} {
+                    set bare 1
+                }
+            }
+            if {$bare} {
+                insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name port_buffer_$name -net_name port_net_$name
+                lappend names [$bterm getName]
+            }
+        } elseif {[$bterm getIoType] eq "OUTPUT"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [is_buffer [$driver getInst]]} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$name]
+            set port_net [odb::dbNet_create $block port_net_$name]
+            $bterm connect $port_net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $port_net
+            set pin [$bterm getBBox]
+            $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            $buffer setPlacementStatus PLACED
+            lappend names [$bterm getName]
+        }
     }
     puts "port buffers added: [llength $names] [lrange $names 0 19]"
     return [llength $names]

@@ -25,10 +25,40 @@ for {set round 1} {$antenna_faults > 0 && $round <= $antenna_rounds} {incr round
     set antenna_faults [check_antennas -report_file $report_dir/10_drt.antenna.rpt]
 }
 
-# Count the router's violations, and fail on any
-set channel [open $report_dir/10_drt.drc.rpt]
-set route_faults [regexp -all -line {^\s*violation type} [read $channel]]
-close $channel
+# Repair hold, setup and limits on extracted wires, and route the changes
+# Two SRAM inputs that met hold on global routes missed it by 0.17 ns once extracted.
+widen_macro_hold $macro_hold_uncertainty
+set limit_margins [list -slew_margin $route_slew_margin -cap_margin $route_cap_margin]
+repair_routed_timing -setup_margin $route_setup_margin -hold_margin $cts_hold_margin \
+    -extract_args [list -ext_model_file $rc_rules] -route_args $route_options -design_args $limit_margins
+
+# Repair the limits with margins on extracted wires, and route the changes
+# Sign-off's slow corner found two nets up to 8% over their capacitance limit, which
+# these rules put under it.
+extract_parasitics -ext_model_file $rc_rules -for_timing
+repair_design {*}$limit_margins
+detailed_route {*}$route_options
+connect_supplies
+set antenna_faults [check_antennas -report_file $report_dir/10_drt.antenna.rpt]
+
+# Count the router's violations
+proc route_fault_count {report} {
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    return $count
+}
+set route_faults [route_fault_count $report_dir/10_drt.drc.rpt]
+
+# Mend the markers that the router left, check again, and fail on any left
+# The router can stall on a few spacing markers around one long wire, which its own
+# iterations don't clear.
+if {$route_faults > 0} {
+    puts "10_drt: $route_faults router violations, mending them"
+    finish_route
+    detailed_route -check_only -output_drc $report_dir/10_drt.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    set route_faults [route_fault_count $report_dir/10_drt.drc.rpt]
+}
 puts "10_drt: $route_faults router violations, $antenna_faults antenna faults"
 if {$route_faults > 0} {
     puts "10_drt failed: $route_faults router violations"

@@ -26,13 +26,20 @@ buffer_bare_ports $port_buffer
 
 # Repair the limits again, since timing repair sizes and buffers past them
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-detailed_placement -max_displacement $max_displacement
 global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -allow_congestion
 
 # Repair antennas with diodes
 repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin
 connect_supplies
+
+# Repair the limits that the diodes and the new routes broke
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -allow_congestion
 check_antennas -report_file $report_dir/9_grt.antenna.rpt
 estimate_parasitics -global_routing
 

@@ -124,7 +124,9 @@ set cts_root_buffer     sg13g2_buf_16
 # splits each group over five to seven leaves. Larger clusters than 150 um leave long leaf
 # wires, whose skew on global routes then costs more hold buffers than the tree saves.
 set cts_cluster_diameter 150
-set cts_buffer_distance {}
+# Top nets of the tree ran 1 to 2.5 mm without a buffer, and their routes put register leaves up
+# to 0.47 ns behind the mean. A buffer every 500 um halves that on global routes.
+set cts_buffer_distance 500
 set cts_max_skew        0.25
 set cts_setup_margin    0.0
 set cts_hold_margin     0.06
