@@ -628,6 +628,16 @@ module mangaba_dfe_tb;
     task automatic test_lost();
         run_case("group_end_lost");
         run_case("first_group");
+
+        // Start a group while the previous group's last sequence is still in its run
+        run_case("directed/group_in_run");
+
+        // Restart with the last decision not at its start value, before a bracket that loads at once.
+        // The feedback taps then weigh decision -1 from output 1 on, so a history left over from the
+        // previous run shows in the outputs.
+        if (case_expected[case_outputs - 1][12:10] == 3'd0)
+            fail($sformatf("lost: case %s ends on decision code 0, so the restart cannot show a stale history", case_name));
+        run_case("directed/early_load");
     endtask
 
     // core_reset: rst_n alone in mid-traffic, then a restart against the model
@@ -1531,7 +1541,7 @@ module mangaba_dfe_tb;
             "short":          watchdog_cycles = 200000;
             "seg6":           watchdog_cycles = 60000;
             "seg1024":        watchdog_cycles = 400000;
-            "lost":           watchdog_cycles = 300000;
+            "lost":           watchdog_cycles = 400000;
             "core_reset":     watchdog_cycles = 250000;
             "apb_reset":      watchdog_cycles = 200000;
             "apb_core_reset": watchdog_cycles = 200000;
