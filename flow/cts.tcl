@@ -12,9 +12,8 @@ foreach {layer adjustment} $layer_adjustments {
 set block [ord::get_db_block]
 
 # Take the macro clock pins off the clock nets
-# The tree builder clocks the SRAMs up to 0.95 ns ahead of the flops that capture their read
-# data, which hold repair then pays for on every read bit. They are hung on the register tree
-# once it is built.
+# The tree builder clocks the SRAMs ahead of the flops that capture their read data, which
+# hold repair then pays for on the read bits. They are hung on the register tree once it is built.
 set clock_nets {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -36,10 +35,9 @@ foreach inst [$block getInsts] {
 puts "8_cts: [dict size $macro_clock_pins] macros taken off the clock nets"
 
 # Build the clk and pclk trees within the kit's fanout limit of eight
-set distance_option [expr {$cts_buffer_distance ne "" ? [list -distance_between_buffers $cts_buffer_distance] : {}}]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_max_fanout -sink_clustering_max_diameter $cts_cluster_diameter \
-    -max_skew $cts_max_skew {*}$distance_option
+    -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
 
 # Count the loads of a net
 proc load_count {net} {
@@ -92,6 +90,7 @@ puts "8_cts: [llength $free_leaves] ungated leaf buffers with room on their pare
 # The copy hangs on the same parent net, so the macro is clocked like a register leaf, as its
 # read capture flops are. A gated leaf would gate the macro too.
 set hung 0
+set dbu [$block getDbUnitsPerMicron]
 dict for {inst iterms} $macro_clock_pins {
     set x 0
     set y 0
@@ -132,7 +131,6 @@ dict for {inst iterms} $macro_clock_pins {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr hung
-    set dbu [$block getDbUnitsPerMicron]
     puts "8_cts: [$inst getName] hung beside leaf [$chosen getName], [format %.0f [expr {double($nearest) / $dbu}]] um away"
 }
 detailed_placement -max_displacement $max_displacement
