@@ -116,3 +116,9 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a synchronizer in their own domain"
+
+# APB enable, which the slave does not need
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the slave starts each transfer from its setup phase (psel) and holds pready low until the core answers, so the access phase adds nothing that penable would tell it"
