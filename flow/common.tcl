@@ -290,6 +290,11 @@ proc buffer_bare_ports {buffer_cell} {
             if {$driver eq "NULL" || [is_buffer [$driver getInst]]} {
                 continue
             }
+            # Rename the driver's net, which still carries the port's name, because a netlist read
+            # back by name would join it to the port again and short the buffer.
+            if {[$net getName] eq [$bterm getName]} {
+                $net rename driver_net_$name
+            }
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] port_buffer_$name]
             set port_net [odb::dbNet_create $block port_net_$name]
             $bterm connect $port_net
