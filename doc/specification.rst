@@ -1223,7 +1223,7 @@ from ``tests/cases``. The testbench owns the final list of runs.
      - ``short_preecho``
      - brackets that load and step the taps, held updates, pre-echo (second review 1), R1, R9
    * - ``test=lost``
-     - ``group_end_lost``, ``first_group``
+     - ``group_end_lost``, ``first_group``, and the directed ``group_in_run`` and ``early_load``
      - a group's end, lost sequences by group end and by a misplaced sync, a missing sync, the
        first group after the start with its bracket starting from a load (R1)
    * - ``test=workload``
@@ -1233,13 +1233,11 @@ from ``tests/cases``. The testbench owns the final list of runs.
    * - ``test=seg6``, ``test=seg1024``
      - ``seg6``, ``seg1024``
      - the limits of ``seg_length`` (R11)
-   * - ``test=flags``
-     - ``flags_spacing``
-     - dropped early symbols, ``spacing_error``, ``sync_error``, a missing and a misplaced sync
    * - ``test=settings``
-     - ``short_preecho``
+     - ``short_preecho``, ``flags_spacing``
      - ``SEG_LENGTH`` and ``TRAIN_STEP`` written while running, with output and latency unchanged
-       until the next start (R11)
+       until the next start (R11); dropped early symbols, ``spacing_error``, ``sync_error``, a
+       missing and a misplaced sync
    * - ``test=table``
      - ``short_preecho``
      - table loaded and read back through its registers (R13), table access with ``run`` at 1
@@ -1268,12 +1266,16 @@ Assertions in the RTL or testbench, active in every run:
 * No tap-bank port has two users in a cycle, and no row is read on port A while port B writes it
   (R7).
 * No buffer bank and no table port has two functional requests in a cycle.
-* A load that follows an active bracket writes exactly the live value plus the step, so the live
-  taps equal the next estimate after 16 steps (R8).
+* In the model, a load that follows an active bracket writes exactly the live value plus the
+  step, so the live taps equal the next estimate after 16 steps (R8). The testbench cannot see
+  the live taps and covers R8 through the bit-exact outputs.
 * No functional memory enable is high in the cycle before, during or after a change of BIST_EN
   (R10).
 * No slot starts while a slot is in progress, and ``out_valid`` comes exactly 16 cycles after
   the ``in_valid`` of the symbol ``24 * seg_length`` later.
+
+The block is one flat level, so the sign-off timing of the block, read flat from its layout with
+the macros by their Liberty views, is its flat timing. No timing model of a lower level enters it.
 
 Flow runs and scripts cover the rest: global route without channel overflow and the density of
 each region at ``FB_TAPS`` 72, 104 and the chosen value (R4 to R6), the clock-gate count per tap
