@@ -27,9 +27,9 @@ set row_height    3.78
 # The core is sized so that the standard cells fill target_utilization of the core
 # area left beside the macros. The cell area counts by the plan's definition: scan
 # flops, clock gates and ties in, tree and repair buffers, fill and taps out. Until
-# RTL freeze it is measured on the netlist (empty value). At freeze it is pinned here
-# to the frozen netlist's figure, so that the outline no longer moves.
-set frozen_cell_area    {}
+# RTL freeze it was measured on the netlist. It is now pinned to the frozen netlist's
+# figure (FB_TAPS 72), so that the outline stays for the final revision.
+set frozen_cell_area    842756
 set target_utilization  0.50
 set utilization_margin  0.02
 set aspect_ratio        2.0
