@@ -20,7 +20,7 @@ FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl)
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
-	scan-sim xprop clock-skew pin-file grid-em checks bench mutants signoff test clean FORCE
+	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants signoff test clean FORCE
 all: gds
 
 # Synthesis
@@ -115,8 +115,14 @@ clock-skew: $(BUILD)/8_cts.odb
 	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$< CHECK_SDC=$(BUILD)/1_synth.sdc \
 		$(PNR_RUN) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew.log
 
+# Pin file for chip integration, held to the one committed at RTL freeze
+PIN_REFERENCE := signoff/$(DESIGN).pins
 pin-file: $(BUILD)/12_final.def
-	python3 scripts/pin_file.py --def $< --out $(BUILD)/$(DESIGN).pins 2>&1 | tee $(BUILD)/logs/pin_file.log
+	python3 scripts/pin_file.py --def $< --out $(BUILD)/$(DESIGN).pins --reference $(PIN_REFERENCE) 2>&1 \
+		| tee $(BUILD)/logs/pin_file.log
+
+pin-reference: $(BUILD)/12_final.def
+	python3 scripts/pin_file.py --def $< --out $(PIN_REFERENCE)
 
 # Grid current density from the currents of the whole sign-off run
 grid-em: $(BUILD)/12_final.odb
