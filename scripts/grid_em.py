@@ -9,6 +9,7 @@ import sys
 from collections import defaultdict
 
 BUCKET_UM = 20.0
+VIA_REACH_UM = 6.0
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
@@ -46,6 +47,7 @@ def read_shapes(path):
     units = None
     rects = defaultdict(list)
     pins = defaultdict(list)
+    cell_pins = defaultdict(list)
     vias = defaultdict(list)
     for number, line in enumerate(open(path), 1):
         words = line.split()
@@ -59,6 +61,8 @@ def read_shapes(path):
             bounds = tuple(int(value) for value in words[4:8])
             rects[(words[1], words[2])].append(bounds)
             pins[(words[1], words[2])].append(bounds + (words[3],))
+        elif words[0] == "cellpin" and len(words) == 8:
+            cell_pins[(words[1], words[2])].append(tuple(int(value) for value in words[4:8]))
         elif words[0] == "via" and len(words) == 12:
             net, bottom, top, cut_layer = words[1:5]
             count, cut_width, cut_height = (int(value) for value in words[5:8])
@@ -70,7 +74,7 @@ def read_shapes(path):
             fail(f"{path}:{number}: unparsed line: {line.strip()}")
     if units is None:
         fail(f"{path} gives no database units")
-    return units, rects, pins, vias
+    return units, rects, pins, cell_pins, vias
 
 
 def bucketed(shapes, size, key=lambda shape: shape):
@@ -85,6 +89,12 @@ def bucketed(shapes, size, key=lambda shape: shape):
 
 def point_bucket(point, size):
     return (int(point[0] // size), int(point[1] // size))
+
+
+def box_distance(point, box):
+    dx = max(box[0] - point[0], 0, point[0] - box[2])
+    dy = max(box[1] - point[1], 0, point[1] - box[3])
+    return (dx * dx + dy * dy) ** 0.5
 
 
 def inside(point, box):
@@ -107,7 +117,7 @@ def main():
         if not os.path.isfile(path):
             fail(f"missing input {path}")
     order, types, limits = read_limits(args.tech_lef)
-    units, rects, pins, vias = read_shapes(args.shapes)
+    units, rects, pins, cell_pins, vias = read_shapes(args.shapes)
     files = sorted(glob.glob(os.path.join(args.ir_dir, "*.current.csv")))
     if not files:
         fail(f"no current file in {args.ir_dir}")
@@ -117,6 +127,7 @@ def main():
     worst = {}
     unmatched = 0
     inside_macros = 0
+    inside_cells = 0
     unmatched_example = None
     over = []
     total_rows = 0
@@ -124,6 +135,7 @@ def main():
         net = os.path.basename(path)[: -len(".current.csv")]
         rect_index = {layer: bucketed(shapes, size) for (name, layer), shapes in rects.items() if name == net}
         pin_index = {layer: bucketed(shapes, size, key=lambda shape: shape[:4]) for (name, layer), shapes in pins.items() if name == net}
+        cell_index = {layer: bucketed(shapes, size) for (name, layer), shapes in cell_pins.items() if name == net}
         via_index = {tuple(pair): bucketed(entries, size, key=lambda entry: entry[0])
                      for (name, *pair), entries in vias.items() if name == net}
         if not rect_index:
@@ -159,6 +171,15 @@ def main():
                         if owners[0] & owners[1]:
                             inside_macros += 1
                             continue
+
+                        # Leave a stub from a rail into a cell's own supply pin to the cell
+                        ends = [any(inside(point, box) for box in cell_index.get(layer0, {}).get(point_bucket(point, size), []))
+                                for point in (point0, point1)]
+                        on_grid = [any(inside(point, box) for box in rect_index.get(layer0, {}).get(point_bucket(point, size), []))
+                                   for point in (point0, point1)]
+                        if any(ends) and all(end or grid for end, grid in zip(ends, on_grid)):
+                            inside_cells += 1
+                            continue
                         unmatched += 1
                         unmatched_example = unmatched_example or f"{net} {row}"
                         continue
@@ -176,7 +197,19 @@ def main():
                     if layer0 not in order or layer1 not in order:
                         fail(f"{path}:{number}: unknown layer in {row}")
                     pair = tuple(sorted((layer0, layer1), key=order.index))
-                    candidates = [entry for entry in via_index.get(pair, {}).get(bucket, []) if inside(point0, entry[0])]
+                    # The analysis may place a via's two nodes apart, so take a via that holds either end
+                    candidates = [entry for entry in via_index.get(pair, {}).get(bucket, [])
+                                  if inside(point0, entry[0]) or inside(point1, entry[0])]
+                    if not candidates:
+                        # Else take the nearest via of that pair within reach of the segment's middle
+                        middle = ((point0[0] + point1[0]) / 2, (point0[1] + point1[1]) / 2)
+                        reach = VIA_REACH_UM * units
+                        around = [(bucket[0] + dx, bucket[1] + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)]
+                        nearby = [(box_distance(middle, entry[0]), entry)
+                                  for key in around for entry in via_index.get(pair, {}).get(key, [])]
+                        nearby = [item for item in nearby if item[0] <= reach]
+                        if nearby:
+                            candidates = [min(nearby, key=lambda item: item[0])[1]]
                     if not candidates:
                         unmatched += 1
                         unmatched_example = unmatched_example or f"{net} {row}"
@@ -211,6 +244,8 @@ def main():
         print(f"  {status}  {layer:<10} worst {density:.4g} {unit}  limit {limits[layer]:g}  {100 * ratio:.1f}% at {where}")
     if inside_macros:
         print(f"  note  {inside_macros} links between shapes of one macro pin are left to the macro and not judged")
+    if inside_cells:
+        print(f"  note  {inside_cells} stubs from a rail into a cell's own supply pin are left to the cell and not judged")
     if unmatched:
         fail(f"{unmatched} of {total_rows} segments lie on no supply shape, first {unmatched_example}")
     if over:
@@ -218,7 +253,7 @@ def main():
         for ratio, layer, density, unit, where in over[:10]:
             print(f"  over  {layer} {density:.4g} {unit} ({100 * ratio:.1f}% of the limit) at {where}")
         fail(f"{len(over)} segments over their current density limit")
-    print(f"grid-em: PASS, {total_rows - inside_macros} segments within the technology LEF's DC current density")
+    print(f"grid-em: PASS, {total_rows - inside_macros - inside_cells} segments within the technology LEF's DC current density")
 
 
 if __name__ == "__main__":

@@ -35,7 +35,7 @@ proc via_cuts {via} {
 }
 
 # Write every supply net's wires, vias and macro pins
-set counts [dict create wire 0 via 0 pin 0]
+set counts [dict create wire 0 via 0 pin 0 cellpin 0]
 foreach net [$block getNets] {
     if {[lsearch -exact {POWER GROUND} [$net getSigType]] < 0} {
         continue
@@ -59,15 +59,13 @@ foreach net [$block getNets] {
         }
     }
     foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} {
-            continue
-        }
+        set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "pin" : "cellpin"}]
         foreach shape [$iterm getGeometries] {
             lassign $shape layer rect
-            puts $out "pin $name [$layer getName] [[$iterm getInst] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
-            dict incr counts pin
+            puts $out "$kind $name [$layer getName] [[$iterm getInst] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+            dict incr counts $kind
         }
     }
 }
 close $out
-puts "grid-em: shapes of $database: [dict get $counts wire] wires, [dict get $counts via] vias, [dict get $counts pin] macro pin shapes"
+puts "grid-em: shapes of $database: [dict get $counts wire] wires, [dict get $counts via] vias, [dict get $counts pin] macro pin shapes, [dict get $counts cellpin] cell pin shapes"
