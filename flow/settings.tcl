@@ -69,7 +69,9 @@ set strap_m5_width      2.2
 set strap_m5_pitch      40.0
 set strap_tm1_width     6.0
 set strap_tm1_pitch     100.0
-set rail_via_columns    2
+# Give each rail four cuts a level under a TopMetal1 strap. With two, the grid check read the
+# worst via stack at 130% of the technology LEF's DC current limit.
+set rail_via_columns    4
 
 # Scan
 set scan_chain_count    8
