@@ -1147,9 +1147,16 @@ through every chain at 25 MHz.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle, long side east-west. The figures below are the plan's estimate
-from the macro sizes in the kit's LEF files and 50% utilization, and they will be fixed at RTL
-freeze from the synthesized cell area.
+The outline is a 2:1 rectangle, long side east-west. It was fixed at RTL freeze from the frozen
+netlist (``FB_TAPS`` 72, 40,752 cells), whose standard cells at placement start, scan flops
+included, take 842,756 um2. At 50% utilization beside the 1.591 mm2 of macros the core is
+``1.591 + 0.843 / 0.5 = 3.297 mm2``, which at 2:1 gives a core of 2,580.48 x 1,277.64 um, and a
+die of 2,600.64 x 1,300.32 um with its margins. The final revision keeps this outline, its pins
+and its macro places.
+
+The plan's first estimate, from about 0.65 mm2 of cells, is kept below because the region
+sizes were derived from it. With the frozen netlist the channels are 162 um high instead of 128,
+and the east part is 829 um wide instead of 836.
 
 ================================= ================ ===== ==========
 Macro                             Size (um)        Count Area (mm2)
