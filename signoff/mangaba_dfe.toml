@@ -122,3 +122,9 @@ reason = "both resets are asserted asynchronously and released through a synchro
 what = "unread_input"
 names = ["penable"]
 reason = "the slave starts each transfer from its setup phase (psel) and holds pready low until the core answers, so the access phase adds nothing that penable would tell it"
+
+# Kit decks
+# Leave out the kit's extra DRC rules, as a release run of over 10,000 cells does. On this die one
+# tile of them ran for over 36 minutes without an end, which a whole sign-off run can't carry.
+[decks]
+extra_rules = false
