@@ -106,7 +106,8 @@ First review
      - Two figures were wrong: the buffer read margin and the number of macro clock pins.
      - low
      - Both corrected; capture flops at the DOUT pins are a placement constraint.
-     - Not measured yet: the sign-off timing run of the routed block gives both read margins
+     - Read margins at placement: group buffer 1.67 ns, tap banks 2.93 ns, table 2.57 ns
+       (``runs/floorplan_fit.rst``)
 
 Second review
 -------------

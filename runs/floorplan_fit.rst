@@ -60,3 +60,32 @@ Records and limits of these runs:
 * The per-region density of the 104-tap run and its floorplan check were lost when a later make
   call rebuilt that folder at the default tap count. Only its logs of global routing remain.
 * The channel net counts against derated tracks (design review R4) were not counted.
+
+Worst paths and read margins at placement
+-----------------------------------------
+
+The frozen layout (``make gds`` of commit bc8c223, outline pinned) was read back at detailed
+placement with ideal clocks, placement parasitics, 5% OCV and 0.3 ns uncertainty. Its worst
+setup paths are the group buffer reads, from a macro's clock pin to the capture flop at its
+DOUT pin::
+
+    u_buffer.bank[0].u_ram.u_macro/A_CLK (RM_IHPSG13_1P_1024x64_c2_bm_bist)
+    ^ u_buffer.bank[0].u_ram.u_macro/A_DOUT[3]            7.685    7.685
+    ^ u_buffer.bank[0].word[3]$_DFF_P_/D (sg13g2_sdfrbpq_1) 0.002  7.687   data arrival time
+      library setup time                                  -0.343   9.357   data required time
+                                                                   1.670   slack (MET)
+
+The read margins of the three memory kinds (design review R14), measured in the same session:
+
+============================== ================ ==========================================
+Macros                         Read margin (ns) Worst endpoint
+============================== ================ ==========================================
+Group buffer (1024x64)         1.671            ``u_buffer.bank[0].word[3]``
+Tap banks (256x32, two-port)   2.930            ``u_banks.a_capture[31]``
+Known-symbol table (512x64)    2.569            ``u_table.read_data[63]``
+============================== ================ ==========================================
+
+The buffer's margin matches the plan's 1.7 ns. The tap banks have 2.93 ns, less than the plan's
+3.8 ns, because the plan left out the 5% derate on the 5.25 ns clock-to-output and the load of
+the capture flop's scan input. The trainer lanes' products, which synthesis alone put at
+-1.9 ns, have +1.7 ns here after placement-based resizing.
