@@ -88,4 +88,4 @@ Known-symbol table (512x64)    2.569            ``u_table.read_data[63]``
 The buffer's margin matches the plan's 1.7 ns. The tap banks have 2.93 ns, less than the plan's
 3.8 ns, because the plan left out the 5% derate on the 5.25 ns clock-to-output and the load of
 the capture flop's scan input. The trainer lanes' products, which synthesis alone put at
--1.9 ns, have +1.7 ns here after placement-based resizing.
+-1.9 ns, have at least +1.67 ns here after placement-based resizing, since the buffer read is the worst path.
