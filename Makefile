@@ -132,11 +132,12 @@ grid-em: $(BUILD)/12_final.odb
 		--tech-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef 2>&1 | tee $(BUILD)/logs/grid_em.log
 
 # Each project check on its bad input
-checks: $(BUILD)/7_dpl.v $(BUILD)/7_dpl.def $(BUILD)/1_synth.v $(BUILD)/8_cts.odb
+checks: $(BUILD)/5_gpl.odb $(BUILD)/7_dpl.v $(BUILD)/7_dpl.def $(BUILD)/1_synth.v $(BUILD)/8_cts.odb
 	BUILD=$(BUILD) PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" CHECKS_WORK=$(BUILD)/checks/bad_inputs \
 		tests/checks/run_bad_inputs.sh 2>&1 | tee $(BUILD)/logs/checks.log
 	BUILD_DIR=$(BUILD) PNR="$(PNR_RUN)" CHECK_DEF=$(BUILD)/7_dpl.def tests/check_floorplan_rejects.sh 2>&1 \
 		| tee $(BUILD)/logs/check_floorplan_rejects.log
+	BUILD_DIR=$(BUILD) PNR="$(PNR_RUN)" tests/stage_check_rejects.sh 2>&1 | tee $(BUILD)/logs/stage_check_rejects.log
 
 # Testbench, coverage and mutants
 bench:
