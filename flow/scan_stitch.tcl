@@ -176,6 +176,10 @@ dict for {chain members} $chains {
                     odb::dbInst_destroy $tie
                 }
                 odb::dbNet_destroy $old_net
+            } elseif {[$old_net getName] eq [$out_port getName]} {
+                # Rename a tie net that other loads keep, because a netlist read back by name would
+                # join it to the port again and let the tie fight the chain's buffer.
+                $old_net rename scan_tie_$chain
             }
         }
     }
