@@ -106,18 +106,55 @@ dict for {chain members} $chains {
     }
 }
 
-# Keep a synchronizer's first stage off the end of a chain
+# Find the read capture flops, whose data pin a macro output drives
+set capture_flops [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D"} {
+                dict set capture_flops [[$load getInst] getName] 1
+            }
+        }
+    }
+}
+puts "read capture flops kept off the chain ends: [dict size $capture_flops]"
+
+# Keep capture flops off both ends of a chain, and a synchronizer's first stage off its end
+# A chain's first and last flops are port registers of scan_in and scan_out. The capture flops
+# are clocked with their macro, apart from the mean arrival that the port budgets count from.
+proc head_allowed {entry} {
+    global capture_flops
+    return [expr {![dict exists $capture_flops [[lindex $entry 0] getName]]}]
+}
+proc tail_allowed {entry} {
+    global sync_first_stage_pattern
+    return [expr {[head_allowed $entry] && ![regexp $sync_first_stage_pattern [[lindex $entry 0] getName]]}]
+}
 dict for {chain members} $chains {
+    set position 0
+    while {$position < [llength $members] - 1 && ![head_allowed [lindex $members $position]]} {
+        incr position
+    }
+    if {$position != 0} {
+        set moved [lindex $members $position]
+        set members [linsert [lreplace $members $position $position] 0 $moved]
+    }
     set position [expr {[llength $members] - 1}]
-    while {$position > 0 && [regexp $sync_first_stage_pattern [[lindex $members $position 0] getName]]} {
+    while {$position > 1 && ![tail_allowed [lindex $members $position]]} {
         incr position -1
     }
     if {$position != [llength $members] - 1} {
         set moved [lindex $members $position]
         set members [lreplace $members $position $position]
         lappend members $moved
-        dict set chains $chain $members
     }
+    dict set chains $chain $members
 }
 
 # Find or make the net on a flop output
