@@ -106,7 +106,7 @@ dict for {chain members} $chains {
     }
 }
 
-# Find the read capture flops, whose data pin a macro output drives
+# Find the read capture flops, whose data pin a macro output drives, through repair buffers too
 set capture_flops [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -116,10 +116,26 @@ foreach inst [$block getInsts] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        foreach load [[$iterm getNet] getITerms] {
-            if {[[$load getMTerm] getName] eq "D"} {
-                dict set capture_flops [[$load getInst] getName] 1
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    if {[$load isOutputSignal]} {
+                        continue
+                    }
+                    set load_inst [$load getInst]
+                    if {[[$load getMTerm] getName] eq "D"} {
+                        dict set capture_flops [$load_inst getName] 1
+                    } elseif {[is_buffer $load_inst]} {
+                        set output [$load_inst findITerm X]
+                        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
             }
+            set nets $next
         }
     }
 }
