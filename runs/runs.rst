@@ -73,6 +73,24 @@ reached or not recorded.
      - 21,750 tracks, 7.3% of gcells
      - -
      - -
+   * - whole sign-off full1
+     - ``signoff_first.rst``
+     - GDS, sign-off
+     - +1.28
+     - -
+     - +0.074
+     - -
+     - 0 (router)
+     - -
+   * - whole sign-off full4, frozen
+     - ``signoff_full4.rst``
+     - GDS, sign-off
+     - +1.375
+     - 0
+     - +0.080
+     - 22,980 tracks, 8.2% of gcells
+     - 0 (DRC main rules)
+     - 982,733 placed
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577

@@ -37,7 +37,7 @@ Power on the workload (mW)          -              26.7
 Static drop, worst rail             0.13%          0.07%
 Router and DRC markers              0, DRC stopped 0 and 0
 LVS                                 pass           pass
-Mutants caught (all, control)       27/30, 19/20   27/30, 18/20
+Mutants caught (all, control)       27/30, 19/20   27/30, 19/20
 Line and branch coverage            -              97.8%, 97.4%
 =================================== ============== ==============
 
