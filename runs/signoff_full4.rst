@@ -68,4 +68,55 @@ Not checked or open
   printed by every run).
 * Global routing still leaves 8.2% of the gcells over capacity, worst 132% in the south channel
   at (1,354, 446) um. Detailed routing ends with no violation.
-* ``record`` needs a run with ``--record``, which run full5 makes.
+* ``record`` needed a first run with ``--record``, which run full5 made (below).
+
+Run full5: the record and the verdict
+-------------------------------------
+
+Run full5 repeated the whole sign-off on the same layout with ``--record``, which wrote the
+main figures to ``runs/signoff.csv`` (a file that sign-off generates, committed as it asks). Its
+figures equal full4's, and its verdict is SIGNOFF PASS. During the run a ``make`` call rebuilt the
+same build folder from the committed scripts at two threads. The rebuilt DEF and netlist were
+byte for byte the ones of the eight-thread build, and the GDS differed only in its date stamp.
+The lines of its report::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  placement    3 of 3 items passed, 31 s
+    PASS  structure    7 of 7 items passed, 51 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  bench        15 of 15 items passed, 115 s
+    PASS  antenna      1 of 1 items passed, 129 s
+    PASS  crossings    9 of 9 items passed, 171 s
+    PASS  coverage     3 of 3 items passed, 201 s
+    PASS  equiv        6 of 6 items passed, 202 s
+    PASS  parasitics   3 of 3 items passed, 236 s
+    PASS  electrical   19 of 19 items passed, 236 s
+    PASS  corners      12 of 12 items passed, 258 s
+    PASS  slack        39 of 39 items passed, 263 s
+    PASS  macros       15 of 15 items passed, 283 s
+    PASS  gatesim      22 of 22 items passed, 579 s
+    PASS  clocks       16 of 16 items passed, 579 s
+    PASS  constrained  19 of 19 items passed, 580 s
+    PASS  exceptions   3 of 3 items passed, 580 s
+    PASS  sdc          21 of 21 items passed, 669 s
+    PASS  power        4 of 4 items passed, 826 s
+    PASS  mutants      2 of 2 items passed, 931 s
+    PASS  routing      6 of 6 items passed, 980 s
+    PASS  ir           2 of 2 items passed, 996 s
+    PASS  rtl          7 of 7 items passed, 1181 s
+    PASS  lvs          12 of 12 items passed, 1338 s
+    PASS  drc          3 of 3 items passed, 1456 s
+    N/A   levels       no macro is a hardened block with a gds and no netl
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not co
+    SIGNOFF PASS mangaba_dfe: 29 passed; not applicable: frozen, rebuilt, 
+
+Its notes also say what is left to later runs: the RTL comparison rests on 20,000 random cycles
+for 564 of its 27,729 compare points (the equalizer's lane products, which synthesis
+restructured), gate simulation and power take no cell delays, and the macros are black boxes in
+DRC and LVS.

@@ -1,0 +1,15 @@
+name,figure,value
+mangaba_dfe,bench_cycles_per_symbol,9
+mangaba_dfe,cell_area_um2,982733
+mangaba_dfe,core_area_um2,3.29692e+06
+mangaba_dfe,die_area_um2,3.38166e+06
+mangaba_dfe,excepted_endpoints,9160
+mangaba_dfe,exceptions,18
+mangaba_dfe,hold_slack_ns,0.080387
+mangaba_dfe,max_delays_ns,50
+mangaba_dfe,period_ns,10
+mangaba_dfe,power_mw,26.6828
+mangaba_dfe,setup_slack_ns,1.37513
+mangaba_dfe,synth_cells,40743
+mangaba_dfe,timed_endpoints,45996
+mangaba_dfe,wire_length_um,4.75033e+06
