@@ -25,3 +25,7 @@ EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 900
 EQUIV_RUN = DESIGN=$(DESIGN) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
 	EQUIV_HINTS=$(BUILD)/synth_stages tools/equiv.sh $(BUILD)
+
+# Commands that the build needs on the path
+EQUIV ?= eqcheck
+TOOL_COMMANDS = $(SYNTH) $(PNR) $(SIM) $(EQUIV)
