@@ -20,7 +20,7 @@ FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl)
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
-	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants signoff test clean FORCE
+	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants signoff test tool-commands clean FORCE
 all: gds
 
 # Synthesis
@@ -196,6 +196,10 @@ test:
 	done
 	echo "$$passed passed, $$failed failed"
 	[ $$failed -eq 0 ]
+
+# Print the commands that the build needs
+tool-commands:
+	@echo $(TOOL_COMMANDS) signoff verilator klayout
 
 clean:
 	rm -rf $(BUILD)
