@@ -91,6 +91,15 @@ reached or not recorded.
      - 22,980 tracks, 8.2% of gcells
      - 0 (DRC main rules)
      - 982,733 placed
+   * - whole sign-off full5, ``--record``
+     - ``signoff_full4.rst``
+     - GDS, SIGNOFF PASS
+     - +1.375
+     - 0
+     - +0.080
+     - 22,980 tracks, 8.2% of gcells
+     - 0 (DRC main rules)
+     - 982,733 placed
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
