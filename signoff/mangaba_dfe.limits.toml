@@ -86,3 +86,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 9.0
+
+# Outline fixed at RTL freeze: die 2,600.64 x 1,300.32 um (core 2,580.48 x 1,277.64 um at 50% utilization of the frozen netlist)
+[[goal]]
+figure = "die_area_um2"
+max = 3381665
