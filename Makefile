@@ -13,6 +13,8 @@ SHELL := bash
 .SUFFIXES:
 
 include tools/tools.mk
+include mk/final.mk
+include mk/views.mk
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)

@@ -1,0 +1,1 @@
+# Final revision: patched sources, synthesis and layout on the base floorplan
