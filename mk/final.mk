@@ -1,1 +1,29 @@
 # Final revision: patched sources, synthesis and layout on the base floorplan
+
+FINAL_BUILD ?= build/final
+FINAL_SRC := $(FINAL_BUILD)/src
+ECO_PATCHES = $(shell cat eco/series)
+FINAL_SOURCES = $(shell find rtl tb model tests/cases -type f) design.json eco/series $(addprefix eco/,$(ECO_PATCHES))
+
+.PHONY: final-src
+
+# Copy the frozen sources and apply the drop's patches in series order
+# The copy is refreshed with rsync -c, so files that the patches leave alone keep their dates and
+# a run that reads them is not disturbed.
+$(FINAL_SRC)/design.json: $(FINAL_SOURCES)
+	rm -rf $(FINAL_BUILD)/src.new
+	mkdir -p $(FINAL_BUILD)/src.new/tests
+	cp -r rtl tb model design.json $(FINAL_BUILD)/src.new/
+	cp -r tests/cases $(FINAL_BUILD)/src.new/tests/
+	for patch_file in $(ECO_PATCHES); do
+	  echo "final-src: applying eco/$$patch_file"
+	  patch -p1 --batch --forward --no-backup-if-mismatch -d $(FINAL_BUILD)/src.new < eco/$$patch_file
+	done
+	python3 scripts/final_design.py --source $(FINAL_BUILD)/src.new/design.json --prefix $(FINAL_SRC) \
+		--out $(FINAL_BUILD)/src.new/design.final.json
+	mkdir -p $(FINAL_SRC)
+	rsync -rc --delete $(FINAL_BUILD)/src.new/ $(FINAL_SRC)/
+	rm -rf $(FINAL_BUILD)/src.new
+	touch $@
+
+final-src: $(FINAL_SRC)/design.json
