@@ -145,3 +145,48 @@ Second review
      - The core's read-data and error holding registers have no reset and are loaded only before
        the acknowledge rises.
      - ``test=apb_core_reset`` (``rst_n`` swept across a read's completion)
+
+Review of the final revision
+----------------------------
+
+The tracking plan of the final revision was reviewed by working cases through it. Each fault
+below is covered by a run of the tracking testbench (``tb/dfe_tracking_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With slots 9 cycles apart, a single error register took the next symbol's error from
+       cycle 4 on, so taps 4 to 8 of every lane got symbol ``n + 1``'s error with symbol ``n``'s
+       regressor, and after a long gap every tap did.
+     - high
+     - A two-entry error line shifts at each decision, and an apply register loaded in cycle 0
+       of each output slot takes symbol ``n``'s entry. The lanes read only the apply register.
+     - ``test=track_slots9``, ``test=track_slots10``, ``test=track_gaps``
+   * - T2
+     - Only the write enable was qualified by the interpolator's half, so with a nudge in every
+       slot lane 8 took lane 0's step or estimate in slot 0 of a segment.
+     - medium
+     - Each lane has an interpolator write for its own half and a separate nudge enable. Load
+       and step apply only under the first, and the step is 0 otherwise.
+     - ``test=track_halves``
+   * - T3
+     - The model's check that a load after an active bracket equals the live value plus the step
+       failed once a nudge had landed, so no tracking case could be generated.
+     - medium
+     - The model keeps the interpolated value and the tracking sum apart, checks the bracket's
+       end on the first, and compares their sum with the live tap.
+     - ``test=track_chain``, and the model's check in every tracking case
+   * - T4
+     - A new tracking register would have left ``TRACK_STEP`` at 0x014 dead, with two names for
+       one function.
+     - low
+     - ``TRACK_STEP`` at 0x014 is the tracking step, 0 for off, taken into use only while
+       ``run`` is low like ``TRAIN_STEP``.
+     - ``test=track_register``

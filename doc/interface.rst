@@ -8,6 +8,10 @@ asynchronous to each other. This document gives everything that can be observed 
 and it is written so that a testbench can check the block from it alone. The datapath itself is
 described in the document Mangaba-DFE specification.
 
+The document covers the base revision and the final revision, which adds decision-directed
+tracking of the taps. The two have the same pins and timing. Where they differ, the text says
+which revision does what.
+
 Ports
 -----
 
@@ -229,6 +233,19 @@ the framer rules). No output pulses while ``run`` is 0.
 The throughput is one symbol per 9 cycles. A run with input at exactly one symbol every 9 cycles
 keeps that rate at the output indefinitely.
 
+Tracking
+--------
+
+In the final revision the equalizer can track a channel that changes between two trained
+estimates. Write ``TRACK_STEP`` with a value from 6 to 10 while ``run`` is 0 and then start. After
+every decision each live tap then takes a small step against the slicer error, which you can form
+from the pins as ``e = out_soft - 16 * (2 * out_decision - 7)``. The step of output ``n`` is first
+used by output ``n + 3``. A larger ``TRACK_STEP`` gives a smaller step. Latency, throughput and
+the output flags are the same as with tracking off, and with ``TRACK_STEP`` at 0 every output
+equals the base revision's. A stop, a core reset and BIST entry leave no step pending, so every
+run starts from the start state. The arithmetic, for a bit-exact check, is in Mangaba-DFE
+specification, section Decision-directed tracking.
+
 Register port
 -------------
 
@@ -251,7 +268,8 @@ after 32 ``pclk`` cycles.
 A transfer ends with ``pslverr`` high, ``prdata`` 0 and no effect in these cases:
 
 * the address is not word aligned or not in the register map,
-* a write value is out of its legal range (``SEG_LENGTH``, ``TRAIN_STEP``),
+* a write value is out of its legal range (``SEG_LENGTH``, ``TRAIN_STEP``, and ``TRACK_STEP`` in
+  the final revision),
 * a table data access (``TABLE_DATA_LO``, ``TABLE_DATA_HI``) while ``CTRL.run`` is 1 or BIST is
   active,
 * a ``CTRL`` write that sets ``run`` while ``CTRL.table_valid`` reads 0, and any ``CTRL`` write
@@ -305,7 +323,8 @@ Register map
      - ``TRACK_STEP``
      - RW
      - 0
-     - bits 3:0, reserved for the final revision, reads back, no effect
+     - bits 3:0. Base revision: reserved, any value is taken and reads back, no effect. Final
+       revision: tracking step ``s``, 0 for tracking off, legal 0 and 6 to 10
    * - 0x018
      - ``TABLE_ADDR``
      - RW
@@ -333,9 +352,10 @@ Register map
 start and cleared at the start. ``SEQ_COUNT`` is cleared at the start and wraps. A sticky status
 bit that is set by an event in the same cycle as its W1C write stays set.
 
-``SEG_LENGTH`` and ``TRAIN_STEP`` can be written at any time. The datapath takes them into use
-only while ``run`` is 0, so a write while running reads back at once and takes effect at the next
-start.
+``SEG_LENGTH`` and ``TRAIN_STEP``, and ``TRACK_STEP`` in the final revision, can be written at
+any time. The datapath takes them into use only while ``run`` is 0, so a write while running reads
+back at once and takes effect at the next start. A value is legal when the whole 32-bit write
+value is in its range, so a ``TRACK_STEP`` write of 0x16 is refused in the final revision.
 
 Loading the table
 ~~~~~~~~~~~~~~~~~
@@ -434,7 +454,7 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
    * - Table contents after BIST
      - Unknown. BIST entry clears ``table_valid``, ``table_invalid`` reads 1, and ``run`` cannot
        be set until software sets ``table_valid`` again.
-   * - ``SEG_LENGTH`` or ``TRAIN_STEP`` written while running
+   * - ``SEG_LENGTH``, ``TRAIN_STEP`` or (final revision) ``TRACK_STEP`` written while running
      - The register takes the value at once. The datapath keeps the old value until ``run`` is
        cleared and set again, which restarts the fill, so the latency never changes within a run.
    * - Clearing ``run`` in mid-traffic

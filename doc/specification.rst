@@ -8,6 +8,11 @@ equalizer with 32 feedforward and ``FB_TAPS`` feedback taps. Between two trained
 live taps move in sixteen equal steps from one estimate to the next. The block runs on ``clk`` at
 100 MHz and takes one symbol every 9 cycles. Its registers sit behind an APB slave on ``pclk``.
 
+This document covers two revisions. The base revision is described throughout. The final
+revision adds decision-directed tracking, in which every live tap takes a small nudge after each
+decision, and is otherwise the same. Section Decision-directed tracking gives all that it
+changes, and a text that names no revision holds for both.
+
 This document fixes the units, their ports, the slot schedule and the arithmetic. The ports and
 registers seen from outside, with their reset and collision rules, are in the document
 Mangaba-DFE interface. The reference model (``model/dfe_model.py``) implements
@@ -297,7 +302,8 @@ dfe_registers
    * - ``track_step``
      - 4
      - out
-     - ``TRACK_STEP``, unused in the base revision
+     - base revision: ``TRACK_STEP``, unused. Final revision: live copy of ``TRACK_STEP``, follows
+       the register only while ``run`` is low, to ``dfe_equalizer``
    * - ``sync_error_event``, ``spacing_error_event``
      - 1
      - in
@@ -727,6 +733,10 @@ dfe_equalizer
      - 1
      - in
      - ``out_valid`` is low while ``run`` is low
+   * - ``track_step``
+     - 4
+     - in
+     - final revision only: tracking step ``s`` from ``dfe_registers``, 0 for tracking off
 
 dfe_test_port
 ~~~~~~~~~~~~~
@@ -1045,14 +1055,165 @@ shifts only in slots with ``slot_output``. The output pins carry the result in c
 ``out_seg_sync`` and ``out_group_start`` are the stored flags of the decided symbol and
 ``out_training`` is ``slot_training``.
 
+Decision-directed tracking
+--------------------------
+
+The final revision lets the live taps follow a channel that changes between two trained
+estimates. After each decision the slicer error is rounded to a signed power of two, and every
+feedforward and feedback tap takes a sign-error LMS nudge toward a smaller error. The nudge goes
+through the same per-lane adder that writes the interpolator's loads and adds, so the live taps
+follow the interpolated line plus the tracking accumulated since the bracket's load, and each
+load returns them to the trained estimate. The base revision has no tracking. The final revision
+with ``TRACK_STEP`` at 0 is bit-exact with the base.
+
+Error
+~~~~~
+
+The error of the decided symbol ``n`` is formed from its soft output ``y_n`` and decision ``d_n``
+as they are registered for ``out_soft`` and ``out_decision``::
+
+   e_n = y_n - 16 * L(d_n)
+
+``e_n`` lies between -400 and 399 (11 bits). It is within -16 to 15 except where a soft output
+lies beyond the outer levels. Because ``e_n`` depends on the pins alone,
+a testbench can form it from ``out_soft`` and ``out_decision``.
+
+The error is rounded toward zero to a signed power of two::
+
+   q_n = 0                                  when e_n = 0
+   q_n = sign(e_n) * 2^m                    otherwise, with m = floor(log2 |e_n|)
+
+``m`` is 0 to 8, and ``q_n`` is held as a zero flag, a sign and ``m``. For example, ``e_n`` of 1,
+-3, 16, -17 and 399 give ``q_n`` of 1, -2, 16, -16 and 256.
+
+Nudge
+~~~~~
+
+With ``s`` the tracking step in use (``TRACK_STEP``, 0 for off), the nudge of one tap for symbol
+``n`` is::
+
+   v     = q_n * r
+   delta = (v + (1 << (s - 1))) >>> s
+   tap  <- sat18(tap - delta)
+
+on the tap's 18-bit live value, so the rounding is half up. The regressor ``r`` is the value that
+multiplied the tap in symbol ``n``'s sum:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Tap
+     - Regressor ``r``
+     - Range
+   * - ``f_k``, k = 0 to 31
+     - ``x[n + 18 - k]``
+     - -512 to 511
+   * - ``b_j``, j = 1 to ``FB_TAPS``
+     - ``16 * L(d[n - j])``
+     - -112 to 112, multiples of 32 plus 16
+
+As in the sum, a sample with index below 0 reads as 0 and a decision with index below 0 as code 0
+(level -7). Positions that hold no tap (tap 8 of a feedforward lane, feedback indices above
+``FB_TAPS``) take no nudge. ``|v|`` is at most 131,072 for a feedforward tap and 28,672 for a
+feedback tap, so ``delta`` never exceeds ``2^(17 - s)``.
+
+Delay of two slots
+~~~~~~~~~~~~~~~~~~
+
+Every write of a live tap happens at the end of the cycle in which the slot uses that tap, so
+symbol ``m`` is decided with each tap as the slots up to the one that decided ``m - 1`` left it.
+The nudge of symbol ``n`` is written in the slot that decides symbol ``n + 2``. Symbol ``n + 2``
+still uses the taps without it, and symbol ``n + 3`` is the first to use it, so symbol ``m`` sees
+the nudges of symbols up to ``m - 3``.
+
+A nudge is applied only when symbols ``n``, ``n + 1`` and ``n + 2`` are decided in consecutive
+output slots of one run with a tracking step other than 0. Within a run every accepted slot after
+the fill decides the next symbol, so every symbol ``n`` whose ``n + 2`` is decided in the run
+gives a nudge. The first is that of symbol 0, written in the slot of symbol 2 and first used by
+symbol 3.
+
+The error is taken after the slicer register, so no tracking logic lies on the decision loop.
+Since slots can be 9 cycles apart or much further, the error of symbol ``n + 1`` can enter the
+tracking logic during the slot of ``n + 2`` (with slots 9 cycles apart its decision is registered
+in cycle 4 of that slot) or before that slot starts. The last two power-of-two codes, each with a
+valid bit, are therefore held in a two-entry error line that shifts at each decision. In cycle 0
+of each output slot an apply register takes the entry of symbol ``n``: the newer entry while the
+previous slot's decision has not yet entered the line, and the older entry otherwise. The lanes
+read only the apply register, through a pipeline stage of their own, and it holds from cycle 0
+through cycle 9 of the slot. Each lane writes tap ``t`` at the end of cycle ``t + 1``, together
+with any interpolator write (see the tap update timing). The sample line and the decision history each gain two entries, so that a slot
+can reach the regressors of the symbol two before its own: ``f_k``'s regressor sits two places
+further along the sample line than the sample that ``f_k`` multiplies in the slot, and ``b_j``'s
+two places further along the decision history.
+
+Combination with the interpolator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the slot that decides symbol ``m``, each tap is written from the value ``live`` that the slot
+used, with ``delta`` the nudge of symbol ``m - 2`` where one is applied and 0 otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Slot, for the tap's lane
+     - Written value
+   * - interpolator load of this lane's half
+     - ``E << 4``, and the slot's nudge is discarded
+   * - interpolator add of this lane's half
+     - ``sat18(live + step - delta)``
+   * - no interpolator write, nudge applied
+     - ``sat18(live - delta)``
+   * - no interpolator write, no nudge
+     - not written
+
+The interpolator writes lanes 0 to 7 (every feedforward tap and ``b_1`` to ``b_36``) in slot 0 of
+an output segment and lanes 8 to 15 in slot 1. Each lane has two write conditions: the
+interpolator's write of its own half, and the nudge. The load flag, the estimate and the step
+reach a lane only under the first, and the step is 0 otherwise, so in slot 0 lanes 8 to 15 take
+the nudge alone and in slot 1 lanes 0 to 7 do. With ``delta`` at 0 every write equals the base
+revision's, because the base's adds never overflow 18 bits. A nudge can push a tap past the end
+values of its bracket, which is why every write but a load saturates.
+
+The live value of a tap is therefore the interpolated value (the load and the adds of the
+bracket, or the held value outside a bracket) plus a tracking sum: the nudges since the last
+load, or since the start when no load has come, as long as no saturation has taken effect since
+then. A lost sequence, a group end or a misplaced sync changes only the interpolated part (the
+taps hold), and the nudges go on.
+
+Tracking step
+~~~~~~~~~~~~~
+
+The step is ``TRACK_STEP`` (0x014, bits 3:0, reset 0) in the ``clk`` domain. Like ``SEG_LENGTH``
+and ``TRAIN_STEP`` it is taken into use only while ``run`` is low, so a write while running reads
+back at once and takes effect at the next start. 0 turns tracking off. The legal values are 0 and
+6 to 10 (``TRACK_STEP_MIN`` and ``TRACK_STEP_MAX`` in the RTL, beside ``TRAIN_STEP``'s bounds), and
+a write of any other value is refused as the document Mangaba-DFE interface states.
+
+The bounds are set so that the largest nudge is a small fraction of a tap's range and the
+smallest setting still moves a tap. At step 6 the largest nudge, error 256 times sample 511 or
+-512, is ``2^17 >> 6 = 2,048``, one sixteenth of unity gain (``2048 << 4``) and 0.8% of the 18-bit
+range. At step 10 an error of 8 or more times a sample of level 5 or more (80) still gives
+``v >= 640`` and so a ``delta`` of 1.
+
+Start, stop and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The start (``run`` rising), a stop (``run`` falling), a core reset and BIST entry (which clears
+``run``) clear the error line and the apply register, so no nudge is pending after them and the
+first nudge of the next run is that of its symbol 0. A slot abandoned by a stop may have written
+some of its taps, which the next start sets to their start values anyway.
+
+
 Datapath start and stop
 -----------------------
 
 The datapath starts in the cycle ``start`` (``run`` rises). In that cycle every unit returns to its
 start state: framer unlocked with no group and index 0, fill count 0, sticky datapath state
 cleared, trainer idle with its counters at 0, estimate records invalid, no bracket active,
-estimate set pointer 0, live taps at their start values, sample line 0 and decision history
-code 0. The trainer writes the WORK rows in the first two slots. The core reset puts every unit
+estimate set pointer 0, live taps at their start values, sample line 0, decision history
+code 0 and, in the final revision, no tracking error pending. The trainer writes the WORK rows in the first two slots. The core reset puts every unit
 in the same state, with ``run`` low.
 
 While ``run`` is low no symbol is accepted and ``out_valid`` is low. Clearing ``run`` stops the
@@ -1265,6 +1426,57 @@ from ``tests/cases``. The testbench owns the final list of runs.
        mid-traffic, ``table_invalid`` and refused ``run`` until the table is reloaded (R10,
        second review 2)
 
+The final revision's bench runs the base testbench unchanged, with ``TRACK_STEP`` at 0, so every
+base case above must pass bit-exact on the final RTL. A second testbench (``tb/dfe_tracking_tb.sv``,
+top module ``dfe_tracking_tb``) runs the tracking cases, each with its ``TRACK_STEP`` write in
+``registers.hex``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Run
+     - Case
+     - Covers
+   * - ``test=track_off``
+     - ``track_off``
+     - ``TRACK_STEP`` written as 0 through the tracking bench, bit-exact with the base
+   * - ``test=track_slots9``, ``test=track_slots10``, ``test=track_gaps``
+     - ``track_slots9``, ``track_slots10``, ``track_gaps``
+     - the error line and the apply register with slots exactly 9 and 10 cycles apart and with
+       long input gaps (T1)
+   * - ``test=track_halves``
+     - ``track_halves``
+     - nudges combined with loads and adds, lanes of both halves (T2)
+   * - ``test=track_chain``
+     - ``track_chain``
+     - three chained brackets of one group with tracking on (T3)
+   * - ``test=track_register``
+     - ``track_off``, ``track_slots9``
+     - reset value and read-back, a write while running that takes effect only at the next
+       start, illegal values refused with ``pslverr`` (T4)
+   * - ``test=track_drift``
+     - ``track_drift_off``, ``track_drift_on``
+     - an echo that drifts between two trained estimates, run with tracking off and on, prints
+       ``FIGURE tracking_mse_ratio R``
+   * - ``test=track_step_min``, ``test=track_step_max``
+     - ``track_step_min``, ``track_step_max``
+     - the ends of the legal range
+   * - ``test=track_pending``
+     - ``track_slots9``
+     - a stop, a core reset and BIST entry with nudges pending, then the case from its start
+   * - ``test=track_saturate``
+     - ``track_saturate``
+     - taps driven into ``sat18`` by the nudges
+   * - ``test=track_workload``
+     - ``track_workload``
+     - the in-service workload with tracking on, prints ``FIGURE cycles_per_symbol N``
+
+``R`` is the mean of ``e_n^2`` over every output of ``track_drift_on`` divided by the same mean
+over ``track_drift_off``, with ``e_n`` formed from ``out_soft`` and ``out_decision``. The two
+cases have the same input and differ only in ``TRACK_STEP``. Tracking must make ``R`` clearly
+below 1, and the generator writes the model's figures into ``track_drift_on/figures.txt``.
+
 A case can be run again after any reset or restart, with the same expected file, because every
 run starts from the start state. The model gives each case's output as it comes after the start.
 
@@ -1275,7 +1487,10 @@ Assertions in the RTL or testbench, active in every run:
 * No buffer bank and no table port has two functional requests in a cycle.
 * In the model, a load that follows an active bracket writes exactly the live value plus the
   step, so the live taps equal the next estimate after 16 steps (R8). The testbench cannot see
-  the live taps and covers R8 through the bit-exact outputs.
+  the live taps and covers R8 through the bit-exact outputs. In the final revision the model
+  keeps the interpolated value and the tracking sum of every tap apart. It checks the sixteenth
+  step of each bracket on the interpolated value alone, and checks that the sum of the two
+  equals the live tap wherever no saturation has taken effect since the last load (T3).
 * No functional memory enable is high in the cycle before, during or after a change of BIST_EN
   (R10).
 * No slot starts while a slot is in progress, and ``out_valid`` comes exactly 16 cycles after
