@@ -3,7 +3,8 @@
 FINAL_BUILD ?= build/final
 FINAL_SRC := $(FINAL_BUILD)/src
 ECO_PATCHES = $(shell cat eco/series)
-FINAL_SOURCES = $(shell find rtl tb model tests/cases -type f) design.json eco/series $(addprefix eco/,$(ECO_PATCHES))
+FINAL_SOURCES = $(shell find rtl tb model tests/cases -type f) design.json eco/series $(addprefix eco/,$(ECO_PATCHES)) \
+	scripts/final_design.py
 
 .PHONY: final-src
 

@@ -25,6 +25,10 @@ bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
 design["model"] = moved(design["model"])
 
+# point every bench run at the patched cases in the copy
+cases = moved("tests/cases")
+bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
+
 with open(args.out, "w") as handle:
     json.dump(design, handle, indent=2)
     handle.write("\n")
