@@ -36,11 +36,11 @@ $(BUILD)/1_synth.v $(BUILD)/1_synth.sdc $(BUILD)/1_synth_ref.v &: $(STAMPS)/synt
 
 synth: $(BUILD)/1_synth.v
 
-# Layout stages, each from the database of the one before
+# Layout stages, each from the database of the one before and any inputs from outside the build
 define layout_stage
-$(STAMPS)/$(2): FORCE $(BUILD)/$(3) $(BUILD)/1_synth.sdc
+$(STAMPS)/$(2): FORCE $(BUILD)/$(3) $(4) $(BUILD)/1_synth.sdc
 	@scripts/content_stamp $$@ --text "$$(PNR_RUN)" flow/$(1).tcl $$(FLOW_SHARED) $$(SDC_FILES) $(BUILD)/1_synth.sdc \
-		$(BUILD)/$(3)
+		$(BUILD)/$(3) $(4)
 
 $(BUILD)/$(2).odb $(BUILD)/$(2).def &: $(STAMPS)/$(2)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -49,8 +49,12 @@ $(BUILD)/$(2).odb $(BUILD)/$(2).def &: $(STAMPS)/$(2)
 	test -s $(BUILD)/$(2).odb -a -s $(BUILD)/$(2).def
 endef
 
+ifeq ($(REVISION),final)
+$(eval $(call layout_stage,final_floorplan,3_pdn,1_synth.v,$(BASE_BUILD)/3_pdn.def))
+else
 $(eval $(call layout_stage,floorplan,2_floorplan,1_synth.v))
 $(eval $(call layout_stage,pdn,3_pdn,2_floorplan.odb))
+endif
 $(eval $(call layout_stage,scan_swap,4_scan,3_pdn.odb))
 $(eval $(call layout_stage,global_place,5_gpl,4_scan.odb))
 $(eval $(call layout_stage,scan_stitch,6_stitch,5_gpl.odb))
@@ -71,8 +75,12 @@ $(BUILD)/12_final.odb $(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_fina
 		| tee $(BUILD)/logs/12_final.log
 	test -s $(BUILD)/12_final.odb -a -s $(BUILD)/12_final.def -a -s $(BUILD)/12_final.v -a -s $(BUILD)/12_final.gds
 
+ifeq ($(REVISION),final)
+floorplan pdn: $(BUILD)/3_pdn.odb
+else
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
+endif
 scan: $(BUILD)/4_scan.odb
 place: $(BUILD)/5_gpl.odb
 stitch: $(BUILD)/6_stitch.odb

@@ -28,3 +28,28 @@ $(FINAL_SRC)/design.json: $(FINAL_SOURCES)
 	touch $@
 
 final-src: $(FINAL_SRC)/design.json
+
+# Build the final revision with the base's rules, in its own folder and from the patched copy
+# Its floorplan stage places the final netlist on the base's grid database as that stands. The
+# base's floorplan and grid are built first only where they are missing, so that a final build
+# never rewrites the signed-off base.
+BASE_BUILD ?= build/mangaba_dfe
+REVISION ?= base
+ifeq ($(REVISION),final)
+export BASE_BUILD_DIR := $(BASE_BUILD)
+endif
+FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.final.json
+FINAL_LAYOUT_TARGETS := floorplan scan place stitch dpl cts route fill gds
+
+.PHONY: final-synth $(addprefix final-,$(FINAL_LAYOUT_TARGETS)) final-grt
+
+final-synth: final-src
+	$(FINAL_MAKE) synth
+
+$(addprefix final-,$(FINAL_LAYOUT_TARGETS)): final-%: final-src
+	test -s $(BASE_BUILD)/3_pdn.def || $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
+	$(FINAL_MAKE) $*
+
+final-grt: final-src
+	test -s $(BASE_BUILD)/3_pdn.def || $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
+	$(FINAL_MAKE) $(FINAL_BUILD)/9_grt.odb
