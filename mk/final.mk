@@ -41,7 +41,8 @@ endif
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.final.json
 FINAL_LAYOUT_TARGETS := floorplan scan place stitch dpl cts route fill gds
 
-.PHONY: final-synth $(addprefix final-,$(FINAL_LAYOUT_TARGETS)) final-grt
+.PHONY: final-synth $(addprefix final-,$(FINAL_LAYOUT_TARGETS)) final-grt final-layout-check final-layout-check-routed \
+	final-layout-check-rejects
 
 final-synth: final-src
 	$(FINAL_MAKE) synth
@@ -53,3 +54,28 @@ $(addprefix final-,$(FINAL_LAYOUT_TARGETS)): final-%: final-src
 final-grt: final-src
 	test -s $(BASE_BUILD)/3_pdn.def || $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
 	$(FINAL_MAKE) $(FINAL_BUILD)/9_grt.odb
+
+# Hold the final layout to the base's outline, pins, macros and grid, and measure its utilization
+# The ceiling is the 54% planned for the final netlist, with the same 2-point margin that the
+# base's floorplan check allows around its 50%.
+FINAL_UTILIZATION_MAX := 0.56
+FINAL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+final-layout-check: final-scan
+	mkdir -p $(FINAL_BUILD)/logs
+	python3 scripts/check_final_layout.py --base $(BASE_BUILD)/3_pdn.def --final $(FINAL_BUILD)/3_pdn.def \
+		--cells $(FINAL_BUILD)/4_scan.def --lef $(FINAL_LEFS) --utilization-max $(FINAL_UTILIZATION_MAX) 2>&1 \
+		| tee $(FINAL_BUILD)/logs/final_layout_check.log
+
+final-layout-check-routed: final-gds
+	mkdir -p $(FINAL_BUILD)/logs
+	python3 scripts/check_final_layout.py --base $(BASE_BUILD)/12_final.def --final $(FINAL_BUILD)/12_final.def \
+		--lef $(FINAL_LEFS) 2>&1 | tee $(FINAL_BUILD)/logs/final_layout_check_routed.log
+
+final-layout-check-rejects: final-scan
+	mkdir -p $(FINAL_BUILD)/logs
+	BASE_DEF=$(BASE_BUILD)/3_pdn.def FINAL_DEF=$(FINAL_BUILD)/3_pdn.def CELLS_DEF=$(FINAL_BUILD)/4_scan.def \
+		LEFS="$(FINAL_LEFS)" UTILIZATION_MAX=$(FINAL_UTILIZATION_MAX) WORK=$(FINAL_BUILD)/checks/final_layout_rejects \
+		tests/check_final_layout_rejects.sh 2>&1 | tee $(FINAL_BUILD)/logs/final_layout_check_rejects.log
