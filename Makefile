@@ -166,10 +166,11 @@ signoff: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	done
 	[ $$failed -eq 0 ]
 
-# Run every part of the test, the testbench group beside the layout group, and count them.
+# Run every part of the test, the testbench group beside the layout group and the final revision's
+# testbench, and count them.
 # The first part of a group makes the input of the others, which count as failed without it.
-TEST_GROUPS := "bench mutants" "ci-flow equiv early check-floorplan scan-sim xprop"
-TEST_PARTS := bench mutants ci-flow equiv early check-floorplan scan-sim xprop
+TEST_GROUPS := "bench mutants" "ci-flow equiv early check-floorplan scan-sim xprop" "final-bench"
+TEST_PARTS := bench mutants ci-flow equiv early check-floorplan scan-sim xprop final-bench
 test:
 	@mkdir -p $(BUILD)/logs
 	rm -f $(BUILD)/logs/test_*.status

@@ -42,7 +42,7 @@ FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) DE
 FINAL_LAYOUT_TARGETS := floorplan scan place stitch dpl cts route fill gds
 
 .PHONY: final-synth $(addprefix final-,$(FINAL_LAYOUT_TARGETS)) final-grt final-layout-check final-layout-check-routed \
-	final-layout-check-rejects
+	final-layout-check-rejects final-bench
 
 final-synth: final-src
 	$(FINAL_MAKE) synth
@@ -79,3 +79,8 @@ final-layout-check-rejects: final-scan
 	BASE_DEF=$(BASE_BUILD)/3_pdn.def FINAL_DEF=$(FINAL_BUILD)/3_pdn.def CELLS_DEF=$(FINAL_BUILD)/4_scan.def \
 		LEFS="$(FINAL_LEFS)" UTILIZATION_MAX=$(FINAL_UTILIZATION_MAX) WORK=$(FINAL_BUILD)/checks/final_layout_rejects \
 		tests/check_final_layout_rejects.sh 2>&1 | tee $(FINAL_BUILD)/logs/final_layout_check_rejects.log
+
+# Run the final revision's testbenches on its patched copy
+final-bench: final-src
+	time signoff run signoff/mangaba_dfe_final.toml -D build=$(FINAL_BUILD) --only lock,design,bench \
+		--out $(FINAL_BUILD)/signoff/bench -j $(SIGNOFF_THREADS)
