@@ -1,1 +1,2 @@
 model.patch
+cases.patch
