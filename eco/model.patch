@@ -760,7 +760,7 @@ diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
 diff -ruN -x __pycache__ a/model/track_range.py b/model/track_range.py
 --- a/model/track_range.py
 +++ b/model/track_range.py
-@@ -0,0 +1,49 @@
+@@ -0,0 +1,68 @@
 +#!/usr/bin/env python3
 +"""Mangaba-DFE tracking step study."""
 +
@@ -790,6 +790,21 @@ diff -ruN -x __pycache__ a/model/track_range.py b/model/track_range.py
 +    return rows
 +
 +
++def segment_errors(case, steps):
++    table, codes, stream = gen_cases.build_stream(case)
++    kept = [code for code, take in zip(codes, dfe_model.accepted_mask(stream)) if take]
++    print("decision error rate per output segment of %s" % case.name)
++    for step in steps:
++        outputs, _, _ = dfe_model.run(stream, case.seg_length, gen_cases.FB_TAPS, case.train_step, table,
++                                      track_step=step, track_range=(1, 15))
++        rates = []
++        for start in range(0, len(outputs) - case.seg_length + 1, case.seg_length):
++            wrong = sum(1 for number in range(start, start + case.seg_length)
++                        if outputs[number][1] != kept[number])
++            rates.append("%.2f" % (wrong / case.seg_length))
++        print("  step %2d: %s" % (step, " ".join(rates)))
++
++
 +def main():
 +    # bound of the largest nudge against unity gain and the 18-bit range
 +    print("step  largest nudge  of unity  of range")
@@ -801,11 +816,15 @@ diff -ruN -x __pycache__ a/model/track_range.py b/model/track_range.py
 +    service = copy.copy(cases["in_service"])
 +    service.name = "in_service, first two groups"
 +    service.groups = service.groups[:2]
-+    for case in (cases["track_drift_on"], cases["short_preecho"], cases["track_workload"], service):
++    still = copy.copy(cases["track_drift_on"])
++    still.name = "track_drift_on without the drift"
++    still.drift = None
++    for case in (cases["track_drift_on"], still, cases["short_preecho"], cases["track_workload"], service):
 +        rows = study(case)
 +        baseline = rows[0][1]["error_squares"]
 +        print("  ratio of mean squared slicer error to tracking off: "
 +              + ", ".join("%d: %.3f" % (step, figures["error_squares"] / baseline) for step, figures, _ in rows[1:]))
++    segment_errors(service, (0, 7, 8))
 +
 +
 +if __name__ == "__main__":
