@@ -1191,11 +1191,12 @@ back at once and takes effect at the next start. 0 turns tracking off. The legal
 6 to 10 (``TRACK_STEP_MIN`` and ``TRACK_STEP_MAX`` in the RTL, beside ``TRAIN_STEP``'s bounds), and
 a write of any other value is refused as the document Mangaba-DFE interface states.
 
-The bounds are set so that the largest nudge is a small fraction of a tap's range and the
-smallest setting still moves a tap. At step 6 the largest nudge, error 256 times sample 511 or
--512, is ``2^17 >> 6 = 2,048``, one sixteenth of unity gain (``2048 << 4``) and 0.8% of the 18-bit
-range. At step 10 an error of 8 or more times a sample of level 5 or more (80) still gives
-``v >= 640`` and so a ``delta`` of 1.
+The bounds come from the model study in the run record Tracking step and drift case. At step 6
+the largest nudge (``q_n`` of -256 times a sample of -512) is ``2^17 >> 6 = 2,048``, one sixteenth
+of unity gain (``2048 << 4``) and 0.78% of the 18-bit range, while steps 3 and 4 lost lock on some
+of the study's inputs. At step 10, 8 to 17% of the tap nudges still moved a tap where there was
+a channel change to follow, and at step 11 almost every nudge rounded to 0. A larger step number
+tracks more slowly and adds less noise, so on a still channel step 6 can raise the slicer error.
 
 Start, stop and resets
 ~~~~~~~~~~~~~~~~~~~~~~
