@@ -1075,8 +1075,8 @@ as they are registered for ``out_soft`` and ``out_decision``::
    e_n = y_n - 16 * L(d_n)
 
 ``e_n`` lies between -400 and 399 (11 bits). It is within -16 to 15 except where a soft output
-lies beyond the outer levels. Because ``e_n`` depends on the pins alone,
-a testbench can form it from ``out_soft`` and ``out_decision``.
+lies beyond the outer levels. Because ``e_n`` depends on the pins alone, a testbench can form it
+from ``out_soft`` and ``out_decision``.
 
 The error is rounded toward zero to a signed power of two::
 
@@ -1142,10 +1142,10 @@ of each output slot an apply register takes the entry of symbol ``n``: the newer
 previous slot's decision has not yet entered the line, and the older entry otherwise. The lanes
 read only the apply register, through a pipeline stage of their own, and it holds from cycle 0
 through cycle 9 of the slot. Each lane writes tap ``t`` at the end of cycle ``t + 1``, together
-with any interpolator write (see the tap update timing). The sample line and the decision history each gain two entries, so that a slot
-can reach the regressors of the symbol two before its own: ``f_k``'s regressor sits two places
-further along the sample line than the sample that ``f_k`` multiplies in the slot, and ``b_j``'s
-two places further along the decision history.
+with any interpolator write (see the tap update timing). The sample line and the decision history
+each gain two entries, so that a slot can reach the regressors of the symbol two before its own.
+``f_k``'s regressor sits two places further along the sample line than the sample that ``f_k``
+multiplies in the slot, and ``b_j``'s two places further along the decision history.
 
 Combination with the interpolator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
