@@ -115,9 +115,13 @@ indices above ``FB_TAPS``) holds 0 in every set.
 Interpolation
 ~~~~~~~~~~~~~
 
-A load sets a live tap to ``E << 4``. An add sets it to ``live + step``, with the 15-bit step
-sign-extended to 18 bits. Because every bracket starts with a load and adds at most 16 times, the
-live value stays between ``16 * E_previous`` and ``16 * E_next`` and never overflows.
+A load sets a live tap to ``E << 4``. In the base revision an add sets it to ``live + step``,
+with the 15-bit step sign-extended to 18 bits and no saturation. Because every bracket starts
+with a load and adds at most 16 times, the base revision's live value stays between
+``16 * E_previous`` and ``16 * E_next`` and never overflows. In the final revision a nudge joins
+every write but a load, so a tap can leave that range and is saturated to 18 bits. Its written
+values are given in the table of section Decision-directed tracking, subsection Combination with
+the interpolator.
 
 
 Slots
@@ -359,6 +363,12 @@ dfe_framer
      - 1
      - out
      - cycle 0 of a slot
+   * - ``slot_accept``
+     - 1
+     - out
+     - final revision only: high in cycle -1 of each slot, the framer's accept that
+       ``slot_start`` registers. It is not registered, so it runs from the framer's flops to the
+       equalizer in the east part within one cycle.
    * - ``symbol_sample``
      - 10
      - out
@@ -737,6 +747,10 @@ dfe_equalizer
      - 4
      - in
      - final revision only: tracking step ``s`` from ``dfe_registers``, 0 for tracking off
+   * - ``slot_accept``
+     - 1
+     - in
+     - final revision only: from ``dfe_framer`` in cycle -1, loads the tracking apply register
 
 dfe_test_port
 ~~~~~~~~~~~~~
@@ -1045,15 +1059,18 @@ Output equalizer
 
 The equalizer has 4 feedforward lanes and ``ceil(FB_TAPS / 9)`` feedback lanes, each working
 through one tap per cycle. In slots with ``slot_valid`` the sample line shifts in ``slot_sample``
-in cycle 0. Lane products are summed over the slot and are final in cycle 10. The previous
-decision, registered in cycle 13 of the slot before (cycle 4 of this one at the latest), selects
-``b_1`` times its level in cycle 10. The tree adds the lane sums and that term in cycles 11 and
-12, and the slicer registers the decision in cycle 13, so the decision loop has no path of one
-cycle. When the previous symbol is not decided yet at a feedback lane's read, that lane reads
-one place nearer the head of its decision line. The decision history
-shifts only in slots with ``slot_output``. The output pins carry the result in cycle 14.
-``out_seg_sync`` and ``out_group_start`` are the stored flags of the decided symbol and
-``out_training`` is ``slot_training``.
+in cycle 0. Lane products are summed over the slot and are final in cycle 10. The slicer registers
+``b_1`` (tap 0 of the first feedback lane) at the end of cycle 1, from the value that the lane uses
+in that cycle, and holds it for the slot. The previous decision, registered in cycle 13 of the slot
+before (cycle 4 of this one at the latest), selects this register times its level in cycle 10,
+never the tap's own flop. A write of ``b_1`` at the end of cycle 1 therefore reaches only the next
+slot's sum, like a write of any other tap. The tree adds the lane sums and that term in cycles 11
+and 12, and the slicer registers the decision in cycle 13, so the decision loop has no path of one
+cycle. When the previous symbol is not decided yet at a feedback lane's read, that lane reads one
+place nearer the head of its decision line. The decision history shifts only in slots with
+``slot_output``. The output pins carry the result in cycle 14. ``out_seg_sync`` and
+``out_group_start`` are the stored flags of the decided symbol and ``out_training`` is
+``slot_training``.
 
 Decision-directed tracking
 --------------------------
@@ -1074,9 +1091,9 @@ as they are registered for ``out_soft`` and ``out_decision``::
 
    e_n = y_n - 16 * L(d_n)
 
-``e_n`` lies between -400 and 399 (11 bits). It is within -16 to 15 except where a soft output
-lies beyond the outer levels. Because ``e_n`` depends on the pins alone, a testbench can form it
-from ``out_soft`` and ``out_decision``.
+``e_n`` lies between -400 and 399, so it fits in 10 bits. It is within -16 to 15 except where a
+soft output lies beyond the outer levels. Because ``e_n`` depends on the pins alone, a testbench
+can form it from ``out_soft`` and ``out_decision``.
 
 The error is rounded toward zero to a signed power of two::
 
@@ -1123,9 +1140,10 @@ Delay of two slots
 
 Every write of a live tap happens at the end of the cycle in which the slot uses that tap, so
 symbol ``m`` is decided with each tap as the slots up to the one that decided ``m - 1`` left it.
-The nudge of symbol ``n`` is written in the slot that decides symbol ``n + 2``. Symbol ``n + 2``
-still uses the taps without it, and symbol ``n + 3`` is the first to use it, so symbol ``m`` sees
-the nudges of symbols up to ``m - 3``.
+This holds for ``b_1`` too, because its term is taken from the slicer's register of cycle 1 (see
+the output equalizer). The nudge of symbol ``n`` is written in the slot that decides symbol
+``n + 2``. Symbol ``n + 2`` still uses the taps without it, and symbol ``n + 3`` is the first to
+use it, so symbol ``m`` sees the nudges of symbols up to ``m - 3``.
 
 A nudge is applied only when symbols ``n``, ``n + 1`` and ``n + 2`` are decided in consecutive
 output slots of one run with a tracking step other than 0. Within a run every accepted slot after
@@ -1137,15 +1155,28 @@ The error is taken after the slicer register, so no tracking logic lies on the d
 Since slots can be 9 cycles apart or much further, the error of symbol ``n + 1`` can enter the
 tracking logic during the slot of ``n + 2`` (with slots 9 cycles apart its decision is registered
 in cycle 4 of that slot) or before that slot starts. The last two power-of-two codes, each with a
-valid bit, are therefore held in a two-entry error line that shifts at each decision. In cycle 0
-of each output slot an apply register takes the entry of symbol ``n``: the newer entry while the
-previous slot's decision has not yet entered the line, and the older entry otherwise. The lanes
-read only the apply register, through a pipeline stage of their own, and it holds from cycle 0
-through cycle 9 of the slot. Each lane writes tap ``t`` at the end of cycle ``t + 1``, together
-with any interpolator write (see the tap update timing). The sample line and the decision history
-each gain two entries, so that a slot can reach the regressors of the symbol two before its own.
-``f_k``'s regressor sits two places further along the sample line than the sample that ``f_k``
-multiplies in the slot, and ``b_j``'s two places further along the decision history.
+valid bit, are therefore held in a two-entry error line that shifts at each decision.
+
+An apply register takes the entry of symbol ``n`` at the edge that ends cycle -1 of the slot, which
+is the edge at which the framer registers ``slot_start``, with the framer's accept
+(``slot_accept``) as its enable. It takes the newer entry while the previous slot's decision has
+not yet entered the line, and the older entry otherwise. It is loaded in every accepted slot, and
+its entry can be valid only in an output slot, because the line is cleared at each start and holds
+only decisions of the run. The lanes read the apply register through a stage of their own, loaded
+at the edge that ends cycle 0. The apply register therefore holds symbol ``n``'s entry in cycles 0
+to 8 and the lane stage holds it in cycles 1 to 9. This is true at any spacing, including slots
+exactly 9 cycles apart, where cycle 9 is cycle 0 of the next slot and the apply register already
+holds the next entry. Each lane writes tap ``t`` at the end of cycle ``t + 1`` from its stage,
+together with any interpolator write (see the tap update timing). Tap 0 of every lane (``f_0``,
+``f_8``, ``f_16``, ``f_24``, ``b_1``, ``b_10`` and so on) is written at the end of cycle 1, which
+is why the apply register is loaded one cycle before the slot starts. Loaded at the end of cycle 0
+instead, it would reach the lane stage only in cycle 2, and every tap-0 write would take the
+previous slot's entry.
+
+The sample line and the decision history each gain two entries, so that a slot can reach the
+regressors of the symbol two before its own. ``f_k``'s regressor sits two places further along the
+sample line than the sample that ``f_k`` multiplies in the slot, and ``b_j``'s two places further
+along the decision history.
 
 Combination with the interpolator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1202,9 +1233,9 @@ Start, stop and resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The start (``run`` rising), a stop (``run`` falling), a core reset and BIST entry (which clears
-``run``) clear the error line and the apply register, so no nudge is pending after them and the
-first nudge of the next run is that of its symbol 0. A slot abandoned by a stop may have written
-some of its taps, which the next start sets to their start values anyway.
+``run``) clear the error line, the apply register and the lane stage, so no nudge is pending after
+them and the first nudge of the next run is that of its symbol 0. A slot abandoned by a stop may
+have written some of its taps, which the next start sets to their start values anyway.
 
 
 Datapath start and stop
@@ -1311,10 +1342,14 @@ Floorplan
 
 The outline is a 2:1 rectangle, long side east-west. It was fixed at RTL freeze from the frozen
 netlist (``FB_TAPS`` 72, 40,752 cells), whose standard cells at placement start, scan flops
-included, take 842,756 um2. At 50% utilization beside the 1.591 mm2 of macros the core is
-``1.591 + 0.843 / 0.5 = 3.297 mm2``, which at 2:1 gives a core of 2,580.48 x 1,277.64 um, and a
-die of 2,600.64 x 1,300.32 um with its margins. The final revision keeps this outline, its pins
-and its macro places.
+included, take 842,756 um2. At 50% utilization beside the 1.591 mm2 of macros the core needs
+``1.591 + 0.843 / 0.5 = 3.277 mm2``. It is the die that is made exactly 2:1, around the core with
+margins of 10.08 um east and west and 11.34 um north and south, and every row must hold whole
+sites. The area needs about 337 rows of 3.78 um, and the nearest row count that gives a 2:1 die of
+whole sites is 338. The core is therefore 2,580.48 x 1,277.64 um (3.297 mm2, 2.02:1) and the die
+2,600.64 x 1,300.32 um. The base netlist fills 49.4% of the core area outside the macros
+(1.706 mm2). With the 8% more logic estimated for the final revision, the final netlist would fill
+about 53.4%. The final revision keeps this outline, its pins and its macro places.
 
 The plan's first estimate, from about 0.65 mm2 of cells, is kept below because the region
 sizes were derived from it. With the frozen netlist the channels are 162 um high instead of 128,
@@ -1445,7 +1480,8 @@ top module ``dfe_tracking_tb``) runs the tracking cases, each with its ``TRACK_S
    * - ``test=track_slots9``, ``test=track_slots10``, ``test=track_gaps``
      - ``track_slots9``, ``track_slots10``, ``track_gaps``
      - the error line and the apply register with slots exactly 9 and 10 cycles apart and with
-       long input gaps (T1)
+       long input gaps, with tap 0 of every lane nudged and ``b_1``'s term taken from the
+       slicer's register (T1, T5, T6)
    * - ``test=track_halves``
      - ``track_halves``
      - nudges combined with loads and adds, lanes of both halves (T2)
@@ -1459,7 +1495,7 @@ top module ``dfe_tracking_tb``) runs the tracking cases, each with its ``TRACK_S
    * - ``test=track_drift``
      - ``track_drift_off``, ``track_drift_on``
      - an echo that drifts between two trained estimates, run with tracking off and on, prints
-       ``FIGURE tracking_mse_ratio R``
+       ``FIGURE tracking_mse_ratio R`` (T8)
    * - ``test=track_step_min``, ``test=track_step_max``
      - ``track_step_min``, ``track_step_max``
      - the ends of the legal range
@@ -1468,15 +1504,18 @@ top module ``dfe_tracking_tb``) runs the tracking cases, each with its ``TRACK_S
      - a stop, a core reset and BIST entry with nudges pending, then the case from its start
    * - ``test=track_saturate``
      - ``track_saturate``
-     - taps driven into ``sat18`` by the nudges
+     - estimates at the 14-bit limits, and taps driven past both ends of ``sat18`` by the nudges
+       (T7)
    * - ``test=track_workload``
      - ``track_workload``
      - the in-service workload with tracking on, prints ``FIGURE cycles_per_symbol N``
 
 ``R`` is the mean of ``e_n^2`` over every output of ``track_drift_on`` divided by the same mean
-over ``track_drift_off``, with ``e_n`` formed from ``out_soft`` and ``out_decision``. The two
-cases have the same input and differ only in ``TRACK_STEP``. Tracking must make ``R`` clearly
-below 1, and the generator writes the model's figures into ``track_drift_on/figures.txt``.
+over ``track_drift_off``, with ``e_n`` formed from ``out_soft`` and ``out_decision``. The two cases
+have the same input and differ only in ``TRACK_STEP``. The run fails when ``R`` is above 0.8. The
+model gives 0.2563 for these cases (run record Tracking step and drift case), and the generator
+writes the model's figures into ``track_drift_on/figures.txt``. The final revision's sign-off
+configuration holds ``tracking_mse_ratio`` to the same limit as a goal.
 
 A case can be run again after any reset or restart, with the same expected file, because every
 run starts from the start state. The model gives each case's output as it comes after the start.
