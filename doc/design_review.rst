@@ -149,8 +149,17 @@ Second review
 Review of the final revision
 ----------------------------
 
-The tracking plan of the final revision was reviewed by working cases through it. Each fault
-below is covered by a run of the tracking testbench (``tb/dfe_tracking_tb.sv``).
+The tracking plan of the final revision was reviewed by working cases through it (T1 to T4).
+After the plan was fixed, the changed specification had one review, given only the requirements
+and the specification, that worked concrete cases through it (T5 to T9). That review found sound
+the error line at 9, 10 and 14 or more cycles of spacing and after long gaps, the regressor
+positions, the ranges of ``v`` and ``delta``, ``sat18`` at both ends, nudges with loads and adds in
+both halves, ``TRACK_STEP`` at 0 and written while running, the clearing of pending nudges, and
+tap writes across a slot boundary.
+
+Each fault below is covered by a run of the tracking testbench (``tb/dfe_tracking_tb.sv``),
+except T9, which concerned the documents only. No run of that testbench had been made on the
+final RTL when T5 to T9 were added.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +175,9 @@ below is covered by a run of the tracking testbench (``tb/dfe_tracking_tb.sv``).
        cycle 4 on, so taps 4 to 8 of every lane got symbol ``n + 1``'s error with symbol ``n``'s
        regressor, and after a long gap every tap did.
      - high
-     - A two-entry error line shifts at each decision, and an apply register loaded in cycle 0
-       of each output slot takes symbol ``n``'s entry. The lanes read only the apply register.
+     - A two-entry error line shifts at each decision, and an apply register loaded once per
+       slot (at the end of cycle -1 since T5) takes symbol ``n``'s entry. The lanes read only the
+       apply register.
      - ``test=track_slots9``, ``test=track_slots10``, ``test=track_gaps``
    * - T2
      - Only the write enable was qualified by the interpolator's half, so with a nudge in every
@@ -190,3 +200,48 @@ below is covered by a run of the tracking testbench (``tb/dfe_tracking_tb.sv``).
      - ``TRACK_STEP`` at 0x014 is the tracking step, 0 for off, taken into use only while
        ``run`` is low like ``TRAIN_STEP``.
      - ``test=track_register``
+   * - T5
+     - With slots exactly 9 cycles apart, cycle 9 of one slot is cycle 0 of the next. An apply
+       register loaded at the end of cycle 0 reached the lanes' stage only in cycle 2, so the
+       tap-0 writes at the end of cycle 1 (``f_0``, ``f_8``, ``f_16``, ``f_24``, ``b_1``,
+       ``b_10`` and so on) took the previous slot's entry at any spacing.
+     - medium
+     - The apply register is loaded at the edge that ends cycle -1, with the framer's accept
+       (``slot_accept``) as its enable, and holds in cycles 0 to 8. The lane stage holds the
+       entry in cycles 1 to 9.
+     - ``test=track_slots9``, ``test=track_slots10`` (bit-exact at 9 and 10 cycles of spacing,
+       with tap 0 of every lane nudged)
+   * - T6
+     - ``b_1`` could be read as taken in cycle 1 or from its flop in cycle 10, which by then holds
+       the nudge written in the same slot. With a nudge in every slot the two readings differ by
+       up to 7 LSB of ``y`` in every output.
+     - low
+     - The slicer registers ``b_1`` in cycle 1, as in the base, and the selection in cycle 10
+       uses that register. Symbol ``m`` sees the nudges up to ``m - 3`` in every tap.
+     - ``test=track_slots9``, ``test=track_slots10``
+   * - T7
+     - The interpolation text, which named no revision, said that an add writes ``live + step``
+       without saturation and that the live value never leaves its bracket. In the final revision
+       at step 6, a tap at ``16 * 8191`` with a ``delta`` of -2,048 saturates to 131,071, beyond
+       the bracket's end.
+     - low
+     - Both statements are marked as the base revision's and refer to the tracking section's
+       table of written values.
+     - ``test=track_saturate``
+   * - T8
+     - The drift run had no pass limit, only a ratio ``R`` clearly below 1.
+     - low
+     - The run fails when ``R`` is above 0.8. The model gives 0.2563 for the drift case.
+     - ``test=track_drift``, and the goal of at most 0.8 on ``tracking_mse_ratio`` in the final
+       revision's sign-off configuration
+   * - T9
+     - Four figures were wrong. An error of 256 times a sample of 511 gives 2,044 at step 6, not
+       2,048 (only -512 gives 2,048). ``e_n`` from -400 to 399 fits in 10 bits, not 11. The
+       floorplan's ``1.591 + 0.843 / 0.5`` is 3.277 mm2, not 3.297. The core of 2,580.48 x
+       1,277.64 um is 3.297 mm2 at 2.02:1, because only the die is exactly 2:1, and the base
+       utilization is 49.4%.
+     - low
+     - All corrected. The largest nudge is given for ``q_n`` of -256 and a sample of -512, and
+       the floorplan derives the row count that keeps the die 2:1 with whole sites, 49.4% for the
+       base netlist and about 53.4% for the final one at 8% more logic.
+     - None, the documents only
