@@ -1,7 +1,7 @@
 diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 --- a/tb/dfe_tracking_tb.sv
 +++ b/tb/dfe_tracking_tb.sv
-@@ -0,0 +1,1067 @@
+@@ -0,0 +1,1095 @@
 +// Mangaba-DFE tracking testbench
 +
 +`timescale 1ns/1ps
@@ -34,6 +34,7 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +
 +    localparam int TRACK_STEP_MIN = 6;
 +    localparam int TRACK_STEP_MAX = 10;
++    localparam real TRACKING_MSE_RATIO_MAX = 0.8;
 +
 +    // A decision is registered in cycle 13 of its slot. With the next slot this many cycles later
 +    // or more, the error of symbol n + 1 enters the error line before the slot of n + 2 starts.
@@ -885,75 +886,77 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +            $display("FIGURE tracking_mse_off %0.4f", off_mean);
 +            $display("FIGURE tracking_mse_on %0.4f", on_mean);
 +            $display("FIGURE tracking_mse_ratio %0.4f", ratio);
-+            if (!(ratio < 1.0))
-+                fail($sformatf("track_drift: tracking gives %0.4f times the squared error of no tracking", ratio));
++            if (!(ratio <= TRACKING_MSE_RATIO_MAX))
++                fail($sformatf("track_drift: tracking gives %0.4f times the squared error of no tracking, the limit is %0.2f",
++                               ratio, TRACKING_MSE_RATIO_MAX));
 +        end
 +    endtask
 +
 +    // track_pending: stop, core reset and BIST entry with nudges pending
-+    function automatic bit large_error(input int value);
-+        return value >= 4 || value <= -4;
++    //
++    // A nudge left pending across a restart would take its regressors from the cleared lines:
++    // samples 0, so no feedforward tap moves, and decision code 0 (16 * L = -112) for every
++    // feedback tap. Only a negative error large enough for a delta of 1 or more then takes the
++    // feedback taps from their start value 0 below 0, which changes the integer part that the sum
++    // uses from the restart's first outputs. The interruption is repeated until both pending
++    // errors are that large.
++    localparam int PENDING_ATTEMPTS = 8;
++    int pending_error_max = -1;
++
++    function automatic int pending_limit(input int step);
++        for (int power = 1; power <= 256; power *= 2)
++            if (power * 112 >= (1 << (step - 1)))
++                return -power;
++        return -512;
 +    endfunction
 +
-+    // Stop right after two outputs in a row with errors of magnitude 4 or more, so that a nudge
-+    // left pending across the restart would move every feedback tap
-+    task automatic wait_pending_errors();
++    task automatic wait_negative_errors(input int minimum_outputs);
 +        int checked;
 +        checked = out_count;
 +        forever begin
 +            clk_step();
-+            if (out_count != checked && out_count >= 200 && large_error(last_error[0]) && large_error(last_error[1]))
++            if (out_count != checked && out_count >= minimum_outputs
++                && last_error[0] <= 2 * pending_error_max && last_error[1] <= 2 * pending_error_max)
 +                break;
 +            checked = out_count;
-+            if (out_count >= case_outputs - 200) begin
-+                fail($sformatf("track_pending: case %s has no two large errors in a row", case_name));
++            if (out_count >= case_outputs - 100) begin
++                fail($sformatf("track_pending: case %s has no two negative errors in a row after output %0d",
++                               case_name, minimum_outputs));
 +                break;
 +            end
 +        end
 +    endtask
 +
-+    task automatic interrupt_and_restart(input string how);
-+        logic [31:0] data;
-+        fork
-+            drive_symbols(0, case_inputs);
-+            begin
-+                wait_pending_errors();
-+                case (how)
-+                    "stop": begin
-+                        datapath_run = 1'b0;
-+                        apb_write(ADDR_CTRL, 32'd2);
-+                        compare_stop_cycle = cycle;
-+                        compare_stopping = 1'b1;
-+                    end
-+                    "core_reset": begin
-+                        datapath_run = 1'b0;
-+                        compare_on = 1'b0;
-+                        #(clk_period * 0.37);
-+                        rst_n = 1'b0;
-+                        #(clk_period * 2.0);
-+                        rst_n = 1'b1;
-+                        seg_length_register = 832;
-+                    end
-+                    default: begin
-+                        datapath_run = 1'b0;
-+                        compare_stop_cycle = cycle + 8;
-+                        compare_stopping = 1'b1;
-+                        clk_step();
-+                        mbist_en = 1'b1;
-+                        repeat (24) clk_step();
-+                    end
-+                endcase
-+                traffic_abort = 1'b1;
++    task automatic interrupt(input string how);
++        case (how)
++            "stop": begin
++                datapath_run = 1'b0;
++                apb_write(ADDR_CTRL, 32'd2);
++                compare_stop_cycle = cycle;
++                compare_stopping = 1'b1;
 +            end
-+        join
-+        traffic_abort = 1'b0;
-+        repeat (PIPELINE_CYCLES + 20) clk_step();
++            "core_reset": begin
++                datapath_run = 1'b0;
++                compare_on = 1'b0;
++                #(clk_period * 0.37);
++                rst_n = 1'b0;
++                #(clk_period * 2.0);
++                rst_n = 1'b1;
++                seg_length_register = 832;
++            end
++            default: begin
++                datapath_run = 1'b0;
++                compare_stop_cycle = cycle + 8;
++                compare_stopping = 1'b1;
++                clk_step();
++                mbist_en = 1'b1;
++                repeat (24) clk_step();
++            end
++        endcase
++    endtask
 +
-+        // The errors of the last two outputs before the interruption are the pending nudges
-+        $display("tb: %s after %0d outputs, with errors %0d and %0d pending", how, out_count, last_error[1], last_error[0]);
-+        if (last_error[0] == 0 && last_error[1] == 0)
-+            fail($sformatf("track_pending: no nudge pending at the %s", how));
-+
++    task automatic recover(input string how);
++        logic [31:0] data;
 +        case (how)
 +            "core_reset": begin
 +                wait_core_up();
@@ -970,6 +973,31 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +            end
 +            default: ;
 +        endcase
++    endtask
++
++    task automatic interrupt_and_restart(input string how);
++        bit sensitive;
++        sensitive = 1'b0;
++        for (int attempt = 0; attempt < PENDING_ATTEMPTS && !sensitive; attempt++) begin
++            setup_case(1'b0);
++            fork
++                drive_symbols(0, case_inputs);
++                begin
++                    wait_negative_errors(200 + 100 * attempt);
++                    interrupt(how);
++                    traffic_abort = 1'b1;
++                end
++            join
++            traffic_abort = 1'b0;
++            repeat (PIPELINE_CYCLES + 20) clk_step();
++
++            // The errors of the last two outputs before the interruption are the pending nudges
++            sensitive = last_error[0] <= pending_error_max && last_error[1] <= pending_error_max;
++            $display("tb: %s after %0d outputs, with errors %0d and %0d pending", how, out_count, last_error[1], last_error[0]);
++            recover(how);
++        end
++        if (!sensitive)
++            fail($sformatf("track_pending: no %s with two errors of %0d or less pending", how, pending_error_max));
 +
 +        // Restart the whole case, which must match from its first output
 +        setup_case(1'b0);
@@ -983,10 +1011,10 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +        interruptions = '{"stop", "core_reset", "bist"};
 +        load_case(case_for("track_slots9"));
 +        expect_tracking(TRACK_STEP_MIN, TRACK_STEP_MAX);
-+        foreach (interruptions[i]) begin
-+            setup_case(1'b0);
++        pending_error_max = pending_limit(case_track_step);
++        $display("tb: an error of %0d or less at TRACK_STEP %0d moves a feedback tap from 0", pending_error_max, case_track_step);
++        foreach (interruptions[i])
 +            interrupt_and_restart(interruptions[i]);
-+        end
 +    endtask
 +
 +    // track_workload: in-service stream with tracking on
