@@ -16,8 +16,9 @@ Crossing counts
 each one every 100 um and at both mouths, and counts the nets that cross each cut between the
 macro rows. It reads routed wires where a net has them, global route guides where it has none,
 and pin boxes on a placed database. You run it with the layout tool of the tool include, with
-``CHECK_DB`` naming the database, as ``make check-floorplan`` runs its script. It failed, as it must, on a missing database, on a database
-with one tap bank removed and on one whose cells were unplaced.
+``CHECK_DB`` naming the database, as ``make check-floorplan`` runs its script. It failed, as it
+must, on a missing database, on a database with one tap bank removed and on one whose cells were
+unplaced.
 
 Only Metal3 and Metal5 carry wires across a north-south cut, because Metal2 and Metal4 run
 north-south and Metal1 is left to the cells. The power grid has no Metal5 strap in the channels,
@@ -45,9 +46,10 @@ North, 1,447    655   34    19    259   135    67    0       141     457     143
 North, east     649   47    34    275   114    36    0       143     454     143%
 =============== ===== ===== ===== ===== ====== ===== ======= ======= ======= =====
 
-The routed wires of the frozen build (``10_drt``) give nearly the same counts: 742 nets at the
-south cut at 1,447 um and 678 at the south east mouth, 639 and 615 in the north channel. Detailed
-routing ends clean with them, on 692 free tracks of Metal3 and Metal5 at the worst strap.
+The routed wires of the frozen build (``10_drt``) give nearly the same counts, with 742 nets at
+the south cut at 1,447 um and 678 at the south east mouth, and 639 and 615 in the north channel.
+Detailed routing ends clean with them, although only 692 tracks of Metal3 and Metal5 are free at
+the worst strap (``overflow_3.rst``).
 
 The nets through the south east mouth by the units at their ends (first lines)::
 
