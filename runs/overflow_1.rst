@@ -68,12 +68,12 @@ Cause
    :width: 100%
 
 The pictures of these records are drawn by ``scripts/layout_map.py`` from each run's DEF and
-congestion report. Above, the placement by unit of run ovf0 (registers and clock gates in colour: red and orange the
-trainer's feedforward and feedback halves, blue the equalizer, green the interpolator, magenta
-the framer, yellow trainer control, black the test port, cyan and purple the tap bank and buffer
-capture flops). The east part is held at 43% density, so the equalizer spills about 97,000 um2
-into the north channel, and the interpolator, framer, trainer control and test port fill the
-east half of the south channel. The two trainer halves sit in the west strip.
+congestion report. Above, the placement by unit of run ovf0 (registers and clock gates in colour:
+red and orange the trainer's feedforward and feedback halves, blue the equalizer, green the
+interpolator, magenta the framer, yellow trainer control, black the test port, cyan and purple
+the tap bank and buffer capture flops). The east part is held at 43% density, so the equalizer
+spills about 97,000 um2 into the north channel, and the interpolator, framer, trainer control and
+test port fill the east half of the south channel. The two trainer halves sit in the west strip.
 
 .. image:: overflow_1_base.png
    :width: 100%

@@ -49,11 +49,11 @@ Cause
 -----
 
 The cells moved out of the channel ends went partly into the east part, which rose to 45.5%
-against the plan's 45%, and partly along the channels. The placement reshuffled. Part of the
-test port and the trainer control moved into the middle of the north channel, and the equalizer
-now spills into the south channel as well. The south east mouth lost 104 nets, but the north
-channel gained up to 143 nets at a cut. The total over capacity barely changed. Lower density cannot help much
-here, because the buses that must leave each channel (about 470 nets, ``overflow_1.rst``)
+against the plan's 45%, and partly along the channels. The placement reshuffled. Part of the test
+port and the trainer control moved into the middle of the north channel, and the equalizer now
+spills into the south channel as well. The south east mouth lost 104 nets, but the north channel
+gained up to 143 nets at a cut. The total over capacity barely changed. Lower density cannot help
+much here, because the buses that must leave each channel (about 470 nets, ``overflow_1.rst``)
 already exceed the derated tracks with no cell in the way. The change was not taken. It lowers
 setup slack by 0.64 ns, adds seven limit misses and puts the east part over the plan's density.
 
