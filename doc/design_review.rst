@@ -46,8 +46,13 @@ First review
      - Tap banks turned back to back to face the buffer rows, giving two channels of about 127 um
        open at both ends; one 64-bit bus leaves each channel.
      - Placement and global route at ``FB_TAPS`` 72 (chosen) and 104
-       (``runs/floorplan_fit.rst``). Open: the channels still overflow at their east mouths, and
-       the net counts against derated tracks were not counted
+       (``runs/floorplan_fit.rst``). Crossings counted by ``scripts/channel_crossings.tcl``
+       (``runs/overflow_1.rst``): 707 nets at the south mouth and 649 at the north against about
+       456 derated tracks. The buses that must leave each channel (BIST write, buffer write and
+       read, bank reads and interpolator writes, about 470 nets) already exceed them, and three
+       placement attempts (``runs/overflow_1.rst`` to ``runs/overflow_3.rst``) left 4.0 to 7.8% of
+       gcells over capacity or broke timing. Open: 8.2% over capacity (worst 132%) at global
+       route, detailed route clean
    * - R5
      - The trainer channel needed 73% density before the tree and repair.
      - high

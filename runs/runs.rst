@@ -100,6 +100,51 @@ reached or not recorded.
      - 22,980 tracks, 8.2% of gcells
      - 0 (DRC main rules)
      - 982,733 placed
+   * - overflow ovf0, frozen flow rerun
+     - ``overflow_1.rst``
+     - global route
+     - +1.219
+     - -
+     - +0.036
+     - 8.2% of gcells, worst 132%
+     - -
+     - -
+   * - overflow ovf_a1, mouth zone
+     - ``overflow_1.rst``
+     - global route
+     - +0.757
+     - -
+     - -0.001
+     - 4.5%, worst 153%
+     - -
+     - -
+   * - overflow ovf_a2, mouth zone
+     - ``overflow_1.rst``
+     - global route
+     - +0.510
+     - -
+     - -0.046
+     - 4.0%, worst 145%
+     - -
+     - -
+   * - overflow ovf_a3, channel ends at 35%
+     - ``overflow_2.rst``
+     - global route
+     - +0.576
+     - -
+     - +0.016
+     - 7.8%, worst 131%
+     - -
+     - -
+   * - overflow ovf_a4, trainer halves held
+     - ``overflow_3.rst``
+     - global route, stopped
+     - -3.7
+     - -
+     - -
+     - 49.4%, worst 1,203%
+     - -
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
