@@ -28,6 +28,9 @@ foreach {net_name type} {VDD POWER VSS GROUND} {
 # Cut the base's database down to its floorplan
 # Its standard cells are unplaced there and its signal nets are those of the base netlist, so only
 # the placed components (the macros) are kept and the NETS section is left out.
+if {![info exists ::env(BASE_BUILD_DIR)]} {
+    error "BASE_BUILD_DIR must name the base's build folder"
+}
 set base_def $::env(BASE_BUILD_DIR)/3_pdn.def
 set floorplan_def $build_dir/3_pdn.base.def
 set input [open $base_def]
