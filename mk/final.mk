@@ -80,7 +80,7 @@ final-layout-check-rejects: final-scan
 		LEFS="$(FINAL_LEFS)" UTILIZATION_MAX=$(FINAL_UTILIZATION_MAX) WORK=$(FINAL_BUILD)/checks/final_layout_rejects \
 		tests/check_final_layout_rejects.sh 2>&1 | tee $(FINAL_BUILD)/logs/final_layout_check_rejects.log
 
-# Run the final revision's testbenches on its patched copy
+# Check the final revision's design description and testbench on its patched copy
 final-bench: final-src
 	time signoff run signoff/mangaba_dfe_final.toml -D build=$(FINAL_BUILD) --only lock,design,bench \
 		--out $(FINAL_BUILD)/signoff/bench -j $(SIGNOFF_THREADS)
