@@ -178,6 +178,7 @@ module mangaba_dfe_tb;
     int fill_symbols = 0;
     int accepted_count = 0;
     int accepted_cycle [0:MAX_SYMBOLS-1];
+    logic [9:0] accepted_symbol [0:MAX_SYMBOLS-1];
     int last_accepted = 0;
     bit any_accepted = 1'b0;
     int out_count = 0;
@@ -212,6 +213,7 @@ module mangaba_dfe_tb;
         if (in_valid && datapath_run) begin
             if (!any_accepted || cycle - last_accepted >= SLOT_CYCLES) begin
                 accepted_cycle[accepted_count] = cycle;
+                accepted_symbol[accepted_count] = in_symbol;
                 accepted_count++;
                 last_accepted = cycle;
                 any_accepted = 1'b1;
@@ -1377,6 +1379,64 @@ module mangaba_dfe_tb;
         run_case("seg6");
     endtask
 
+    // bist_entry: BIST entered in each cycle of a slot, first access in the first cycle allowed
+    task automatic bist_entry_in_slot(input int symbols, input int phase);
+        int last_word;
+        int address;
+        int done;
+        logic [63:0] word;
+
+        load_case("short_preecho");
+        setup_case(1'b1);
+        drive_symbols(0, symbols - 1);
+
+        // Drive the last symbol and raise mbist_en phase cycles after it is taken
+        in_valid = 1'b1;
+        in_symbol = case_input[symbols - 1][9:0];
+        in_seg_sync = case_input[symbols - 1][10];
+        in_group_start = case_input[symbols - 1][11];
+        clk_step();
+        in_valid = 1'b0;
+        in_seg_sync = 1'b0;
+        in_group_start = 1'b0;
+        repeat (phase - 1) clk_step();
+        datapath_run = 1'b0;
+        compare_stop_cycle = cycle + PIPELINE_CYCLES;
+        compare_stopping = 1'b1;
+        shadow_clear();
+        bist_reads.delete();
+        bist_hold_valid = 1'b0;
+        mbist_en = 1'b1;
+        if (accepted_count != symbols)
+            fail($sformatf("bist_entry: %0d symbols taken, %0d driven", accepted_count, symbols));
+
+        // Expect the last word whose six symbols came a whole slot or more before mbist_en
+        done = accepted_count - 1;
+        last_word = done / 6 - 1;
+        for (int position = 0; position < 6; position++)
+            word[10 * position +: 10] = accepted_symbol[6 * last_word + position];
+        word[63:60] = 4'd0;
+        address = last_word % 4096;
+        shadow_data[shadow_index(address / 1024, 10'(address % 1024))] = word;
+        shadow_known[shadow_index(address / 1024, 10'(address % 1024))] = 64'h0FFF_FFFF_FFFF_FFFF;
+
+        // Read that word in cycle 16 after mbist_en rose, then write and read another one
+        $display("tb: BIST entered %0d cycles after symbol %0d, reading buffer word %0d in cycle 16", phase, symbols - 1, address);
+        repeat (15) clk_step();
+        bist_checking = 1'b1;
+        bist_access(address / 1024, 10'(address % 1024), 1'b0, 1'b1, 64'd0, 64'd0);
+        bist_access(address / 1024, 10'((address + 512) % 1024), 1'b1, 1'b0, pattern(phase, address, 7), '1);
+        bist_access(address / 1024, 10'((address + 512) % 1024), 1'b0, 1'b1, 64'd0, 64'd0);
+        bist_leave();
+        check_bist_status(1'b0, "bist_entry: left");
+    endtask
+
+    task automatic test_bist_entry();
+        for (int phase = 1; phase <= SLOT_CYCLES; phase++)
+            bist_entry_in_slot(24 * 64 + 40 + 7 * phase, phase);
+        $display("tb: %0d BIST reads checked", bist_reads_checked);
+    endtask
+
     // settings: registers written while running, illegal values, spacing and sync errors
     function automatic int first_sync_error(input int seg_length);
         bit locked;
@@ -1548,6 +1608,7 @@ module mangaba_dfe_tb;
             "table":          watchdog_cycles = 200000;
             "bist":           watchdog_cycles = 300000;
             "settings":       watchdog_cycles = 200000;
+            "bist_entry":     watchdog_cycles = 300000;
             default:          watchdog_cycles = 1000;
         endcase
         #(clk_period * watchdog_cycles);
@@ -1574,6 +1635,7 @@ module mangaba_dfe_tb;
             "table":          test_table();
             "bist":           test_bist();
             "settings":       test_settings();
+            "bist_entry":     test_bist_entry();
             default:          fail({"unknown run ", test_name});
         endcase
 
