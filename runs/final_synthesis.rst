@@ -93,10 +93,10 @@ Timing
 
 The first trial (44,994 cells) shaped each nudge in the write cycle itself: the apply register's
 shift, the regressor's shift and rounding, the adder with three operands and ``sat18`` all lay
-between the tap in use and the tap's flop. The tap writes became the slowest paths of the design, -2.228 ns on
-a feedforward tap and -1.986 ns on a feedback tap, where the base's write port had +1.471 and
-+0.785 ns. The shift was then moved to the cycle of the tap's read, while the apply register
-already holds the slot's entry, and its result is registered per lane beside the tap
+between the tap in use and the tap's flop. The tap writes became the slowest paths of the design,
+-2.228 ns on a feedforward tap and -1.986 ns on a feedback tap, where the base's write port had
++1.471 and +0.785 ns. The shift was then moved to the cycle of the tap's read, while the apply
+register already holds the slot's entry, and its result is registered per lane beside the tap
 (``nudge_operand``, ``nudge_carry`` and ``nudge_write``). The write cycle keeps only the step mask,
 the adder with the nudge as third operand and carry, ``sat18`` and the load select. The worst
 slacks through the new logic, by endpoint group, are:
