@@ -145,6 +145,15 @@ reached or not recorded.
      - 49.4%, worst 1,203%
      - -
      - -
+   * - final revision, synthesis of the patched RTL
+     - ``final_synthesis.rst``
+     - synthesis
+     - -2.02
+     - -2,054
+     - -
+     - -
+     - -
+     - 771,802
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
