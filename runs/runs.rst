@@ -154,6 +154,15 @@ reached or not recorded.
      - -
      - -
      - 771,802
+   * - port registers at their pins, portreg1
+     - ``port_registers.rst``
+     - GDS
+     - +1.124
+     - -
+     - +0.062 (-0.136 at global route)
+     - 8.2%, worst 135%
+     - 0 (router)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
