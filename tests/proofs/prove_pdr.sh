@@ -67,7 +67,8 @@ write_aiger -zinit -map $work/miter.map $work/miter.aig
 stat
 YOSYS
 echo "prove_pdr: miter of $top"
-yosys -q -q -l "$work/miter.log" -s "$work/miter.ys" > /dev/null || { echo "prove_pdr: FAIL, no miter (see $work/miter.log)"; exit 5; }
+yosys -q -q -l "$work/miter.log" -s "$work/miter.ys" > /dev/null 2> "$work/miter.err" \
+    || { tail -3 "$work/miter.err" | sed 's/^/prove_pdr: /'; echo "prove_pdr: FAIL, no miter (see $work/miter.log)"; exit 5; }
 grep -E "Number of cells|\\\$_DFF|\\\$_FF_" "$work/miter.log" | tail -3 | sed 's/^/prove_pdr: /'
 
 # Prove that the miter's output never rises, by induction after signal correspondence and then
