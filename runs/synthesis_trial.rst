@@ -137,10 +137,10 @@ Size of each unit
 The flat netlist names registers and clock gates by unit but not the combinational cells, so the
 split below comes from a second synthesis of the same RTL with the cells grouped by module
 (``tools/synth_units.tcl``, counted by ``tools/unit_counts.py``). That run optimizes across the
-module borders as the flat one does, but it does not find the crossing exceptions of the
-constraints, which name flat register paths, so its totals come out 0.9% (72), 1.1% (96) and 0.2%
-(104) above the flat run in cells. The flat figures above stand, and the split gives the share of
-each unit. Cells here are standard cells without the macros, and "top" holds the buffers between
+module borders as the flat one does, but its cells are grouped by module, and it does not find
+the crossing exceptions of the constraints, which name flat register paths. Its totals come out
+0.9% (72), 1.1% (96) and 0.2% (104) above the flat run in cells, with the same registers and
+clock gates. The flat figures above stand, and the split gives the share of each unit. Cells here are standard cells without the macros, and "top" holds the buffers between
 units.
 
 .. list-table::
