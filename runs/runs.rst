@@ -22,12 +22,12 @@ reached or not recorded.
    * - synthesis, ``FB_TAPS`` 96
      - ``synthesis_trial.rst``
      - synthesis
-     - -1.93
-     - -310.9
+     - -1.95
+     - -252.1
      - -
      - -
      - -
-     - 725,735
+     - 787,242
    * - synthesis, ``FB_TAPS`` 72
      - ``synthesis_trial.rst``
      - synthesis
@@ -41,7 +41,7 @@ reached or not recorded.
      - ``synthesis_trial.rst``
      - synthesis
      - -1.72
-     - -
+     - -268.5
      - -
      - -
      - -
