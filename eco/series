@@ -2,3 +2,4 @@ model.patch
 cases.patch
 rtl.patch
 tb.patch
+timing.patch
