@@ -1,7 +1,31 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -39,15 +39,15 @@
+     {"port": "presetn", "active": "low", "sync": false}
+   ],
+   "bench": {
+-    "top": "mangaba_dfe_tb",
+-    "files": ["tb/mangaba_dfe_tb.sv"],
++    "top": "dfe_tracking_tb",
++    "files": ["tb/dfe_tracking_tb.sv"],
+     "inc": [],
+     "data": ["tests/cases"],
+     "seconds": 40,
+     "timescale": "1ns/1ps",
+-    "plusargs": ["+test=workload", "+test=short", "+test=seg6", "+test=seg1024", "+test=lost",
+-                 "+test=core_reset", "+test=apb_reset", "+test=apb_core_reset", "+test=table",
+-                 "+test=bist", "+test=settings"]
++    "plusargs": ["+test=track_workload", "+test=base_cases", "+test=track_slots", "+test=track_gaps",
++                 "+test=track_halves", "+test=track_chain", "+test=track_register", "+test=track_drift",
++                 "+test=track_step_limits", "+test=track_pending", "+test=track_saturate"]
+   },
+   "spec": "doc/specification.rst",
+   "model": "model/dfe_model.py",
 diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 --- a/tb/dfe_tracking_tb.sv
 +++ b/tb/dfe_tracking_tb.sv
-@@ -0,0 +1,1095 @@
+@@ -0,0 +1,1124 @@
 +// Mangaba-DFE tracking testbench
 +
 +`timescale 1ns/1ps
@@ -30,7 +54,7 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +    localparam int SLOT_CYCLES     = 9;
 +    localparam int APB_TIMEOUT     = 32;
 +    localparam int APB_MAX_WAITS   = 14;
-+    localparam int MAX_SYMBOLS     = 65536;
++    localparam int MAX_SYMBOLS     = 262144;
 +
 +    localparam int TRACK_STEP_MIN = 6;
 +    localparam int TRACK_STEP_MAX = 10;
@@ -46,7 +70,7 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +    logic clk  = 1'b0;
 +    logic pclk = 1'b0;
 +
-+    string test_name = "track_off";
++    string test_name = "base_cases";
 +    string case_root = "tests/cases";
 +    string case_override = "";
 +
@@ -675,17 +699,44 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +        return (case_override != "") ? case_override : name;
 +    endfunction
 +
-+    // track_off: tracking off through this bench
-+    task automatic test_track_off();
-+        load_case(case_for("track_off"));
++    // base_cases: every base case and track_off, with tracking off
++
++    // Play in_service up to both brackets of its first group and the held taps after them, because
++    // the whole case of 160,044 symbols takes 1.44 million cycles. +symbols=N plays more of it.
++    int in_service_symbols = 50000;
++
++    task automatic run_base_case(input string name, input int symbols);
++        load_case(name);
 +        expect_tracking(0, 0);
 +        setup_case(1'b0);
-+        drive_symbols(0, case_inputs);
-+        finish_case();
++        if (symbols >= case_inputs) begin
++            drive_symbols(0, case_inputs);
++            finish_case();
++        end else begin
++            drive_symbols(0, symbols);
++            wait_outputs(symbols - fill_symbols);
++            $display("tb: case %s, first %0d of %0d symbols, %0d outputs compared, %0d mismatches",
++                     case_name, symbols, case_inputs, out_count, mismatch_count);
++        end
 +        stop_datapath();
 +    endtask
 +
-+    // track_slots9, track_slots10, track_gaps: the error line at every input spacing
++    task automatic test_base_cases();
++        string names [0:9];
++        names = '{"short_preecho", "seg6", "seg1024", "in_service", "group_end_lost", "first_group",
++                  "flags_spacing", "directed/group_in_run", "directed/early_load", "track_off"};
++        apb_write(ADDR_TRACK_STEP, 32'd0);
++        foreach (names[i]) begin
++            // Restart with the last decision not at its start value, before a bracket that loads
++            // at once, so that a history left over from group_in_run shows in early_load's outputs
++            if (names[i] == "directed/early_load" && case_expected[case_outputs - 1][12:10] == 3'd0)
++                fail($sformatf("base_cases: case %s ends on decision code 0, so the restart cannot show a stale history", case_name));
++            run_base_case(names[i], (names[i] == "in_service") ? in_service_symbols : MAX_SYMBOLS);
++        end
++        $display("tb: %0d cases played with TRACK_STEP 0", $size(names));
++    endtask
++
++    // track_slots, track_gaps: the error line at every input spacing
 +    task automatic test_track_spacing(input string name);
 +        load_case(case_for(name));
 +        expect_tracking(TRACK_STEP_MIN, TRACK_STEP_MAX);
@@ -1043,7 +1094,9 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +
 +    initial begin
 +        #1;
++        void'($value$plusargs("symbols=%d", in_service_symbols));
 +        case (test_name)
++            "base_cases":     watchdog_cycles = 800000 + 10 * in_service_symbols;
 +            "track_register": watchdog_cycles = 200000;
 +            "track_drift":    watchdog_cycles = 200000;
 +            "track_pending":  watchdog_cycles = 200000;
@@ -1062,20 +1115,20 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +        initial_reset();
 +
 +        case (test_name)
-+            "track_off":      test_track_off();
-+            "track_slots9":   test_track_spacing("track_slots9");
-+            "track_slots10":  test_track_spacing("track_slots10");
++            "base_cases":     test_base_cases();
++            "track_slots": begin
++                test_track_spacing("track_slots9");
++                test_track_spacing("track_slots10");
++            end
 +            "track_gaps":     test_track_spacing("track_gaps");
 +            "track_halves":   test_track_halves();
 +            "track_chain":    test_track_chain();
 +            "track_register": test_track_register();
 +            "track_drift":    test_track_drift();
-+            "track_step_min": begin
++            "track_step_limits": begin
 +                load_case(case_for("track_step_min"));
 +                expect_tracking(TRACK_STEP_MIN, TRACK_STEP_MIN);
 +                run_case(case_name);
-+            end
-+            "track_step_max": begin
 +                load_case(case_for("track_step_max"));
 +                expect_tracking(TRACK_STEP_MAX, TRACK_STEP_MAX);
 +                run_case(case_name);
@@ -1097,3 +1150,31 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
 +    end
 +
 +endmodule
+diff -ruN a/tb/mangaba_dfe_tb.sv b/tb/mangaba_dfe_tb.sv
+--- a/tb/mangaba_dfe_tb.sv
++++ b/tb/mangaba_dfe_tb.sv
+@@ -991,10 +991,12 @@
+         check_reset_values("table: after writes to read-only registers and bad addresses");
+ 
+         // Plain read-write fields
+-        apb_write(ADDR_TRACK_STEP, 32'd5);
+-        apb_expect(ADDR_TRACK_STEP, 32'd5, "table: TRACK_STEP");
++        apb_write(ADDR_TRACK_STEP, 32'd6);
++        apb_expect(ADDR_TRACK_STEP, 32'd6, "table: TRACK_STEP");
+         apb_write(ADDR_TRACK_STEP, 32'd10);
+         apb_expect(ADDR_TRACK_STEP, 32'd10, "table: TRACK_STEP");
++        apb_write_error(ADDR_TRACK_STEP, 32'd5);
++        apb_expect(ADDR_TRACK_STEP, 32'd10, "table: TRACK_STEP after a refused 5");
+         apb_write(ADDR_TABLE_ADDR, 32'h1FF);
+         apb_expect(ADDR_TABLE_ADDR, 32'h1FF, "table: TABLE_ADDR");
+ 
+@@ -1077,7 +1079,8 @@
+         end
+         $display("tb: table unchanged after a run");
+ 
+-        // Run a case on a table loaded through the same registers
++        // Run a case on a table loaded through the same registers, with tracking off
++        apb_write(ADDR_TRACK_STEP, 32'd0);
+         run_case("seg6");
+     endtask
+ 
