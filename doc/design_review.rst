@@ -183,7 +183,7 @@ final RTL when T5 to T9 were added.
      - A two-entry error line shifts at each decision, and an apply register loaded once per
        slot (at the end of cycle -1 since T5) takes symbol ``n``'s entry. The lanes read only the
        apply register.
-     - ``test=track_slots9``, ``test=track_slots10``, ``test=track_gaps``
+     - ``test=track_slots``, ``test=track_gaps``
    * - T2
      - Only the write enable was qualified by the interpolator's half, so with a nudge in every
        slot lane 8 took lane 0's step or estimate in slot 0 of a segment.
@@ -214,8 +214,8 @@ final RTL when T5 to T9 were added.
      - The apply register is loaded at the edge that ends cycle -1, with the framer's accept
        (``slot_accept``) as its enable, and holds in cycles 0 to 8. The lane stage holds the
        entry in cycles 1 to 9.
-     - ``test=track_slots9``, ``test=track_slots10`` (bit-exact at 9 and 10 cycles of spacing,
-       with tap 0 of every lane nudged)
+     - ``test=track_slots`` (bit-exact at 9 and 10 cycles of spacing, with tap 0 of every lane
+       nudged)
    * - T6
      - ``b_1`` could be read as taken in cycle 1 or from its flop in cycle 10, which by then holds
        the nudge written in the same slot. With a nudge in every slot the two readings differ by
@@ -223,7 +223,7 @@ final RTL when T5 to T9 were added.
      - low
      - The slicer registers ``b_1`` in cycle 1, as in the base, and the selection in cycle 10
        uses that register. Symbol ``m`` sees the nudges up to ``m - 3`` in every tap.
-     - ``test=track_slots9``, ``test=track_slots10``
+     - ``test=track_slots``
    * - T7
      - The interpolation text, which named no revision, said that an add writes ``live + step``
        without saturation and that the live value never leaves its bracket. In the final revision

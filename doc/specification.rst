@@ -1462,10 +1462,11 @@ from ``tests/cases``. The testbench owns the final list of runs.
        mid-traffic, ``table_invalid`` and refused ``run`` until the table is reloaded (R10,
        second review 2)
 
-The final revision's bench runs the base testbench unchanged, with ``TRACK_STEP`` at 0, so every
-base case above must pass bit-exact on the final RTL. A second testbench (``tb/dfe_tracking_tb.sv``,
-top module ``dfe_tracking_tb``) runs the tracking cases, each with its ``TRACK_STEP`` write in
-``registers.hex``:
+In the final revision the tracking testbench (``tb/dfe_tracking_tb.sv``, top module
+``dfe_tracking_tb``) is the bench of the design description, so its runs are the ones that the
+bench check runs and that give the figures. Its run ``test=base_cases`` plays every base case
+from the base revision's files with ``TRACK_STEP`` at 0, and each must pass bit-exact on the final
+RTL. Each tracking case writes its own ``TRACK_STEP`` in ``registers.hex``.
 
 .. list-table::
    :header-rows: 1
@@ -1474,11 +1475,15 @@ top module ``dfe_tracking_tb``) runs the tracking cases, each with its ``TRACK_S
    * - Run
      - Case
      - Covers
-   * - ``test=track_off``
-     - ``track_off``
-     - ``TRACK_STEP`` written as 0 through the tracking bench, bit-exact with the base
-   * - ``test=track_slots9``, ``test=track_slots10``, ``test=track_gaps``
-     - ``track_slots9``, ``track_slots10``, ``track_gaps``
+   * - ``test=base_cases``
+     - ``short_preecho``, ``seg6``, ``seg1024``, ``in_service``, ``group_end_lost``,
+       ``first_group``, ``flags_spacing``, the directed ``group_in_run`` and ``early_load``, and
+       ``track_off``
+     - every base case with tracking off, bit-exact with the base revision, ``early_load`` after
+       ``group_in_run`` with a decision history that a restart must clear, and ``TRACK_STEP``
+       written as 0 through the tracking bench
+   * - ``test=track_slots``, ``test=track_gaps``
+     - ``track_slots9`` and ``track_slots10``, ``track_gaps``
      - the error line and the apply register with slots exactly 9 and 10 cycles apart and with
        long input gaps, with tap 0 of every lane nudged and ``b_1``'s term taken from the
        slicer's register (T1, T5, T6)
@@ -1496,8 +1501,8 @@ top module ``dfe_tracking_tb``) runs the tracking cases, each with its ``TRACK_S
      - ``track_drift_off``, ``track_drift_on``
      - an echo that drifts between two trained estimates, run with tracking off and on, prints
        ``FIGURE tracking_mse_ratio R`` (T8)
-   * - ``test=track_step_min``, ``test=track_step_max``
-     - ``track_step_min``, ``track_step_max``
+   * - ``test=track_step_limits``
+     - ``track_step_min`` and ``track_step_max``
      - the ends of the legal range
    * - ``test=track_pending``
      - ``track_slots9``
@@ -1509,6 +1514,18 @@ top module ``dfe_tracking_tb``) runs the tracking cases, each with its ``TRACK_S
    * - ``test=track_workload``
      - ``track_workload``
      - the in-service workload with tracking on, prints ``FIGURE cycles_per_symbol N``
+
+``test=base_cases`` plays ``in_service`` for its first 50,000 symbols (30,032 outputs), which
+take in both brackets of its first group and the held taps after them, because the whole case
+of 160,044 symbols takes 1.44 million cycles and the bench's runs must stay under 40 seconds
+together. ``+symbols=160044`` plays it whole.
+
+The base testbench runs in the final revision's sign-off configuration as an extra bench, which
+counts in coverage and mutants only. Its ``test=table`` run is changed in the final revision's
+copy, because it wrote ``TRACK_STEP`` values of 5 and 10 as plain read-write checks and left 10
+in the register when its ``seg6`` case started. There it writes 6 and 10, checks that a write of
+5 ends with ``pslverr`` and leaves 10, and writes 0 before the case. Its other runs are
+unchanged.
 
 ``R`` is the mean of ``e_n^2`` over every output of ``track_drift_on`` divided by the same mean
 over ``track_drift_off``, with ``e_n`` formed from ``out_soft`` and ``out_decision``. The two cases
