@@ -151,6 +151,30 @@ Second review
        the acknowledge rises.
      - ``test=apb_core_reset`` (``rst_n`` swept across a read's completion)
 
+Found after freeze
+------------------
+
+This fault was found by a bench run after RTL freeze. The RTL stays frozen, so the interface was
+corrected to the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The interface allowed the first BIST access 16 cycles after ``mbist_en`` rises. With a
+       tap-bank pass in the last slot, entries 1 to 4 cycles after an ``in_valid`` open BIST only
+       in cycles 20 to 17, so that access was ignored and its read gave no data.
+     - medium
+     - The interface bound is corrected from 16 to 22 cycles, derived from the busy flags and the
+       slot schedule in the specification. The RTL is frozen and unchanged.
+     - ``test=bist_entry`` (entry in each cycle of a slot, first access in cycle 22)
+
 Review of the final revision
 ----------------------------
 

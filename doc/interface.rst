@@ -372,8 +372,14 @@ The test port drives the BIST pins of the nine macros (13 macro ports). It is ti
 
 #. Raise ``mbist_en``. The block clears ``CTRL.run`` and ``CTRL.table_valid``, waits until no
    functional memory access is in flight, and then enables BIST in every macro. ``STATUS``
-   shows ``bist_active`` from the cycle after ``mbist_en`` is seen. Drive the first access no
-   earlier than 16 cycles after ``mbist_en`` rises.
+   shows ``bist_active`` from the cycle after ``mbist_en`` is seen. Count the cycle in which
+   ``mbist_en`` is first high as cycle 0, and drive the first access in cycle 22 or later. BIST
+   is enabled in time for the access driven in cycle 6 at the earliest, when no functional
+   access is in flight, and for the one driven in cycle 22 at the latest, with the datapath
+   running (Mangaba-DFE specification, section dfe_test_port). An access driven before BIST is
+   enabled is ignored. It writes nothing, its read gives no data, and ``mbist_rdata`` keeps its
+   value. An access in cycles 6 to 21 is therefore performed or ignored, depending on the
+   traffic at entry.
 #. Drive one access per cycle at most: ``mbist_select``, ``mbist_addr``, ``mbist_wdata``,
    ``mbist_wmask`` and the enables. A write needs ``mbist_men`` and ``mbist_wen``, a read
    ``mbist_men`` and ``mbist_ren``. The read data of an access driven in cycle ``c`` is on
@@ -384,8 +390,7 @@ The test port drives the BIST pins of the nine macros (13 macro ports). It is ti
 
 After BIST the table holds whatever the test left, and ``table_invalid`` reads 1. Software must
 reload the table, set ``table_valid`` and then ``run``, which restarts the datapath with every
-estimate invalid and the fill counter at 0. Enables while ``mbist_en`` is low, or before BIST is
-enabled, are ignored.
+estimate invalid and the fill counter at 0. Enables while ``mbist_en`` is low are ignored.
 
 Resets
 ------

@@ -800,6 +800,43 @@ dfe_test_port
 The macro ports are numbered as ``mbist_select``: 0 to 3 buffer banks, 4 the table, 5 + 2b port A
 and 6 + 2b port B of tap bank ``b``. Values 13 to 15 select nothing.
 
+Cycles here are counted from cycle 0, the cycle in which the ``mbist_en`` pin is first high. The
+unit registers the pin (cycle 1), leaves the functional mode and pulses ``bist_entry`` in cycle
+2, and the register block clears ``run`` at the end of cycle 2. The unit takes
+``functional_busy`` through a register and raises ``bist_en`` after it has read the flag low in
+three cycles in a row. Two settling cycles follow, and then the test window opens. The access
+pins are registered as well, so the window's first cycle acts on the access driven one cycle
+earlier. If ``functional_busy`` is last high in cycle ``b``, the first access performed is
+therefore the one driven in cycle ``b + 6``, and in cycle 6 when the flag is low from cycle 1.
+
+Each unit's ``busy`` covers a request from the cycle in which it is asked for until its macro
+enable has fallen and, for a read, until the capture cycle. A read requested in cycle ``r`` keeps
+it high to ``r + 2`` and a write to ``r + 1``. The requests that can still come after entry end as
+follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Requests
+     - Last busy cycle
+   * - buffer write and read-ahead (framer), replay and table reads (trainer)
+     - 4, since they are asked for only while ``run`` is high, in cycle 2 at the latest
+   * - table access of the register block
+     - 4, since it is refused once ``bist_active`` is high, from cycle 2
+   * - tap-bank passes (trainer and interpolator), reserved-slot reads (interpolator)
+     - ``s + 13`` for a slot that starts in cycle ``s``
+
+``run`` does not stop a pass that has started. A trainer pass reads one row in each of the cycles
+0 to 8 of its slot and writes it 4 cycles later, so its last write is asked for in cycle 12 and
+the bank enable falls after cycle 13. The interpolator's step passes and reserved-slot reads end
+earlier. The last slot can start in cycle 3, for an ``in_valid`` in cycle 1 that the framer still
+accepts with ``run`` high in cycle 2. That slot has no buffer request and gives no output, but a
+pass can start in it. So ``b`` is at most 16, and the first access is performed no later than the
+one driven in cycle 22. With a pass in the last slot and ``in_valid`` every 9 cycles, an entry
+``k`` cycles after an ``in_valid`` (k = 0 to 7) gives cycle ``21 - k``, and ``k = 8`` gives 22,
+because the next ``in_valid`` then comes in cycle 1.
+
 
 Framer
 ------
@@ -1461,6 +1498,11 @@ from ``tests/cases``. The testbench owns the final list of runs.
      - every macro port written and read through the test port, BIST entered and left in
        mid-traffic, ``table_invalid`` and refused ``run`` until the table is reloaded (R10,
        second review 2)
+   * - ``test=bist_entry``
+     - ``short_preecho``
+     - BIST entered in each of the nine cycles of a slot with a trainer pass in the last slot,
+       first access in cycle 22, an access in cycle 5 ignored, the last complete buffer word
+       read back (F1)
 
 In the final revision the tracking testbench (``tb/dfe_tracking_tb.sv``, top module
 ``dfe_tracking_tb``) is the bench of the design description, so its runs are the ones that the
