@@ -46,7 +46,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=short", "+test=seg6", "+test=seg1024", "+test=lost",
                  "+test=core_reset", "+test=apb_reset", "+test=apb_core_reset", "+test=table",
-                 "+test=bist", "+test=settings"]
+                 "+test=bist", "+test=bist_entry", "+test=settings"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dfe_model.py",

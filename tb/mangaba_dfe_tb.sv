@@ -29,6 +29,7 @@ module mangaba_dfe_tb;
     // The interface gives no cycle count for an answer at once, so one wait state is accepted
     localparam int ERROR_MAX_WAITS = 1;
     localparam int BIST_READ_DELAY = 4;
+    localparam int BIST_FIRST      = 22;
     localparam int MAX_SYMBOLS     = 262144;
 
     // Clocks
@@ -1276,7 +1277,7 @@ module mangaba_dfe_tb;
         clk_step();
         mbist_men = 1'b0;
         mbist_wen = 1'b0;
-        repeat (16) clk_step();
+        repeat (BIST_FIRST - 2) clk_step();
         bist_checking = 1'b1;
     endtask
 
@@ -1380,60 +1381,92 @@ module mangaba_dfe_tb;
     endtask
 
     // bist_entry: BIST entered in each cycle of a slot, first access in the first cycle allowed
-    task automatic bist_entry_in_slot(input int symbols, input int phase);
+    task automatic bist_entry_in_slot(input int symbols, input int entry);
+        int entry_cycle;
         int last_word;
         int address;
         int done;
+        int expected;
         logic [63:0] word;
 
         load_case("short_preecho");
         setup_case(1'b1);
         drive_symbols(0, symbols - 1);
 
-        // Drive the last symbol and raise mbist_en phase cycles after it is taken
-        in_valid = 1'b1;
-        in_symbol = case_input[symbols - 1][9:0];
-        in_seg_sync = case_input[symbols - 1][10];
-        in_group_start = case_input[symbols - 1][11];
-        clk_step();
-        in_valid = 1'b0;
-        in_seg_sync = 1'b0;
-        in_group_start = 1'b0;
-        repeat (phase - 1) clk_step();
-        datapath_run = 1'b0;
-        compare_stop_cycle = cycle + PIPELINE_CYCLES;
-        compare_stopping = 1'b1;
+        // Drive the last symbol and the next one a slot later, with mbist_en rising entry cycles after the first
         shadow_clear();
         bist_reads.delete();
         bist_hold_valid = 1'b0;
-        mbist_en = 1'b1;
-        if (accepted_count != symbols)
-            fail($sformatf("bist_entry: %0d symbols taken, %0d driven", accepted_count, symbols));
+        entry_cycle = cycle + entry;
+        for (int step = 0; step <= entry + 5 || step <= SLOT_CYCLES; step++) begin
+            if (step == entry) begin
+                compare_stop_cycle = cycle + PIPELINE_CYCLES;
+                compare_stopping = 1'b1;
+                mbist_en = 1'b1;
+            end
+            if (step == entry + 2)
+                datapath_run = 1'b0;
+            if (step == 0 || step == SLOT_CYCLES) begin
+                in_valid = 1'b1;
+                in_symbol = case_input[symbols - 1 + step / SLOT_CYCLES][9:0];
+                in_seg_sync = case_input[symbols - 1 + step / SLOT_CYCLES][10];
+                in_group_start = case_input[symbols - 1 + step / SLOT_CYCLES][11];
+            end
 
-        // Expect the last word whose six symbols came a whole slot or more before mbist_en
+            // Write a bad word to buffer word 0 in cycle 5, before BIST can be enabled
+            if (step == entry + 5) begin
+                mbist_select = 4'd0;
+                mbist_addr = 10'd0;
+                mbist_wdata = 64'hBAD0_BAD0_BAD0_BAD0;
+                mbist_wmask = '1;
+                mbist_men = 1'b1;
+                mbist_wen = 1'b1;
+            end
+            clk_step();
+            in_valid = 1'b0;
+            in_seg_sync = 1'b0;
+            in_group_start = 1'b0;
+            mbist_men = 1'b0;
+            mbist_wen = 1'b0;
+        end
+
+        // The symbol one cycle after mbist_en is still taken
+        expected = symbols + (entry == SLOT_CYCLES - 1);
+        if (accepted_count != expected)
+            fail($sformatf("bist_entry: %0d symbols taken, %0d expected", accepted_count, expected));
+
+        // Expect word 0 and the last word whose six symbols came a whole slot or more before mbist_en
+        for (int position = 0; position < 6; position++)
+            word[10 * position +: 10] = accepted_symbol[position];
+        word[63:60] = 4'd0;
+        shadow_data[shadow_index(0, 10'd0)] = word;
+        shadow_known[shadow_index(0, 10'd0)] = 64'h0FFF_FFFF_FFFF_FFFF;
         done = accepted_count - 1;
         last_word = done / 6 - 1;
         for (int position = 0; position < 6; position++)
             word[10 * position +: 10] = accepted_symbol[6 * last_word + position];
-        word[63:60] = 4'd0;
         address = last_word % 4096;
         shadow_data[shadow_index(address / 1024, 10'(address % 1024))] = word;
         shadow_known[shadow_index(address / 1024, 10'(address % 1024))] = 64'h0FFF_FFFF_FFFF_FFFF;
 
-        // Read that word in cycle 16 after mbist_en rose, then write and read another one
-        $display("tb: BIST entered %0d cycles after symbol %0d, reading buffer word %0d in cycle 16", phase, symbols - 1, address);
-        repeat (15) clk_step();
+        // Read that word in the first cycle allowed, then word 0, then write and read another one
+        $display("tb: BIST entered %0d cycles after symbol %0d, reading buffer word %0d in cycle %0d",
+                 entry, symbols - 1, address, BIST_FIRST);
+        while (cycle < entry_cycle + BIST_FIRST - 1)
+            clk_step();
         bist_checking = 1'b1;
         bist_access(address / 1024, 10'(address % 1024), 1'b0, 1'b1, 64'd0, 64'd0);
-        bist_access(address / 1024, 10'((address + 512) % 1024), 1'b1, 1'b0, pattern(phase, address, 7), '1);
+        bist_access(0, 10'd0, 1'b0, 1'b1, 64'd0, 64'd0);
+        bist_access(address / 1024, 10'((address + 512) % 1024), 1'b1, 1'b0, pattern(entry, address, 7), '1);
         bist_access(address / 1024, 10'((address + 512) % 1024), 1'b0, 1'b1, 64'd0, 64'd0);
         bist_leave();
         check_bist_status(1'b0, "bist_entry: left");
     endtask
 
     task automatic test_bist_entry();
-        for (int phase = 1; phase <= SLOT_CYCLES; phase++)
-            bist_entry_in_slot(24 * 64 + 40 + 7 * phase, phase);
+        // The symbol counts put a trainer pass in the last slot of each entry, where BIST opens latest
+        for (int entry = 0; entry < SLOT_CYCLES; entry++)
+            bist_entry_in_slot(24 * 64 + 47 + 7 * entry, entry);
         $display("tb: %0d BIST reads checked", bist_reads_checked);
     endtask
 
