@@ -709,6 +709,11 @@ dfe_interpolator
      - 1, 1, 1, 120
      - out
      - live tap writes (see the tap update timing)
+   * - ``update_valid_next``, ``update_half_next``
+     - 1, 1
+     - out
+     - final revision only: the next state of ``update_valid`` and ``update_half``, unregistered,
+       from which each equalizer lane registers its own half's write enable
 
 dfe_equalizer
 ~~~~~~~~~~~~~
@@ -751,6 +756,12 @@ dfe_equalizer
      - 1
      - in
      - final revision only: from ``dfe_framer`` in cycle -1, loads the tracking apply register
+   * - ``update_valid_next``, ``update_half_next``
+     - 1, 1
+     - in
+     - final revision only: interpolator. Each lane loads ``own_write`` from them, so that its
+       interpolator write enable comes from a flop and not through the half compare in the
+       write cycle (``runs/final_timing_patch.rst``)
 
 dfe_test_port
 ~~~~~~~~~~~~~
