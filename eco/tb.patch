@@ -15,7 +15,7 @@ diff -ruN a/design.json b/design.json
      "timescale": "1ns/1ps",
 -    "plusargs": ["+test=workload", "+test=short", "+test=seg6", "+test=seg1024", "+test=lost",
 -                 "+test=core_reset", "+test=apb_reset", "+test=apb_core_reset", "+test=table",
--                 "+test=bist", "+test=settings"]
+-                 "+test=bist", "+test=bist_entry", "+test=settings"]
 +    "plusargs": ["+test=track_workload", "+test=base_cases", "+test=track_slots", "+test=track_gaps",
 +                 "+test=track_halves", "+test=track_chain", "+test=track_register", "+test=track_drift",
 +                 "+test=track_step_limits", "+test=track_pending", "+test=track_saturate"]

@@ -142,6 +142,7 @@ plusargs = ["+test=workload +cases=$build/src/tests/cases",
             "+test=apb_core_reset +cases=$build/src/tests/cases",
             "+test=table +cases=$build/src/tests/cases",
             "+test=bist +cases=$build/src/tests/cases",
+            "+test=bist_entry +cases=$build/src/tests/cases",
             "+test=settings +cases=$build/src/tests/cases"]
 
 # Kit decks
