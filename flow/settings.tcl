@@ -95,6 +95,12 @@ set place_seed          1
 set place_routability   1
 set east_density        0.45
 set east_place_density  0.55
+# The final revision's update adders land in the equalizer lanes of the east part, which the base
+# holds low to leave them room. Let the east part take them, or the placer pushes trainer, framer
+# and interpolator logic out into the north channel, which then fails detailed routing.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
+    set east_place_density 0.62
+}
 set capture_density     0.60
 
 # Detailed placement
