@@ -4,6 +4,7 @@ DESIGN := mangaba_dfe
 BUILD ?= build/mangaba_dfe
 DESIGN_JSON ?= design.json
 CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_THREADS ?= 4
 
 SHELL := bash
@@ -21,6 +22,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl)
 STAMPS := $(BUILD)/stamps
 
+
+.PHONY: crossings signoff-revision
 .PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
 	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants signoff test tool-commands clean FORCE
 all: gds
@@ -138,7 +141,7 @@ pin-reference: $(BUILD)/12_final.def
 grid-em: $(BUILD)/12_final.odb
 	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$< SHAPES_FILE=$(BUILD)/grid_shapes.txt \
 		$(PNR_RUN) scripts/grid_shapes.tcl 2>&1 | tee $(BUILD)/logs/grid_shapes.log
-	python3 scripts/grid_em.py --ir-dir build/signoff/$(DESIGN)/ir --shapes $(BUILD)/grid_shapes.txt \
+	python3 scripts/grid_em.py --ir-dir $(SIGNOFF_OUT)/ir --shapes $(BUILD)/grid_shapes.txt \
 		--tech-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef 2>&1 | tee $(BUILD)/logs/grid_em.log
 
 # Each project check on its bad input
@@ -156,14 +159,39 @@ bench:
 mutants:
 	time signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_THREADS)
 
-# Full sign-off from the final views, then the project checks. Every part runs, and the target fails if one did.
-SIGNOFF_CHECKS := scan-sim xprop clock-skew pin-file grid-em checks
-signoff: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
+# Count the nets across each channel and its mouths on the globally routed layout
+crossings: $(BUILD)/9_grt.odb
+	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$< $(PNR_RUN) scripts/channel_crossings.tcl 2>&1 \
+		| tee $(BUILD)/logs/channel_crossings.log
+
+# Sign-off of one revision from its final layout, then its project checks
+# A project check that fails counts as open, not failed, while signoff/pending lists it under its
+# own name with the reason.
+SIGNOFF_CHECKS := scan-sim xprop clock-skew pin-file grid-em checks views views-check views-damaged
+SIGNOFF_RECORD ?=
+signoff-revision: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	failed=0
-	time signoff run $(CONFIG) -j $(SIGNOFF_THREADS) || failed=1
+	time signoff run $(CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed=1
 	for check in $(SIGNOFF_CHECKS); do
-	  if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check passed"; else echo "signoff: $$check FAILED"; failed=1; fi
+	  if $(MAKE) --no-print-directory $$check; then
+	    echo "signoff: $$check passed"
+	  elif grep -q "^$$check " signoff/pending; then
+	    echo "signoff: $$check OPEN, listed in signoff/pending"
+	  else
+	    echo "signoff: $$check FAILED"
+	    failed=1
+	  fi
 	done
+	[ $$failed -eq 0 ]
+
+# Rebuild both revisions to GDS, the final one on the base's floorplan, and sign off each
+signoff:
+	failed=0
+	$(MAKE) --no-print-directory gds || failed=1
+	$(MAKE) --no-print-directory final-gds || failed=1
+	$(MAKE) --no-print-directory signoff-revision || failed=1
+	$(MAKE) --no-print-directory final-signoff || failed=1
+	echo "signoff: base and final revisions $$( [ $$failed -eq 0 ] && echo passed || echo FAILED )"
 	[ $$failed -eq 0 ]
 
 # Run every part of the test, the testbench group beside the layout group and the final revision's

@@ -41,6 +41,7 @@ endif
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.final.json
 FINAL_LAYOUT_TARGETS := floorplan scan place stitch dpl cts route fill gds equiv
 
+.PHONY: final-signoff
 .PHONY: final-synth $(addprefix final-,$(FINAL_LAYOUT_TARGETS)) final-grt final-layout-check final-layout-check-routed \
 	final-layout-check-rejects final-bench
 
@@ -84,3 +85,11 @@ final-layout-check-rejects: final-scan
 final-bench: final-src
 	time signoff run signoff/mangaba_dfe_final.toml -D build=$(FINAL_BUILD) --only lock,design,bench \
 		--out $(FINAL_BUILD)/signoff/bench -j $(SIGNOFF_THREADS)
+
+# Sign off the final revision from its layout, with its project checks and views
+# The bad-input checks are the base's scripts and run with the base.
+final-signoff: final-src
+	$(FINAL_MAKE) CONFIG=signoff/mangaba_dfe_final.toml SIGNOFF_OUT=build/signoff/mangaba_dfe_final \
+		SIGNOFF_DEFINES="-D build=$(FINAL_BUILD)" \
+		SIGNOFF_CHECKS="scan-sim xprop clock-skew pin-file grid-em views views-check final-layout-check-routed" \
+		signoff-revision
