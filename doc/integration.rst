@@ -3,16 +3,71 @@ Mangaba-DFE integration notes
 
 Mangaba-DFE is delivered as one hard block in IHP SG13G2 with its own power grid, clock trees and
 scan chains. You place it once per chip, between the front end on its west edge and the trellis
-decoder on its east edge, with its register port and memory test port on the north edge. This
-note gives what the chip needs to connect, time and test the block. The pins and registers are
-described in the document Mangaba-DFE interface.
+decoder on its east edge, with its register port and memory test port on the north edge. The
+pins and registers are described in the document Mangaba-DFE interface.
+
+Two revisions are delivered. The base revision is the frozen design. The final revision adds
+decision-directed tracking of the live taps between training bursts (section Decision-directed
+tracking of the document Mangaba-DFE specification). Both have the same outline, pins, macro
+placement and power grid, so you can swap one for the other without touching the chip's
+floorplan, and the base stays the fallback if tracking is not wanted.
+
+Revisions and views
+-------------------
+
+``make gds`` builds the base revision in ``build/mangaba_dfe/`` and ``make final-gds`` builds
+the final revision in ``build/final/``. The final netlist is placed on the base's floorplan
+database, so its outline, pins, macros and grid are taken from the base and not rebuilt.
+``make final-layout-check-routed`` compares them shape by shape.
+
+``make views BUILD=build/mangaba_dfe`` (or ``BUILD=build/final``) writes the hand-off views of a
+built revision into its ``views/`` folder. The final stage must be built first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Content
+   * - ``mangaba_dfe.gds``
+     - the merged layout, with the kit's cells and macros
+   * - ``mangaba_dfe.lef``
+     - abstract: pins as the pin file gives them, Metal1 to Metal5 closed over the whole block,
+       the ``VDD`` and ``VSS`` straps as TopMetal1 pins, TopMetal2 left free
+   * - ``mangaba_dfe.v``
+     - netlist with supply connections and without fill cells, for the chip's LVS and timing
+   * - ``mangaba_dfe_{slow,typ,fast}.lib``
+     - timing model of the ``func`` mode at each corner, each written in a session of its own
+   * - ``mangaba_dfe_{slow,typ,fast}.spef``
+     - parasitics from the platform's extraction rules, capacitance scaled by 1.12 at slow and
+       0.88 at fast
+   * - ``mangaba_dfe_{func,shift}.sdc``
+     - the constraints of each mode, as the timer resolves them on the routed block
+   * - ``mangaba_dfe.pins``
+     - the pin file (name, direction, layer, edge, position and width of every pin)
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C). Each timing
+model has setup and hold arcs from every input to ``clk`` or ``pclk``, clock-to-output arcs at
+every output, and the clock insertion delays, minimum period and pulse width of both clocks. It
+includes the block's 5% on-chip variation, so you derate the model's arcs as you derate any cell.
+
+``make views-check`` reads the abstract and each model into a small top that only wires the
+block's ports, applies the port budgets below, and compares the slack at every port with the
+routed block's own timing. It fails where they differ by more than 35 ps or where a port or arc
+is missing, and ``make views-damaged`` shows it failing on damaged views. On the base, the slow
+and fast models agree within 31 ps. The typical model is 49 ps optimistic on hold at
+``in_symbol[0]`` and 42 ps at ``mbist_select[0]``, whose registers sit far from their pins, so
+that check stays open (``runs/views_base.rst``, ``signoff/pending``). Time ``rst_n`` and
+``presetn`` from the block's SDC rather than from the model, because the model's arcs include
+the clock latency that their budget leaves out.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle with a 2:1 aspect ratio, long side east-west. It is derived from 50%
-utilization of the frozen netlist (section Floorplan of the document Mangaba-DFE specification)
-and does not change for the final revision. Pin positions do not change either.
+The outline is a rectangle of 2,600.64 x 1,300.32 um (core 2,580.48 x 1,277.64 um), long side
+east-west, fixed at RTL freeze (section Floorplan of the document Mangaba-DFE specification). Pin
+positions are identical in both revisions and equal the committed pin file
+``signoff/mangaba_dfe.pins``, which ``make pin-file`` compares with each layout.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +85,8 @@ and does not change for the final revision. Pin positions do not change either.
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``, APB, ``mbist_*``, ``scan_*``
      - Metal2
 
-North pins lie over logic, never over a macro. ``make pin-file`` writes the pin file (name,
-direction, layer, edge, position and width of every pin) from the final layout and compares it
-with the committed reference.
-
-Signals use Metal1 to Metal5. TopMetal1 holds the block's supply straps, and TopMetal2 is left
-to the chip.
+North pins lie over logic, never over a macro. Signals use Metal1 to Metal5. TopMetal1 holds the
+block's supply straps, and TopMetal2 is left to the chip.
 
 Power
 -----
@@ -47,15 +98,34 @@ and a via array at every crossing.
 
 The specification's limit of 3% static drop per rail covers the block and the chip grid
 together, because the two drops add. The block's own drop, from its TopMetal1 pins to the cells
-and macros, is measured by the sign-off run at the workload's power (see ``runs/``). The chip's
-grid must keep its drop to the block's pins within the rest of the 3%.
+and macros, is 0.07% (0.8 mV) on each rail in the base revision at the workload's power (sign-off
+run full4). Give the chip grid at most 2.9% of the budget to the block's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Power on the workload (typical corner)
+     - Own static drop
+     - Run
+   * - Base
+     - 26.7 mW (6.0 mW clock network, 2.4 mW macros)
+     - 0.07%
+     - sign-off full4
+   * - Final, tracking on
+     - see ``runs/``
+     - see ``runs/``
+     - final sign-off
+
+Tracking opens every live-tap clock gate once per output slot, so the final revision's clock
+power in the east part rises while tracking is on.
 
 Clocks and resets
 -----------------
 
 ``clk`` (100 MHz) and ``pclk`` (50 MHz) are asynchronous to each other. Each has its own tree
-inside the block, built from its north pin. The block's Liberty view gives the insertion delay of
-each clock, so that the chip can balance the block's port registers with its own.
+inside the block, built from its north pin. The timing models give the insertion delay of each
+clock, so that the chip can balance the block's port registers with its own.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a synchronizer in
 their own domain. Each reset can be applied alone, and the document Mangaba-DFE interface states
@@ -64,8 +134,8 @@ what each does to the other domain.
 Timing
 ------
 
-Every input goes to a flop right behind its pin and every output comes straight from a flop, so
-the budgets below hold whatever the chip's floorplan is.
+Every input goes to a flop and every output comes straight from a flop. The budgets below are
+the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +159,11 @@ the budgets below hold whatever the chip's floorplan is.
      - ``clk``, ``pclk`` at 25 MHz
      - 10 ns input and output
 
-The constraints of both modes are in ``constraints/``, and the Liberty views, written for each
-corner in a session of its own, give the block's arcs.
+The SDC views give the budgets from the mean register clock arrival. Counted from the block's
+clock pin, the same budget takes the reference register's arrival in addition (``clk``: 2.80 ns
+early and 3.15 ns late at slow, 1.76 and 1.99 at typ, 1.18 and 1.33 at fast, base revision).
+Timing with the model then loses the common clock path credit, up to 0.22 ns at the outputs at
+slow.
 
 Test
 ----
@@ -100,5 +173,15 @@ Full scan uses eight chains: seven on ``clk`` and one on ``pclk``, from ``scan_i
 synchronizers, and ``scan_en`` at 1 while shifting. The clock gates take their test enable from
 ``scan_en``. The SRAM macros are outside the chains and are tested through the memory test port,
 which drives the BIST pins of all nine macros (section Memory test port of the document
-Mangaba-DFE interface). Leaving BIST clears the run bit, so software must reload the
-known-symbol table before it starts the datapath again.
+Mangaba-DFE interface). Start the first BIST access no earlier than cycle 22 after ``mbist_en``
+rises. Leaving BIST clears the run bit, so software must reload the known-symbol table before it
+starts the datapath again.
+
+Switching tracking off
+----------------------
+
+In the final revision, ``TRACK_STEP`` (0x014) sets the tracking step. Its reset value 0 turns
+tracking off, and the final revision then gives the base's outputs bit for bit. Write it only
+while ``CTRL.run`` is 0, because the datapath takes it into use at the next start. The supported
+values are 0 and 6 to 10; other values end the write with ``pslverr``. In the base revision the
+register is reserved and has no effect.
