@@ -1,8 +1,7 @@
 Final revision: east part density and detailed routing
 ======================================================
 
-The first placement of the final netlist (44,996 cells with the timing patch, 52.6% utilization)
-on the base's floorplan reached global route at +0.434 ns setup and +0.011 ns hold, with 26,364
+The first placement of the final netlist (52.6% utilization) on the base's floorplan reached global route at +0.434 ns setup and +0.011 ns hold, with 26,364
 tracks of overflow against the base's 22,980. Detailed routing then stalled: the router started
 at 49,371 violations and was still at 28,374 after its third repair pass, where the base falls
 from 31,684 to 137 after the first. The run was stopped there.
@@ -47,6 +46,5 @@ part.
      - 0
 
 Both runs used the committed flow at 8 threads (``make final-gds``, folders ``build/final``).
-The 55% run had no timing patch; the cell counts above come from its detailed placement. The
-trial at 62% in ``build/final_try1`` gave the same global route figures as the official build,
+The cell counts above come from each run's detailed placement. The trial at 62% in ``build/final_try1`` gave the same global route figures as the official build,
 as the flow is deterministic at a fixed thread count.
