@@ -47,4 +47,5 @@ part.
 
 Both runs used the committed flow at 8 threads (``make final-gds``, folders ``build/final``).
 The cell counts above come from each run's detailed placement. The trial at 62% in
-``build/final_try1`` gave the same global route figures as the official build, as the flow is deterministic at a fixed thread count.
+``build/final_try1`` gave the same global route figures as the official build, as the flow is
+deterministic at a fixed thread count.
