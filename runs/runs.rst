@@ -163,6 +163,24 @@ reached or not recorded.
      - 8.2%, worst 135%
      - 0 (router)
      - -
+   * - final revision, global route, east cap 55%
+     - ``final_east_density.rst``
+     - detailed route, stopped
+     - +0.434 (global route)
+     - -
+     - +0.011
+     - 26,364 tracks
+     - 28,374 (router, stopped)
+     - -
+   * - final revision, whole sign-off final1
+     - ``signoff_final1.rst``
+     - GDS, sign-off (record aside)
+     - +0.838
+     - 0
+     - +0.072
+     - 25,004 tracks at global route
+     - 0 (DRC main rules)
+     - 1,042,200 placed
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
