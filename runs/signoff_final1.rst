@@ -59,9 +59,9 @@ and final DEF byte for byte equal to those of the signed-off base (``build/offic
      - 98.4%, 98.7%
 
 The worst setup path runs from ``u_framer.slot_start`` to ``u_interp.update_values[112]``, and no
-longer through the live-tap write adder that global route showed first. Power is lower than the
-base's because the two workloads are different cases (``track_workload`` is shorter and plays a
-different channel), so the two figures don't measure the cost of tracking.
+longer through the live-tap write adder that global route showed first. The two power figures
+come from different cases (``track_workload`` plays 34,944 symbols, the base's workload
+160,044), so their difference is not the cost of tracking.
 
 Project checks on the final layout: scan shift, four-state reset, clock insertion and macro
 balance, pin file (equal to the base's reference), grid current density, views and the final
