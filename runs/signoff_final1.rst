@@ -24,9 +24,9 @@ and final DEF byte for byte equal to those of the signed-off base (``build/offic
    * - Figure
      - Base (full4)
      - Final (final1)
-   * - Cells (sign-off's count, buffers and ties aside)
-     - 40,752 at synthesis
-     - 44,987 at synthesis, 43,053 counted
+   * - Cells at synthesis (synthesis log, sign-off's count)
+     - 40,752, 40,743
+     - 44,996, 44,987
    * - Utilization at placement start
      - 49.4%
      - 52.6%
