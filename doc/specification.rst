@@ -1397,7 +1397,15 @@ sites. The area needs about 337 rows of 3.78 um, and the nearest row count that 
 whole sites is 338. The core is therefore 2,580.48 x 1,277.64 um (3.297 mm2, 2.02:1) and the die
 2,600.64 x 1,300.32 um. The base netlist fills 49.4% of the core area outside the macros
 (1.706 mm2). With the 8% more logic estimated for the final revision, the final netlist would fill
-about 53.4%. The final revision keeps this outline, its pins and its macro places.
+about 53.4%. The final netlist measured 44,996 cells (10.4% more than the base, mostly in the
+twelve lanes' write ports, ``runs/final_synthesis.rst``) and fills 52.6%. The final revision keeps
+this outline, its pins and its macro places, and lets the east part fill to 62% during global
+placement instead of the base's 55%, so that the drop stays in the equalizer lanes and the
+channels keep the base's logic (``runs/final_east_density.rst``).
+
+Trial synthesis of the frozen RTL (``runs/synthesis_trial.rst``) gives 40,752 cells at
+``FB_TAPS`` 72, 43,696 at 96 and 44,916 at 104. The trainer takes about 17,500 of them at every
+tap count, and the equalizer 14,900, 17,600 and 18,500.
 
 The plan's first estimate, from about 0.65 mm2 of cells, is kept below because the region
 sizes were derived from it. With the frozen netlist the channels are 162 um high instead of 128,
