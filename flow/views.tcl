@@ -101,7 +101,7 @@ switch $step {
 
         # Resolve the mode's constraints on the routed block
         # The port budgets then count from one register clock pin, chosen near the mean arrival at
-        # both corners, and the file no longer needs the sign-off helper that the project's SDC sources.
+        # both corners, and the file no longer needs the sign-off command's procedures that the project's SDC sources.
         read_constraints constraints/$mode.sdc
         write_sdc -digits 4 $views_work/$mode.written.sdc
 
