@@ -67,14 +67,42 @@ $(eval $(call layout_stage,global_route,9_grt,8_cts.odb))
 $(eval $(call layout_stage,detail_route,10_drt,9_grt.odb))
 $(eval $(call layout_stage,fill,11_fill,10_drt.odb))
 
-# Final views
-$(STAMPS)/12_final: FORCE $(BUILD)/11_fill.odb $(BUILD)/1_synth.sdc
-	@scripts/content_stamp $@ --text "$(PNR_RUN)" flow/final.tcl $(wildcard flow/merge_gds.py) $(FLOW_SHARED) \
-		$(SDC_FILES) $(BUILD)/1_synth.sdc $(BUILD)/11_fill.odb
+# Timing ECO round on the filled layout, run only on request
+# ECO_SPEF_DIR names a folder with sign-off's slow and fast SPEF of this layout to repair on.
+# ECO=1 makes the final views from its database.
+ECO ?=
+ECO_SPEF_DIR ?=
+ECO_SPEF_FILES = $(if $(ECO_SPEF_DIR),$(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef)
+ifneq ($(ECO_SPEF_DIR),)
+export ECO_SPEF_DIR
+endif
+$(eval $(call layout_stage,eco,11_eco,11_fill.odb,$(ECO_SPEF_FILES)))
 
-$(BUILD)/12_final.odb $(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_final.gds &: $(STAMPS)/12_final
+.PHONY: eco
+eco: $(BUILD)/11_eco.odb
+
+FINAL_FROM := $(if $(filter 1,$(ECO)),11_eco,11_fill)
+
+# Final views
+$(STAMPS)/12_final: FORCE $(BUILD)/$(FINAL_FROM).odb $(BUILD)/1_synth.sdc
+	@scripts/content_stamp $@ --text "$(PNR_RUN)$(if $(filter 1,$(ECO)), ECO=1)" flow/final.tcl $(wildcard flow/merge_gds.py) $(FLOW_SHARED) \
+		$(SDC_FILES) $(BUILD)/1_synth.sdc $(BUILD)/$(FINAL_FROM).odb
+
+# Read the ECO database in place of 11_fill where asked
+# final.tcl loads 11_fill by name, and its stamp hashes its text, so the final views of an ECO go
+# through a driver that redirects that one read and leaves the script and its stamp alone.
+FINAL_SCRIPT := $(if $(filter 1,$(ECO)),$(BUILD)/final_from_eco.tcl,flow/final.tcl)
+
+$(BUILD)/final_from_eco.tcl: Makefile
+	mkdir -p $(BUILD)
+	printf '%s\n' 'rename read_db read_db_as_given' \
+		'proc read_db {args} { read_db_as_given {*}[string map {/11_fill.odb /11_eco.odb} $$args] }' \
+		'puts "12_final: from 11_eco"' 'source flow/final.tcl' > $@
+
+$(BUILD)/12_final.odb $(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_final.gds &: $(STAMPS)/12_final \
+		$(filter-out flow/final.tcl,$(FINAL_SCRIPT))
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	time BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $(PNR_RUN) flow/final.tcl 2>&1 \
+	time BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $(PNR_RUN) $(FINAL_SCRIPT) 2>&1 \
 		| tee $(BUILD)/logs/12_final.log
 	test -s $(BUILD)/12_final.odb -a -s $(BUILD)/12_final.def -a -s $(BUILD)/12_final.v -a -s $(BUILD)/12_final.gds
 
