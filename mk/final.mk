@@ -39,7 +39,7 @@ ifeq ($(REVISION),final)
 export BASE_BUILD_DIR := $(BASE_BUILD)
 endif
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.final.json
-FINAL_LAYOUT_TARGETS := floorplan scan place stitch dpl cts route fill gds equiv
+FINAL_LAYOUT_TARGETS := floorplan scan place stitch dpl cts route fill eco gds equiv
 
 .PHONY: final-signoff
 .PHONY: final-synth $(addprefix final-,$(FINAL_LAYOUT_TARGETS)) final-grt final-layout-check final-layout-check-routed \
