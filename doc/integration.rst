@@ -113,12 +113,13 @@ run full4). Give the chip grid at most 2.9% of the budget to the block's pins.
      - 0.07%
      - sign-off full4
    * - Final, tracking on
-     - see ``runs/``
-     - see ``runs/``
-     - final sign-off
+     - 24.7 mW on its own workload case (``test=track_workload``)
+     - 0.07%
+     - sign-off final1
 
 Tracking opens every live-tap clock gate once per output slot, so the final revision's clock
-power in the east part rises while tracking is on.
+power in the east part rises while tracking is on. The two workload figures come from different
+cases, so their difference is not the cost of tracking.
 
 Clocks and resets
 -----------------
