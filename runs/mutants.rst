@@ -149,11 +149,14 @@ functional write works. The run prints 20 failures, all in entries 1 to 4. The r
 enters BIST just after an output, late in a slot, and drives its first access in cycle 18, which
 is why it never saw this.
 
-With the RTL frozen, either the interface's bound has to follow the design (the worst drain of
-the tap banks, which was not derived here), or the design needs a change with this run as its
-reason. Until then ``test=bist_entry`` is in the bench but not in the run list of the design
-description, because a failing run there also fails the coverage and mutant groups of every
-landing. Mutant 15 only moves the opening earlier, so this run does not catch it either.
+With the RTL frozen, the interface's bound was then made to follow the design. The worst case
+was derived from the test port and the busy flags (section Memory test port of the
+specification): a tap bank pass that starts in the last slot accepted before ``run`` falls keeps
+the banks busy to cycle 16, so the first access is taken in cycle 22 at the latest. The
+interface now states cycle 22, ``test=bist_entry`` drives its first access there for every entry
+cycle and checks that an access in cycle 5 is ignored, and the run is in the design description's
+run list (twelve runs). The design review lists the finding as F1. Mutant 15 only moves the
+opening earlier, so this run does not catch it either.
 
 Proofs
 ------
