@@ -181,6 +181,24 @@ reached or not recorded.
      - 25,004 tracks at global route
      - 0 (DRC main rules)
      - 1,042,200 placed
+   * - release 1.0, ``make signoff`` from a clean checkout, base
+     - ``release_1_0.rst``
+     - GDS, SIGNOFF PASS
+     - +1.375
+     - 0
+     - +0.080
+     - 8.2% of gcells at global route
+     - 0 (DRC main rules)
+     - 982,733 placed
+   * - release 1.0, ``make signoff`` from a clean checkout, final
+     - ``release_1_0.rst``
+     - GDS, SIGNOFF PASS
+     - +0.838
+     - 0
+     - +0.072
+     - 25,004 tracks at global route
+     - 0 (DRC main rules)
+     - 1,042,190 placed
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577

@@ -13,3 +13,20 @@ mangaba_dfe,setup_slack_ns,1.37513
 mangaba_dfe,synth_cells,40743
 mangaba_dfe,timed_endpoints,45996
 mangaba_dfe,wire_length_um,4.75033e+06
+mangaba_dfe_final,bench_cycles_per_symbol,9
+mangaba_dfe_final,bench_tracking_mse_off,56.4131
+mangaba_dfe_final,bench_tracking_mse_on,14.457
+mangaba_dfe_final,bench_tracking_mse_ratio,0.2563
+mangaba_dfe_final,cell_area_um2,1.04219e+06
+mangaba_dfe_final,core_area_um2,3.29692e+06
+mangaba_dfe_final,die_area_um2,3.38166e+06
+mangaba_dfe_final,excepted_endpoints,9764
+mangaba_dfe_final,exceptions,18
+mangaba_dfe_final,hold_slack_ns,0.071552
+mangaba_dfe_final,max_delays_ns,50
+mangaba_dfe_final,period_ns,10
+mangaba_dfe_final,power_mw,24.6858
+mangaba_dfe_final,setup_slack_ns,0.837617
+mangaba_dfe_final,synth_cells,44987
+mangaba_dfe_final,timed_endpoints,47822
+mangaba_dfe_final,wire_length_um,5.08471e+06
