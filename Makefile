@@ -152,9 +152,20 @@ xprop: $(BUILD)/1_synth.v
 	SIM_RUN="$(SIM_RUN)" python3 scripts/xprop.py --netlist $< --work $(BUILD)/checks/xprop 2>&1 \
 		| tee $(BUILD)/logs/xprop.log
 
-clock-skew: $(BUILD)/8_cts.odb
+# Extract the final layout at the slow corner for the clock balance check
+# The hand-off views' own extraction step writes into the check's folder, so that the check always
+# reads the parasitics of the database that it times, whether or not the views were written since.
+CLOCK_SKEW_DIR ?= $(BUILD)/checks/clock_skew
+CLOCK_SKEW_SPEF = $(CLOCK_SKEW_DIR)/$(DESIGN)_slow.spef
+$(CLOCK_SKEW_SPEF): $(BUILD)/12_final.odb flow/views.tcl flow/views_settings.tcl scripts/scale_spef.py
+	mkdir -p $(CLOCK_SKEW_DIR)
+	VIEW_STEP=extract VIEW_CORNER=slow BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(VIEW_THREADS) \
+		VIEWS_DIR=$(CLOCK_SKEW_DIR) $(PNR_RUN) flow/views.tcl 2>&1 | tee $(CLOCK_SKEW_DIR)/extract.log
+	test -s $@
+
+clock-skew: $(BUILD)/12_final.odb $(CLOCK_SKEW_SPEF)
 	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$< CHECK_SDC=$(BUILD)/1_synth.sdc \
-		$(PNR_RUN) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew.log
+		CHECK_SPEF=$(CLOCK_SKEW_SPEF) $(PNR_RUN) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/logs/clock_skew.log
 
 # Pin file for chip integration, held to the one committed at RTL freeze
 PIN_REFERENCE := signoff/$(DESIGN).pins
@@ -173,9 +184,9 @@ grid-em: $(BUILD)/12_final.odb
 		--tech-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef 2>&1 | tee $(BUILD)/logs/grid_em.log
 
 # Each project check on its bad input
-checks: $(BUILD)/5_gpl.odb $(BUILD)/7_dpl.v $(BUILD)/7_dpl.def $(BUILD)/1_synth.v $(BUILD)/8_cts.odb
+checks: $(BUILD)/5_gpl.odb $(BUILD)/7_dpl.v $(BUILD)/7_dpl.def $(BUILD)/1_synth.v $(BUILD)/12_final.odb $(CLOCK_SKEW_SPEF)
 	BUILD=$(BUILD) PNR_RUN="$(PNR_RUN)" SIM_RUN="$(SIM_RUN)" CHECKS_WORK=$(BUILD)/checks/bad_inputs \
-		tests/checks/run_bad_inputs.sh 2>&1 | tee $(BUILD)/logs/checks.log
+		CLOCK_SPEF=$(CLOCK_SKEW_SPEF) tests/checks/run_bad_inputs.sh 2>&1 | tee $(BUILD)/logs/checks.log
 	BUILD_DIR=$(BUILD) PNR="$(PNR_RUN)" CHECK_DEF=$(BUILD)/7_dpl.def tests/check_floorplan_rejects.sh 2>&1 \
 		| tee $(BUILD)/logs/check_floorplan_rejects.log
 	BUILD_DIR=$(BUILD) PNR="$(PNR_RUN)" tests/stage_check_rejects.sh 2>&1 | tee $(BUILD)/logs/stage_check_rejects.log

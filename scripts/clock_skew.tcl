@@ -2,18 +2,56 @@
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/8_cts.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/12_final.odb"}]
 set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$build_dir/1_synth.sdc"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$build_dir/checks/clock_skew/${design}_$corner.spef"}]
 if {![dict exists $corner_libs $corner]} {
     puts "clock-skew: FAIL, unknown corner '$corner'"
     exit 1
 }
-foreach file [list $database $sdc_file] {
-    if {![file exists $file]} {
-        puts "clock-skew: FAIL, missing input $file"
+foreach file [list $database $sdc_file $spef_file] {
+    if {![file exists $file] || [file size $file] == 0} {
+        puts "clock-skew: FAIL, missing or empty input $file"
         exit 1
     }
+}
+
+# Refuse parasitics older than the layout
+if {[file mtime $spef_file] < [file mtime $database]} {
+    puts "clock-skew: FAIL, $spef_file is older than $database, extract it again"
+    exit 1
+}
+
+# Read the SPEF header and hold its units to the standard's
+# The sign-off command scales its corner files by the unit (*C_UNIT 1.12 PF), which the standard
+# does not allow and which another reader may take as 1 PF.
+set header {}
+set channel [open $spef_file]
+for {set count 0} {$count < 200 && [gets $channel line] >= 0} {incr count} {
+    if {[regexp {^\*(NAME_MAP|PORTS|D_NET)\M} $line]} {
+        break
+    }
+    if {[regexp {^\*(DESIGN|T_UNIT|C_UNIT|R_UNIT)\s+(.*?)\s*$} $line -> keyword value]} {
+        dict set header $keyword $value
+    }
+}
+close $channel
+set allowed_units {T_UNIT {NS PS} C_UNIT {PF FF} R_UNIT {OHM KOHM}}
+dict for {keyword units} $allowed_units {
+    if {![dict exists $header $keyword]} {
+        puts "clock-skew: FAIL, $spef_file has no *$keyword in its header"
+        exit 1
+    }
+    set value [dict get $header $keyword]
+    if {![regexp {^(1|10|100)\s+(\S+)$} $value -> scale unit] || [string toupper $unit] ni $units} {
+        puts "clock-skew: FAIL, $spef_file gives *$keyword $value, which is not a SPEF unit"
+        exit 1
+    }
+}
+if {![dict exists $header DESIGN]} {
+    puts "clock-skew: FAIL, $spef_file has no *DESIGN in its header"
+    exit 1
 }
 
 # Read one corner only, because pin arrival properties span every corner loaded
@@ -26,29 +64,71 @@ foreach master $macro_masters {
 read_db $database
 set ::clock_tree_built 1
 read_sdc $sdc_file
-puts "clock-skew: $database at the $corner corner"
 
-# Extract a routed database, and estimate wires of a placed one
-# The kit ships no extraction rules, so a routed database is extracted only with the rules
-# file given in CHECK_RC_RULES. Estimates take the layer resistance and capacitance of the
-# technology LEF.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
+# Require a routed layout and parasitics of the same design
+set block [ord::get_db_block]
+set routed_nets 0
+foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
-        set routed 1
-        break
+        incr routed_nets
     }
 }
-if {$routed && [info exists ::env(CHECK_RC_RULES)]} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(CHECK_RC_RULES)
-    puts "clock-skew: parasitics extracted with $::env(CHECK_RC_RULES)"
-} else {
-    set_wire_rc -clock -layer Metal4
-    set_wire_rc -signal -layer Metal3
-    estimate_parasitics -placement
-    puts "clock-skew: parasitics estimated from placement[expr {$routed ? ", although the database is routed" : ""}]"
+if {$routed_nets == 0} {
+    puts "clock-skew: FAIL, $database is not routed"
+    exit 1
 }
+set spef_design [string trim [dict get $header DESIGN] {"}]
+if {$spef_design ne [$block getName]} {
+    puts "clock-skew: FAIL, $spef_file is extracted from $spef_design, the database holds [$block getName]"
+    exit 1
+}
+if {[catch {read_spef $spef_file} message]} {
+    puts "clock-skew: FAIL, $spef_file can't be read: $message"
+    exit 1
+}
+puts "clock-skew: $database, routed, $routed_nets nets with wires"
+puts "clock-skew: $sdc_file"
+puts "clock-skew: $spef_file, [dict get $header C_UNIT] and [dict get $header R_UNIT], at the $corner corner"
+
+# Hold every driver with loads to its parasitics
+# A driver whose net has no load has no wire, so it is left out of the count.
+tee -variable ::annotation -quiet {report_parasitic_annotation -report_unannotated}
+set section ""
+set counts {}
+set missing {}
+foreach line [split $::annotation "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+        dict set counts $section $count
+    } elseif {[string trim $line] ne "" && $section ne ""} {
+        set driver [string trim $line]
+        set object [get_pins -quiet $driver]
+        if {$object eq ""} {
+            set object [get_ports -quiet $driver]
+        }
+        set net [get_nets -quiet -of_objects $object]
+        if {$section eq "partially unannotated" || $net eq ""} {
+            lappend missing "$section $driver"
+            continue
+        }
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+        if {$loads > 0} {
+            lappend missing "$section $driver"
+        }
+    } elseif {[string trim $line] ne ""} {
+        puts "clock-skew: FAIL, unparsed annotation report line: $line"
+        exit 1
+    }
+}
+if {![dict exists $counts unannotated] || ![dict exists $counts "partially unannotated"]} {
+    puts "clock-skew: FAIL, the parasitic annotation report lacks a section"
+    exit 1
+}
+if {[llength $missing] > 0} {
+    puts "clock-skew: FAIL, [llength $missing] drivers with loads lack parasitics, first [lindex $missing 0]"
+    exit 1
+}
+puts "clock-skew: every driver with loads annotated, [dict get $counts unannotated] drivers without load left out"
 
 # Give the late clock arrival at a pin, or an empty string when no clock reaches it
 proc arrival {pin} {

@@ -57,6 +57,57 @@ def move_pin(source, target, pin, offset):
     print(f"make_bad_input: pin {pin} moved by {offset} database units, written to {target}")
 
 
+def spef_name(name):
+    return re.sub(r"([^A-Za-z0-9_/])", r"\\\1", name)
+
+
+def resist_pin(source, target, pin, ohms):
+    instance, _, terminal = pin.rpartition("/")
+    wanted = spef_name(instance)
+    node = None
+    section = None
+    changed = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            fields = line.split()
+            if fields and fields[0].startswith("*"):
+                section = fields[0]
+                if section[1:].isdigit() and len(fields) == 2 and fields[1] == wanted:
+                    node = f"{fields[0]}:{terminal}"
+            elif section == "*RES" and node is not None and len(fields) == 4 and node in fields[1:3]:
+                line = f"{fields[0]} {fields[1]} {fields[2]} {ohms}\n"
+                changed += 1
+            writer.write(line)
+    if changed == 0:
+        sys.exit(f"make_bad_input: no resistor reaches {pin} in {source}")
+    print(f"make_bad_input: {changed} resistors at {pin} set to {ohms} ohm, written to {target}")
+
+
+def spef_unit(source, target, unit):
+    changed = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            if line.startswith("*C_UNIT"):
+                line = f"*C_UNIT {unit}\n"
+                changed += 1
+            writer.write(line)
+    if changed != 1:
+        sys.exit(f"make_bad_input: {changed} capacitance unit lines in {source}")
+    print(f"make_bad_input: capacitance unit set to {unit}, written to {target}")
+
+
+def drop_spef_nets(source, target):
+    with open(source) as reader:
+        lines = reader.readlines()
+    starts = [number for number, line in enumerate(lines) if line.startswith("*D_NET")]
+    if len(starts) < 2:
+        sys.exit(f"make_bad_input: {len(starts)} nets in {source}")
+    cut = starts[len(starts) // 2]
+    with open(target, "w") as writer:
+        writer.writelines(lines[:cut])
+    print(f"make_bad_input: {len(starts) - len(starts) // 2} of {len(starts)} nets dropped, written to {target}")
+
+
 if __name__ == "__main__":
     kind, arguments = sys.argv[1], sys.argv[2:]
     if kind == "cut-scan-input":
@@ -65,5 +116,11 @@ if __name__ == "__main__":
         cut_output_reset(*arguments)
     elif kind == "move-pin":
         move_pin(arguments[0], arguments[1], arguments[2], int(arguments[3]))
+    elif kind == "resist-pin":
+        resist_pin(*arguments)
+    elif kind == "spef-unit":
+        spef_unit(*arguments)
+    elif kind == "drop-spef-nets":
+        drop_spef_nets(*arguments)
     else:
         sys.exit(f"make_bad_input: unknown kind {kind}")

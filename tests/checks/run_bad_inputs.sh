@@ -10,8 +10,9 @@ work=${CHECKS_WORK:-build/checks/bad_inputs}
 scan_netlist=${SCAN_NETLIST:-$build/7_dpl.v}
 scan_chains=${SCAN_CHAINS:-$build/6_stitch.chains}
 xprop_netlist=${XPROP_NETLIST:-$build/1_synth.v}
-clock_db=${CLOCK_DB:-$build/8_cts.odb}
+clock_db=${CLOCK_DB:-$build/12_final.odb}
 clock_sdc=${CLOCK_SDC:-$build/1_synth.sdc}
+clock_spef=${CLOCK_SPEF:-$build/checks/clock_skew/mangaba_dfe_slow.spef}
 pin_def=${PIN_DEF:-$build/7_dpl.def}
 tech_lef=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 export DESIGN=${DESIGN:-mangaba_dfe} BUILD_DIR=$build FLOW_THREADS=${FLOW_THREADS:-2}
@@ -70,21 +71,38 @@ if need xprop "$xprop_netlist"; then
     expect_failure xprop $? "FAIL  out_training" "xprop: FAIL, 1 control outputs unknown after reset"
 fi
 
-# Move one macro clock pin onto a long detour
-# The detour goes to the first macro pin that passes on the good database, so that its miss can only come from the detour.
-echo "clock-skew on a database with one macro clock pin moved behind a detour"
-if need clock-skew "$clock_db" "$clock_sdc"; then
-    CHECK_DB=$clock_db CHECK_SDC=$clock_sdc CHECK_CORNER=slow $PNR_RUN scripts/clock_skew.tcl > "$work/clock-skew-good.log" 2>&1
+# Put a high resistance in front of one macro clock pin of the routed layout
+# The resistor goes to the first macro pin that passes on the good parasitics, so that its miss can
+# only come from the resistor, which with the pin's 3.8 fF puts its clock about 0.6 ns late.
+echo "clock-skew on routed parasitics with one macro clock pin behind 200 kOhm"
+if need clock-skew "$clock_db" "$clock_sdc" "$clock_spef"; then
+    run_clock_skew() {
+        CHECK_DB=$clock_db CHECK_SDC=$clock_sdc CHECK_SPEF=$1 CHECK_CORNER=slow $PNR_RUN scripts/clock_skew.tcl
+    }
+    run_clock_skew "$clock_spef" > "$work/clock-skew-good.log" 2>&1
     balanced=$(grep -oE '^  pass  [^ ]+/A_CLK' "$work/clock-skew-good.log" | head -n 1 | awk '{print $2}')
     if [ -z "$balanced" ]; then
-        echo "  FAIL  clock-skew: no macro clock pin passes on $clock_db, so a detour cannot be shown"
+        echo "  FAIL  clock-skew: no macro clock pin passes on $clock_spef, so a resistor cannot be shown"
+        tail -n 3 "$work/clock-skew-good.log" | sed 's/^/        /'
         failed=$((failed + 1))
     else
-        GOOD_DB=$clock_db BAD_DB=$work/clock_detour.odb DETOUR_INST=${balanced%/A_CLK} DETOUR_PIN=A_CLK \
-            $PNR_RUN tests/checks/clock_detour.tcl > "$work/clock-skew.log" 2>&1
-        CHECK_DB=$work/clock_detour.odb CHECK_SDC=$clock_sdc CHECK_CORNER=slow $PNR_RUN scripts/clock_skew.tcl >> "$work/clock-skew.log" 2>&1
+        python3 tests/checks/make_bad_input.py resist-pin "$clock_spef" "$work/clock_resistor.spef" "$balanced" 200000 \
+            > "$work/clock-skew.log" 2>&1
+        run_clock_skew "$work/clock_resistor.spef" >> "$work/clock-skew.log" 2>&1
         expect_failure clock-skew $? "FAIL  $balanced" "clock-skew: FAIL"
     fi
+
+    # Give the capacitance in the scaled unit that the sign-off command writes
+    echo "clock-skew on parasitics with the capacitance unit 1.12 PF"
+    python3 tests/checks/make_bad_input.py spef-unit "$clock_spef" "$work/clock_unit.spef" "1.12 PF" > "$work/clock-skew-unit.log" 2>&1
+    run_clock_skew "$work/clock_unit.spef" >> "$work/clock-skew-unit.log" 2>&1
+    expect_failure clock-skew-unit $? "clock-skew: FAIL" "*C_UNIT 1.12 PF, which is not a SPEF unit"
+
+    # Drop the second half of the nets
+    echo "clock-skew on parasitics with half the nets dropped"
+    python3 tests/checks/make_bad_input.py drop-spef-nets "$clock_spef" "$work/clock_half.spef" > "$work/clock-skew-half.log" 2>&1
+    run_clock_skew "$work/clock_half.spef" >> "$work/clock-skew-half.log" 2>&1
+    expect_failure clock-skew-half $? "clock-skew: FAIL" "drivers with loads lack parasitics"
 fi
 
 # Put one grid segment over its limit
