@@ -23,7 +23,7 @@ FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl)
 STAMPS := $(BUILD)/stamps
 
 
-.PHONY: crossings signoff-revision
+.PHONY: crossings signoff-revision signoff-release
 .PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
 	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants signoff test tool-commands clean FORCE
 all: gds
@@ -203,14 +203,17 @@ crossings: $(BUILD)/9_grt.odb
 	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$< $(PNR_RUN) scripts/channel_crossings.tcl 2>&1 \
 		| tee $(BUILD)/logs/channel_crossings.log
 
-# Sign-off of one revision from its final layout, then its project checks
+# Sign-off of one revision from its final layout, then its project checks, and its release bars
+# with SIGNOFF_RELEASE=1
 # A project check that fails counts as open, not failed, while signoff/pending lists it under its
 # own name with the reason.
+SIGNOFF_RUN ?= signoff run
 SIGNOFF_CHECKS := scan-sim xprop clock-skew pin-file grid-em checks views views-check views-damaged
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 signoff-revision: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	failed=0
-	time signoff run $(CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed=1
+	time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed=1
 	for check in $(SIGNOFF_CHECKS); do
 	  if $(MAKE) --no-print-directory $$check; then
 	    echo "signoff: $$check passed"
@@ -221,16 +224,41 @@ signoff-revision: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	    failed=1
 	  fi
 	done
+	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then
+	  $(MAKE) --no-print-directory signoff-release || failed=1
+	fi
 	[ $$failed -eq 0 ]
 
-# Rebuild both revisions to GDS, the final one on the base's floorplan, and sign off each
+# Release bars of one revision, in an output folder of their own
+# At a release the sign-off command fails an item that signoff/pending lists, unless the item may
+# stand, and then says OPEN. Its verdict is taken as it is, so a miss that it fails is never
+# counted as open here.
+SIGNOFF_RELEASE_OUT ?= $(SIGNOFF_OUT)_release
+signoff-release: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
+	mkdir -p $(BUILD)/logs
+	status=0
+	time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RELEASE_OUT) 2>&1 \
+		| tee $(BUILD)/logs/signoff_release.log || status=$$?
+	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(BUILD)/logs/signoff_release.log | tail -n 1)
+	case "$$status $$verdict" in
+	  "0 PASS") echo "signoff: release of $(CONFIG) passed" ;;
+	  "0 OPEN") echo "signoff: release of $(CONFIG) OPEN, every miss listed in signoff/pending and allowed to stand" ;;
+	  *) echo "signoff: release of $(CONFIG) FAILED, exit $$status, verdict $${verdict:-missing}"; exit 1 ;;
+	esac
+
+# Rebuild every revision to GDS, the final one on the base's floorplan, and sign off each
+# A further revision adds its build target and its sign-off target to these lists.
+SIGNOFF_BUILDS := gds final-gds
+SIGNOFF_REVISIONS := signoff-revision final-signoff
 signoff:
 	failed=0
-	$(MAKE) --no-print-directory gds || failed=1
-	$(MAKE) --no-print-directory final-gds || failed=1
-	$(MAKE) --no-print-directory signoff-revision || failed=1
-	$(MAKE) --no-print-directory final-signoff || failed=1
-	echo "signoff: base and final revisions $$( [ $$failed -eq 0 ] && echo passed || echo FAILED )"
+	for target in $(SIGNOFF_BUILDS) $(SIGNOFF_REVISIONS); do
+	  if ! $(MAKE) --no-print-directory $$target; then
+	    echo "signoff: $$target FAILED"
+	    failed=1
+	  fi
+	done
+	echo "signoff: $(words $(SIGNOFF_REVISIONS)) revisions $$( [ $$failed -eq 0 ] && echo passed || echo FAILED )"
 	[ $$failed -eq 0 ]
 
 # Run every part of the test, the testbench group beside the layout group and the final revision's

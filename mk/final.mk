@@ -41,7 +41,7 @@ endif
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.final.json
 FINAL_LAYOUT_TARGETS := floorplan scan place stitch dpl cts route fill eco gds equiv
 
-.PHONY: final-signoff
+.PHONY: final-signoff final-signoff-release
 .PHONY: final-synth $(addprefix final-,$(FINAL_LAYOUT_TARGETS)) final-grt final-layout-check final-layout-check-routed \
 	final-layout-check-rejects final-bench
 
@@ -88,8 +88,12 @@ final-bench: final-src
 
 # Sign off the final revision from its layout, with its project checks and views
 # The bad-input checks are the base's scripts and run with the base.
+FINAL_SIGNOFF_MAKE = $(FINAL_MAKE) CONFIG=signoff/mangaba_dfe_final.toml SIGNOFF_OUT=build/signoff/mangaba_dfe_final \
+	SIGNOFF_DEFINES="-D build=$(FINAL_BUILD)"
 final-signoff: final-src
-	$(FINAL_MAKE) CONFIG=signoff/mangaba_dfe_final.toml SIGNOFF_OUT=build/signoff/mangaba_dfe_final \
-		SIGNOFF_DEFINES="-D build=$(FINAL_BUILD)" \
-		SIGNOFF_CHECKS="scan-sim xprop clock-skew pin-file grid-em views views-check final-layout-check-routed" \
+	$(FINAL_SIGNOFF_MAKE) SIGNOFF_CHECKS="scan-sim xprop clock-skew pin-file grid-em views views-check final-layout-check-routed" \
 		signoff-revision
+
+# Run the final revision's release bars alone
+final-signoff-release: final-src
+	$(FINAL_SIGNOFF_MAKE) signoff-release
