@@ -1277,6 +1277,45 @@ of the study's inputs. At step 10, 8 to 17% of the tap nudges still moved a tap 
 a channel change to follow, and at step 11 almost every nudge rounded to 0. A larger step number
 tracks more slowly and adds less noise, so on a still channel step 6 can raise the slicer error.
 
+Impulse guard
+~~~~~~~~~~~~~
+
+The metal ECO of the final revision, its third database after the base's and the final's, adds an
+impulse guard to tracking. The final revision of release 1.1 has no guard, and the rest of this
+document describes tracking without it.
+
+Impulse noise in a vehicle (ignition, switching) throws a sample far outside the constellation.
+The symbol's error then rounds to the largest ``q_n`` (up to 256 in magnitude), so the sign-error
+update takes its largest nudge from a symbol that says nothing about the channel. With the guard a
+symbol whose exponent ``m`` is ``G`` or more nudges no tap::
+
+   q_n = 0                                  when e_n = 0 or m >= G
+
+``G`` is 6 (``TRACK_GUARD`` in the RTL), so an error of 64 or more in magnitude is dropped. Inside
+the outer levels the error lies within -16 to 15, so only a soft output at least 64 beyond an
+outer level (``|y_n|`` of 176 or more) reaches the guard. Its entry in the error line is not
+valid, as for an error of 0, and its slot writes a tap only where the interpolator does.
+
+Nothing else changes. A symbol below the guard gives the nudge of the final revision, and the
+decisions, soft outputs, error line, apply register, delay of two slots, regressors, saturation,
+latency and throughput are those of the final revision.
+
+The guard has no switch of its own. ``G`` is a constant in the logic and no register holds it, so
+while tracking is on every symbol at or above the guard is dropped. ``TRACK_STEP`` at 0 still turns
+tracking off as a whole, and every output then equals the base revision's. Tracking without the
+guard needs the final revision without the ECO.
+
+The ECO is made in metal on spare cells, which hold no flip-flop. The guard is therefore a
+comparison of ``m`` with the constant and one more term in the valid bit of the entry that enters
+the error line, and it adds no register. Only the next-state function of the newer entry's valid
+bit changes.
+
+``G`` comes from the model (run record Impulse guard). At 6 the drift case's figure is unchanged,
+because no error of ``track_drift_on`` reaches 32, and every other input of the study without
+impulses stays within 0.6% of its mean squared slicer error without the guard. At 5 the in-service
+input rose by 2.7 to 3.5%. On ``track_impulse`` the guard at 6 lowers the mean squared slicer error
+of the outputs out of the bursts' reach to 0.283 of the figure without it, and at 8 only to 0.513.
+
 Start, stop and resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1594,6 +1633,15 @@ have the same input and differ only in ``TRACK_STEP``. The run fails when ``R`` 
 model gives 0.2563 for these cases (run record Tracking step and drift case), and the generator
 writes the model's figures into ``track_drift_on/figures.txt``. The final revision's sign-off
 configuration holds ``tracking_mse_ratio`` to the same limit as a goal.
+
+In the metal ECO the bench adds ``test=track_impulse`` on the case ``track_impulse``, the input of
+``track_drift_on`` with bursts of impulse noise added, at step 6. Every output is compared with the
+model, which applies the guard. The case's ``impulse.hex`` has a line per output, 1 where a sample
+of the output's feedforward sum (``x[n - 13]`` to ``x[n + 18]``) carries an impulse and 0
+elsewhere. The run prints ``FIGURE impulse_guard_ratio I``, the mean of ``e_n^2`` over the outputs
+marked 0 divided by ``mse_clean_unguarded``, the same mean in the model without the guard, which
+the generator writes into ``track_impulse/figures.txt``. The run fails when ``I`` is above 0.5. The
+model gives 0.2833 (run record Impulse guard), and a guard at 8 would give 0.513.
 
 A case can be run again after any reset or restart, with the same expected file, because every
 run starts from the start state. The model gives each case's output as it comes after the start.
