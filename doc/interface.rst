@@ -246,6 +246,15 @@ equals the base revision's. A stop, a core reset and BIST entry leave no step pe
 run starts from the start state. The arithmetic, for a bit-exact check, is in Mangaba-DFE
 specification, section Decision-directed tracking.
 
+The metal ECO of the final revision adds an impulse guard, which the final revision of release 1.1
+does not have. With the ECO an output whose error ``e`` is 64 or more in magnitude gives no step
+to the taps. Only a sample far outside the constellation (impulse noise from ignition or switching)
+gives such an error, because inside the outer levels ``e`` lies within -16 to 15. Outputs with a
+smaller error step the taps exactly as before, and the pins, registers, latency and throughput are
+unchanged. The guard is fixed in the logic, so no register turns it off alone. ``TRACK_STEP`` at 0
+still turns tracking off as a whole, and every output then equals the base revision's. The rule is
+in Mangaba-DFE specification, section Decision-directed tracking, subsection Impulse guard.
+
 Register port
 -------------
 
