@@ -1,0 +1,2 @@
+model.patch
+cases.patch
