@@ -1,2 +1,3 @@
 model.patch
 cases.patch
+rtl.patch
