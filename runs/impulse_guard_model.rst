@@ -152,6 +152,61 @@ guard 1,107 of its errors reach it. Its taps still clamp, but only at the bottom
 writes. The model check that this case clamps at both ends fails on the guard's copy and is left
 in as a miss.
 
+RTL and synthesis
+-----------------
+
+The RTL patch adds the guard to ``dfe_tracking``. The rounded exponent ``m`` is ``exponent``
+(4 bits, from the highest set bit of ``error_magnitude``), and the nudge enable of an entry is
+``entry_enable``, bit 6 of the entry that the error line takes one cycle after each decision. The
+new term is ``below_guard = exponent < TRACK_GUARD``, ANDed into ``entry_enable``. It passes
+through ``entry_newer[6]``, ``entry_older[6]`` and ``apply_enable`` to each lane's
+``nudge_write``, whose logic is unchanged. Since ``error_magnitude`` never reaches 512, the term
+is the NOR of ``error_magnitude`` bits 8 to 6.
+
+``make guard-bench`` ran lock, design and bench of the final configuration on
+``build/guard/src``. All eleven runs of the tracking testbench passed bit-exact against the
+regenerated cases, with ``tracking_mse_ratio`` 0.2563 and 9.000 cycles per symbol. The same
+bench build, run by hand, passed ``test=base_cases`` with ``+symbols=160044`` (every base case
+with ``TRACK_STEP`` at 0, ``in_service`` whole with 140,076 outputs, 0 mismatches), and failed
+``test=track_saturate`` from output 15 on when given the series' cases, so the runs see the
+guard. Coverage on the same copy passed (95.7% of lines, 95.4% of branches), but the top clamp of
+``sat18`` in ``dfe_lane_taps`` is now never reached. Mutants were not run.
+
+``make guard-synth`` against ``build/final/1_synth.v`` (the series, synthesized again in
+``build/guard_nog`` byte for byte the same):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Final revision
+     - With the guard
+     - Change
+   * - Cells, macros included
+     - 44,996
+     - 44,734
+     - -262
+   * - Registers
+     - 8,623
+     - 8,623
+     - 0
+   * - Clock gates
+     - 169
+     - 169
+     - 0
+   * - Worst slack at synthesis (ns)
+     - -2.058
+     - -2.201
+     - -0.143
+
+Synthesis rebuilds the whole netlist, so the count moves in every unit (the trainer by -216 in
+the synthesis by unit) and says nothing of the guard's own size. ``dfe_tracking`` synthesized
+alone goes from 147 to 145 cells. An equivalence run of the two netlists with registers paired by
+name compared all 29,159 points and found exactly one that differs, the data input of
+``u_equalizer.u_tracking.entry_newer[6]``. That register's next-state function is the metal ECO's
+cone.
+
 Weaknesses
 ----------
 
@@ -160,8 +215,9 @@ Weaknesses
   ``track_impulse`` fell from 2,044 to 237, not to the 29 of the drift case.
 * A burst during a training sequence corrupts the estimate, which the guard cannot help. The case
   leaves bursts wherever they fall.
-* No input of the study drives the top clamp of ``sat18`` under the guard, so the bench may lose
-  the coverage of that branch. A case that clamps at the top with errors below 64 is still to be
-  found.
-* The figures are from the model only. No simulation of the guard's RTL had been made when this
-  record was written.
+* No case drives the top clamp of ``sat18`` under the guard, and coverage lists that branch as
+  unreached. A case that clamps at the top with errors below 64 is still to be found. A few hot
+  and weak channels tried for it left the trainer unconverged and clamped nothing.
+* The study's figures are from the model. The RTL matched the model on every case, but the bench
+  has no ``test=track_impulse`` run yet, so ``impulse_guard_ratio`` has not been measured on the
+  RTL, and no goal holds it.
