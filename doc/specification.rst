@@ -11,7 +11,8 @@ live taps move in sixteen equal steps from one estimate to the next. The block r
 This document covers two revisions. The base revision is described throughout. The final
 revision adds decision-directed tracking, in which every live tap takes a small nudge after each
 decision, and is otherwise the same. Section Decision-directed tracking gives all that it
-changes, and a text that names no revision holds for both.
+changes, and a text that names no revision holds for both. The final revision's metal ECO adds
+an impulse guard to tracking, given in that section's subsection Impulse guard.
 
 This document fixes the units, their ports, the slot schedule and the arithmetic. The ports and
 registers seen from outside, with their reset and collision rules, are in the document
@@ -1280,41 +1281,67 @@ tracks more slowly and adds less noise, so on a still channel step 6 can raise t
 Impulse guard
 ~~~~~~~~~~~~~
 
-The metal ECO of the final revision, its third database after the base's and the final's, adds an
-impulse guard to tracking. The final revision of release 1.1 has no guard, and the rest of this
-document describes tracking without it.
+Releases 1.0 and 1.1 hold the base and the final revision, and the final revision in them has no
+impulse guard. Release 1.2 adds spare cells to the final revision's layout and a metal ECO on it,
+the project's third database, which is handed over beside the two revisions and adds the guard
+described here. The rest of this document describes tracking without the guard.
 
 Impulse noise in a vehicle (ignition, switching) throws a sample far outside the constellation.
 The symbol's error then rounds to the largest ``q_n`` (up to 256 in magnitude), so the sign-error
-update takes its largest nudge from a symbol that says nothing about the channel. With the guard a
-symbol whose exponent ``m`` is ``G`` or more nudges no tap::
+update takes its largest nudge from a symbol whose error mostly reflects the impulse. With the
+guard a symbol whose exponent ``m`` is ``G`` or more nudges no tap::
 
    q_n = 0                                  when e_n = 0 or m >= G
 
-``G`` is 6 (``TRACK_GUARD`` in the RTL), so an error of 64 or more in magnitude is dropped. Inside
-the outer levels the error lies within -16 to 15, so only a soft output at least 64 beyond an
-outer level (``|y_n|`` of 176 or more) reaches the guard. Its entry in the error line is not
-valid, as for an error of 0, and its slot writes a tap only where the interpolator does.
+``G`` is 6 (``TRACK_GUARD`` in the RTL), so an error of 64 or more in magnitude is dropped and
+one of 63 or less is not. ``m`` is taken from ``|e_n|`` as in section Error, so ``e_n`` of -64
+gives ``m`` of 6 and is dropped. Inside the outer levels the error lies within -16 to 15, so the
+guard acts on every output whose soft value lies 64 or more beyond an outer level (``|y_n|`` of
+176 or more), whatever the cause. Impulse noise is the usual one, but a large uncancelled echo or
+gain error reaches the guard as well. An example is the first group after the start, whose taps
+are at their start values until the first bracket loads: a post-echo of 0.6 gives ``y_n`` of 179
+for a symbol at level +7 after another at +7. The hot input of ``track_saturate`` reaches the
+guard on 1,112 of its 1,152 outputs.
 
-Nothing else changes. A symbol below the guard gives the nudge of the final revision, and the
-decisions, soft outputs, error line, apply register, delay of two slots, regressors, saturation,
-latency and throughput are those of the final revision.
+A guarded symbol still enters the error line and shifts it like every other decision. Its entry
+is written with the valid bit cleared, which is how an error of 0 is held. Only the nudge enable
+of the slot that applies the entry reads that bit, and the apply register's choice of the newer
+or the older entry depends on the slot timing alone. The slot that decides symbol ``n + 2`` for a
+guarded symbol ``n`` therefore writes a tap only where the interpolator does, and the nudges of
+``n - 1`` and ``n + 1`` are those of the final revision.
 
-The guard has no switch of its own. ``G`` is a constant in the logic and no register holds it, so
-while tracking is on every symbol at or above the guard is dropped. ``TRACK_STEP`` at 0 still turns
-tracking off as a whole, and every output then equals the base revision's. Tracking without the
-guard needs the final revision without the ECO.
+The equations of every other symbol are unchanged. A symbol below the guard gives the nudge of
+the final revision from the taps that it finds, and the error line, apply register, delay of two
+slots, regressors, saturation, latency and throughput are those of the final revision. The
+values are not. For the first guarded symbol ``n`` of a run, outputs up to ``n + 2`` equal the
+final revision's, and from ``n + 3`` on the taps, and so the soft outputs and decisions, can
+differ.
+
+With the guard ``|q_n|`` is at most 32, so ``|v|`` is at most 16,384 for a feedforward tap and
+3,584 for a feedback tap, and ``delta`` never exceeds ``2^(14 - s)`` (256 at step 6, and 56 for a
+feedback tap). The legal range of ``TRACK_STEP`` stays 6 to 10 as derived without the guard,
+because the register logic is unchanged.
+
+The guard has no switch of its own. ``G`` is a constant in the logic and no register holds it,
+so while tracking is on every symbol at or above the guard is dropped. The guard is turned off
+only with tracking as a whole, by ``TRACK_STEP`` at 0, and every output then equals the base
+revision's. Tracking without the guard needs the final revision without the ECO. No register
+tells the ECO from the final revision.
 
 The ECO is made in metal on spare cells, which hold no flip-flop. The guard is therefore a
 comparison of ``m`` with the constant and one more term in the valid bit of the entry that enters
 the error line, and it adds no register. Only the next-state function of the newer entry's valid
 bit changes.
 
-``G`` comes from the model (run record Impulse guard). At 6 the drift case's figure is unchanged,
-because no error of ``track_drift_on`` reaches 32, and every other input of the study without
-impulses stays within 0.6% of its mean squared slicer error without the guard. At 5 the in-service
-input rose by 2.7 to 3.5%. On ``track_impulse`` the guard at 6 lowers the mean squared slicer error
-of the outputs out of the bursts' reach to 0.283 of the figure without it, and at 8 only to 0.513.
+``G`` comes from the model (run record Impulse guard), which compared guards of 4 to 8 on the
+drift case, the impulse case and five inputs without impulses at steps 6 to 8. ``G`` is the
+smallest guard at which every input without impulses stays within 1% of its mean squared slicer
+error without the guard. At 6 the worst change is +0.54% (the first two
+groups of ``in_service`` at step 8, where 2 errors reach the guard) and the drift case's figure
+is unchanged, because no error of ``track_drift_on`` reaches 32. At 5 the same in-service input
+rose by 3.5% at step 7 and 2.7% at step 8. On ``track_impulse`` the guard at 6 lowers the mean
+squared slicer error of the outputs outside the feedforward reach of a burst to 0.2833 of the
+figure without it (0.513 at 8), and over every output of the case to 0.8902.
 
 Start, stop and resets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1634,14 +1661,55 @@ model gives 0.2563 for these cases (run record Tracking step and drift case), an
 writes the model's figures into ``track_drift_on/figures.txt``. The final revision's sign-off
 configuration holds ``tracking_mse_ratio`` to the same limit as a goal.
 
-In the metal ECO the bench adds ``test=track_impulse`` on the case ``track_impulse``, the input of
-``track_drift_on`` with bursts of impulse noise added, at step 6. Every output is compared with the
-model, which applies the guard. The case's ``impulse.hex`` has a line per output, 1 where a sample
-of the output's feedforward sum (``x[n - 13]`` to ``x[n + 18]``) carries an impulse and 0
-elsewhere. The run prints ``FIGURE impulse_guard_ratio I``, the mean of ``e_n^2`` over the outputs
-marked 0 divided by ``mse_clean_unguarded``, the same mean in the model without the guard, which
-the generator writes into ``track_impulse/figures.txt``. The run fails when ``I`` is above 0.5. The
-model gives 0.2833 (run record Impulse guard), and a guard at 8 would give 0.513.
+In the metal ECO every tracking case's expected file comes from the model with the guard. Only
+``track_saturate`` changes. Its hot input clamped ``f_18`` at the top of ``sat18`` through nudges
+from errors that the guard now drops, so the ECO's copy takes another seed of the same input,
+whose remaining nudges clamp ``b_53``, ``f_2``, ``f_3``, ``f_7`` and ``f_14`` at the top and
+``b_20``, ``b_21``, ``f_8``, ``f_13`` and ``f_21`` at the bottom. Every other case, and
+``track_drift_off`` and ``track_drift_on`` in particular, keeps its expected file byte for byte,
+so the bit-exact comparison holds ``R`` at 0.2563. The ECO adds three cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Run
+     - Case
+     - Covers
+   * - ``test=track_impulse``
+     - ``track_impulse``
+     - the input of ``track_drift_on`` with bursts of impulse noise, at step 6, prints
+       ``FIGURE impulse_guard_ratio I``
+   * - ``test=track_guard``
+     - ``track_guard6`` and ``track_guard10``
+     - errors of 399, -400, +-64 and +-65 (dropped) and +-63 (kept) among ordinary symbols, and
+       a dropped symbol between kept ones with output slots 9, 15, 16 and 40 cycles apart, at
+       steps 6 and 10
+
+The case ``track_impulse`` has 7,424 symbols and 4,352 outputs. Its ``impulse.hex`` has a line per
+output, 1 where a sample of the output's feedforward sum (``x[n - 13]`` to ``x[n + 18]``) carries
+an impulse and 0 elsewhere, so the marked outputs are the feedforward reach of the bursts. A
+burst also reaches later outputs through wrong decisions in the feedback taps. Those outputs count
+in the figure, with the same mask in both terms of the ratio. ``I`` is the mean of
+``e_n^2`` over the outputs marked 0 divided by ``mse_clean_unguarded``, the same mean in the model
+without the guard, which the generator writes into ``track_impulse/figures.txt``. The run fails
+when ``I`` is above 0.5. The model gives 0.2833 (run record Impulse guard), and a guard at 8
+would give 0.513.
+
+``track_guard6`` and ``track_guard10`` have the same symbols at steps 6 and 10, with an empty
+table, so the taps move only by nudges. Each has 1,600 symbols and 1,216 outputs. The generator
+moves the samples of 50 outputs until the model gives their errors exactly, and every other
+sample lies on a level. Of these outputs, 20 reach the guard: 399 and -400 once each, 64 and -64
+seven times each, and 65 and -65 twice each. The others carry 63 and -63 seven times each, and
+40, -40, 20 and -20 four times each as the kept neighbours. No other output reaches the guard.
+The output slots of each scene, and three on either side, are 9, 15, 16 or 40 cycles apart. Besides
+the bit-exact comparison, the run counts the outputs whose ``e_n`` is 64 or more in magnitude
+and fails unless there are exactly 20. The model checks that each of these wrong guards changes
+the output of both cases: no guard, a guard of 5 or 7, a comparison of ``|e_n|`` above 64, a
+negative error reduced by one before the comparison, a dropped entry replaced by the older or the
+newer entry, and the nudge before or after a dropped symbol cancelled.
+
+The ECO's runs add 10,624 symbols to the bench, which must still stay under 40 seconds.
 
 A case can be run again after any reset or restart, with the same expected file, because every
 run starts from the start state. The model gives each case's output as it comes after the start.
