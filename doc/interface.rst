@@ -9,7 +9,8 @@ and it is written so that a testbench can check the block from it alone. The dat
 described in the document Mangaba-DFE specification.
 
 The document covers the base revision and the final revision, which adds decision-directed
-tracking of the taps. The two have the same pins and timing. Where they differ, the text says
+tracking of the taps, and the final revision's metal ECO of release 1.2, which adds an impulse
+guard to tracking. All three have the same pins and timing. Where they differ, the text says
 which revision does what.
 
 Ports
@@ -246,14 +247,22 @@ equals the base revision's. A stop, a core reset and BIST entry leave no step pe
 run starts from the start state. The arithmetic, for a bit-exact check, is in Mangaba-DFE
 specification, section Decision-directed tracking.
 
-The metal ECO of the final revision adds an impulse guard, which the final revision of release 1.1
-does not have. With the ECO an output whose error ``e`` is 64 or more in magnitude gives no step
-to the taps. Only a sample far outside the constellation (impulse noise from ignition or switching)
-gives such an error, because inside the outer levels ``e`` lies within -16 to 15. Outputs with a
-smaller error step the taps exactly as before, and the pins, registers, latency and throughput are
-unchanged. The guard is fixed in the logic, so no register turns it off alone. ``TRACK_STEP`` at 0
-still turns tracking off as a whole, and every output then equals the base revision's. The rule is
-in Mangaba-DFE specification, section Decision-directed tracking, subsection Impulse guard.
+The metal ECO of the final revision, in release 1.2, adds an impulse guard. The final revision of
+releases 1.0 and 1.1 has none. With the ECO an output whose error ``e`` is 64 or more in magnitude
+(``|out_soft|`` of 176 or more) gives no step to the taps, and an error of 63 or less steps them as
+before. Inside the outer levels ``e`` lies within -16 to 15, so the guard acts on every output
+that lies 64 or more beyond an outer level. Impulse noise from ignition or switching is the usual
+cause, but a large uncancelled echo or gain error, for example before the first bracket loads,
+reaches the guard too. The step rule of every other output is unchanged, but the outputs are
+not. After the first guarded output ``n`` of a run, outputs from ``n + 3`` on can differ from the
+final revision's. The pins, registers, latency and throughput are unchanged.
+
+The guard is fixed in the logic and can't be turned off alone. You turn it off only with tracking
+as a whole, by ``TRACK_STEP`` at 0, and every output then equals the base revision's. No register
+tells the ECO from the final revision. ``ID`` reads the same in every revision, and ``TRACK_STEP``
+takes the same values in both, so software can't read which of the two it runs on, and only the
+behaviour under large errors differs. The rule is in Mangaba-DFE specification, section
+Decision-directed tracking, subsection Impulse guard.
 
 Register port
 -------------
