@@ -104,22 +104,50 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      def __init__(self, name, purpose, seg_length, groups, sequences, preroll=0, train_step=11,
                   channel=None, noise=1.0, spacing="fixed", errors=(), seed=1, track_step=None,
 -                 drift=None, figures=False):
-+                 drift=None, figures=False, impulses=None):
++                 drift=None, figures=False, impulses=None, targets=None):
          self.name = name
          self.purpose = purpose
          self.seg_length = seg_length
-@@ -41,6 +41,7 @@
+@@ -41,6 +41,8 @@
          self.track_step = track_step
          self.drift = drift
          self.figures = figures
 +        self.impulses = impulses
++        self.targets = targets
  
  
  CASE_LIST = [
-@@ -152,6 +153,14 @@
-          "and f_11 past the bottom of the 18-bit range.",
+@@ -87,6 +89,18 @@
+                  ("misplaced_sync", 2, 25, 3): None}, seed=17),
+ ]
+ 
++# impulse guard: slicer errors of each scene and the spacing of its output slots
++GUARD_SCENES = [
++    ([399], 9), ([-400], 9), ([64], 9), ([-64], 9), ([65], 9), ([-65], 9), ([63], 9), ([-63], 9),
++    ([40, -20, 64, 20, -40], 9), ([-63, -64, 63], 9),
++    ([40, -20, 64, 20, -40], 15), ([-63, -64, 63], 15),
++    ([40, -20, 64, 20, -40], 16), ([-63, -64, 63], 16),
++    ([40, -20, 64, 20, -40], 40), ([-63, -64, 63], 40),
++    ([64], 9), ([-64], 9), ([65], 9), ([-65], 9), ([63], 9), ([-63], 9),
++    ([64], 9), ([-64], 9), ([63], 9), ([-63], 9),
++]
++GUARD_TARGETS = (GUARD_SCENES, 30, 24)
++
+ # final revision: decision-directed tracking
+ TRACK_CHANNEL = {-2: 0.1, 0: 1.0, 4: 0.2, 9: -0.1}
+ TRACK_SEQUENCES = [(0, 8, 142), (16, 8, 142)]
+@@ -148,10 +162,29 @@
+          drift=(3, 0.1, 16), spacing="random", seed=38, track_step=10),
+     Case("track_saturate",
+          "A hot input (main path 3, samples clipped) trained at TRAIN_STEP 4 leaves estimates at "
+-         "the 14-bit limits, and nudges at step 6 push f_18 past the top and b_1, b_2, f_8, f_9 "
+-         "and f_11 past the bottom of the 18-bit range.",
++         "the 14-bit limits. Under the impulse guard most of its errors give no nudge, and the "
++         "nudges of the rest push b_53, f_2, f_3, f_7 and f_14 past the top and b_20, b_21, f_8, "
++         "f_13 and f_21 past the bottom of the 18-bit range.",
           seg_length=64, groups=[42], train_step=4, sequences=TRACK_SEQUENCES,
-          channel={-1: 0.5, 0: 3.0, 2: 1.0}, noise=0.5, spacing="random", seed=41, track_step=6),
+-         channel={-1: 0.5, 0: 3.0, 2: 1.0}, noise=0.5, spacing="random", seed=41, track_step=6),
++         channel={-1: 0.5, 0: 3.0, 2: 1.0}, noise=0.5, spacing="random", seed=16, track_step=6),
 +    Case("track_impulse",
 +         "The input of track_drift_on with bursts of impulse noise, 1 to 4 samples each moved by 200 "
 +         "to 500 either way, every 300 to 900 symbols, at step 6. Under the guard no error of 64 or "
@@ -128,10 +156,20 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +         seg_length=128, groups=[58], train_step=7, sequences=[(0, 8, 300), (16, 8, 300), (32, 8, 300)],
 +         channel={-2: 0.1, 0: 1.0, 5: 0.15}, drift=(3, 0.1, 16), spacing="random", seed=36,
 +         track_step=6, impulses=((300, 900), 4, 200, 500)),
++    Case("track_guard6",
++         "Slicer errors set exactly at the impulse guard on held taps at step 6: 399, -400, +-64 "
++         "and +-65, which give no nudge, and +-63, which do, each among ordinary symbols, and a "
++         "guarded symbol between valid ones with output slots 9, 15, 16 and 40 cycles apart.",
++         seg_length=16, groups=[100], sequences=[], noise=0.0, spacing=9, seed=42, track_step=6,
++         targets=GUARD_TARGETS),
++    Case("track_guard10",
++         "The errors of track_guard6 at step 10.",
++         seg_length=16, groups=[100], sequences=[], noise=0.0, spacing=9, seed=42, track_step=10,
++         targets=GUARD_TARGETS),
      Case("track_workload",
           "The in-service segment length 832 at exactly one symbol per 9 cycles with tracking at "
           "step 8, over the held start taps and one bracket.",
-@@ -248,6 +257,21 @@
+@@ -248,6 +281,21 @@
      return gain * np.cos(phase)
  
  
@@ -153,7 +191,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  def apply_channel(case, codes, rng, reference=0):
      levels = np.array([2 * code - 7 for code in codes], dtype=np.float64)
      received = np.zeros(len(levels))
-@@ -258,7 +282,7 @@
+@@ -258,7 +306,7 @@
      if case.drift:
          received += drift_gain(case, len(levels), reference) * shift_levels(levels, case.drift[0])
      noise = np.array([rng.gauss(0.0, case.noise) for _ in range(len(levels))])
@@ -162,7 +200,62 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
      return [int(value) for value in np.clip(samples, -512, 511)]
  
  
-@@ -330,6 +354,53 @@
+@@ -303,9 +351,54 @@
+         spacings = [rng.choice((9, 10)) for _ in samples]
+     apply_errors(case, seg_flags, group_starts, spacings)
+     stream = list(zip(samples, seg_flags, group_flags, spacings))
++    if case.targets:
++        stream = set_errors(case, table, stream)
+     return table, codes, stream
+ 
+ 
++def target_errors(case):
++    """Output number and slicer error of every target, and the spacing of the slots around it."""
++    scenes, gap, first = case.targets
++    targets = []
++    output = first
++    for errors, spacing in scenes:
++        for error in errors:
++            targets.append((output, error, spacing))
++            output += 1
++        output += gap
++    return targets
++
++
++def set_errors(case, table, stream):
++    """Move the samples of the target outputs until the model gives their slicer errors exactly."""
++    fill = 24 * case.seg_length
++    targets = target_errors(case)
++    if fill + targets[-1][0] + 40 > len(stream):
++        raise SystemExit("%s: the targets run past the end of the input" % case.name)
++    stream = [list(item) for item in stream]
++
++    # space the slots of each scene and two on either side
++    for output, _, spacing in targets:
++        for index in range(fill + output - 3, fill + output + 3):
++            stream[index][3] = spacing
++
++    # take the outer level of the error's sign and aim the soft output beyond it
++    for attempt in range(40):
++        outputs, _, _ = dfe_model.run([tuple(item) for item in stream], case.seg_length, FB_TAPS,
++                                      case.train_step, table, track_step=case.track_step)
++        missed = 0
++        for output, error, _ in targets:
++            goal = (112 if error > 0 else -112) + error
++            soft = outputs[output][0]
++            if soft != goal:
++                missed += 1
++                stream[output][0] = max(-512, min(511, stream[output][0] + goal - soft))
++        if not missed:
++            print("  %d target errors set after %d passes" % (len(targets), attempt + 1))
++            return [tuple(item) for item in stream]
++    raise SystemExit("%s: %d target errors still missed" % (case.name, missed))
++
++
+ def decision_errors(codes, stream, outputs):
+     kept = [code for code, kept in zip(codes, dfe_model.accepted_mask(stream)) if kept]
+     return sum(1 for number, result in enumerate(outputs) if result[1] != kept[number])
+@@ -330,6 +423,53 @@
      return ratio
  
  
@@ -216,7 +309,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
  def generate(case):
      print("case %s: seg_length %d, %d groups" % (case.name, case.seg_length, len(case.groups)))
      table, codes, stream = build_stream(case)
-@@ -361,10 +432,11 @@
+@@ -361,10 +501,11 @@
      print("  decision errors %d of %d" % (errors, len(outputs)))
      if case.track_step is not None:
          figures = model.tracking_figures()
@@ -231,7 +324,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
          if figures["saturations"]:
              names = ["%s_%d %s" % (kind, index + 1 if kind == "b" else index, "high" if high else "low")
                       for kind, index, high in sorted(model.saturated_taps)]
-@@ -381,6 +453,8 @@
+@@ -381,6 +522,8 @@
          outputs_off, _, model_off = dfe_model.run(stream, case.seg_length, FB_TAPS, case.train_step, table)
          case.ratio = write_figures(case, folder, model.tracking_figures(), model_off.tracking_figures(),
                                     errors, decision_errors(codes, stream, outputs_off))
@@ -243,7 +336,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 diff -ruN -x __pycache__ a/model/impulse_guard.py b/model/impulse_guard.py
 --- a/model/impulse_guard.py
 +++ b/model/impulse_guard.py
-@@ -0,0 +1,74 @@
+@@ -0,0 +1,82 @@
 +#!/usr/bin/env python3
 +"""Mangaba-DFE impulse guard study."""
 +
@@ -271,15 +364,23 @@ diff -ruN -x __pycache__ a/model/impulse_guard.py b/model/impulse_guard.py
 +    table, codes, stream = gen_cases.build_stream(case)
 +    print("input %s at step %d: %d symbols, segment length %d" % (case.name, step, len(stream), case.seg_length))
 +    figures = {}
++    whole = {}
 +    for guard in GUARDS:
 +        outputs, _, model = dfe_model.run(stream, case.seg_length, gen_cases.FB_TAPS, case.train_step, table,
 +                                          track_step=step, track_guard=guard)
 +        figures[guard] = mean_square(outputs, reach)
++        whole[guard] = mean_square(outputs)
 +        print("  guard %4s: mean squared slicer error %8.3f, %.4f of no guard, decision errors %5d, "
 +              "%4d errors at the guard" % (guard_name(guard), figures[guard], figures[guard] / figures[None],
 +                                           gen_cases.decision_errors(codes, stream, outputs),
 +                                           model.tracking_figures()["guarded"]))
++        if reach is not None:
++            print("             over every output %8.3f, %.4f of no guard" % (whole[guard], whole[guard] / whole[None]))
 +        sys.stdout.flush()
++    if reach is not None:
++        outputs, _, _ = dfe_model.run(stream, case.seg_length, gen_cases.FB_TAPS, case.train_step, table)
++        print("  tracking off: mean squared slicer error %.3f, over every output %.3f, decision errors %d"
++              % (mean_square(outputs, reach), mean_square(outputs), gen_cases.decision_errors(codes, stream, outputs)))
 +    return figures
 +
 +
@@ -339,7 +440,7 @@ diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
          outputs.append(soft)
  
          # apply the nudge of symbol n - 2 after symbol n has used the taps
-@@ -207,6 +209,32 @@
+@@ -207,6 +209,104 @@
      check("first output changed by tracking is symbol 3 or later (%d)" % first, first >= 3)
  
  
@@ -369,10 +470,82 @@ diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
 +          [result[0] for result in outputs] == held_reference(samples, 6, guard_limit=None))
 +
 +
++def guard_variant_outputs(case, table, stream, variant):
++    """Outputs of a case under one wrong form of the guard."""
++    errors = []
++    dropped = []
++    power, guard = dfe_model.power_of_two, dfe_model.guarded
++
++    def recorded_power(error):
++        errors.append(error)
++        return power(error)
++
++    def variant_guard(q, limit):
++        error = errors[-1]
++        if variant == "errors above 64":
++            kept = q if abs(error) <= 64 else 0
++        elif variant == "negative errors less one":
++            kept = q if (abs(error) - (error < 0)) < 64 else 0
++        else:
++            kept = guard(q, limit)
++        dropped.append(kept != q)
++        return kept
++
++    class Neighbour(dfe_model.DfeModel):
++        def tracking_nudge(self, decided):
++            source = decided - 2
++            if not hasattr(self, "history"):
++                self.history = {}
++            self.history.update(self.codes)
++            if self.track_step and source >= 1:
++                if variant == "older entry in its place" and dropped[source]:
++                    self.codes[source] = self.history[source - 1]
++                if variant == "newer entry in its place" and dropped[source]:
++                    self.codes[source] = self.codes[source + 1]
++                if variant == "next nudge cancelled" and dropped[source - 1]:
++                    self.codes[source] = 0
++                if variant == "previous nudge cancelled" and dropped[source + 1]:
++                    self.codes[source] = 0
++            return super().tracking_nudge(decided)
++
++    limits = {"no guard": None, "guard 5": 5, "guard 7": 7}
++    original = dfe_model.DfeModel
++    dfe_model.power_of_two, dfe_model.guarded, dfe_model.DfeModel = recorded_power, variant_guard, Neighbour
++    try:
++        outputs, _, _ = dfe_model.run(stream, case.seg_length, gen_cases.FB_TAPS, case.train_step, table,
++                                      track_step=case.track_step,
++                                      track_guard=limits.get(variant, dfe_model.TRACK_GUARD))
++    finally:
++        dfe_model.power_of_two, dfe_model.guarded, dfe_model.DfeModel = power, guard, original
++    return outputs
++
++
++def test_guard_boundary():
++    # check that the boundary cases hit their errors and that every wrong guard changes their output
++    cases = {case.name: case for case in gen_cases.CASE_LIST}
++    variants = ["no guard", "guard 5", "guard 7", "errors above 64", "negative errors less one",
++                "older entry in its place", "newer entry in its place", "next nudge cancelled",
++                "previous nudge cancelled"]
++    for name in ("track_guard6", "track_guard10"):
++        case = cases[name]
++        table, _, stream = gen_cases.build_stream(case)
++        outputs, _, _ = dfe_model.run(stream, case.seg_length, gen_cases.FB_TAPS, case.train_step, table,
++                                      track_step=case.track_step)
++        made = [soft - 16 * dfe_model.level(decision) for soft, decision, _, _, _ in outputs]
++        targets = gen_cases.target_errors(case)
++        check("%s: %d outputs carry their target errors" % (name, len(targets)),
++              all(made[output] == error for output, error, _ in targets))
++        for variant in variants:
++            changed = [number for number, (good, bad) in enumerate(zip(outputs, guard_variant_outputs(
++                case, table, stream, variant))) if good != bad]
++            first = changed[0] if changed else None
++            check("%s: %s changes %d outputs, first %s" % (name, variant, len(changed), first), bool(changed))
++
++
  def case_outputs(case, model_class=None):
      table, _, stream = gen_cases.build_stream(case)
      original = dfe_model.DfeModel
-@@ -290,13 +318,32 @@
+@@ -290,13 +390,33 @@
      check("drift: mean squared slicer error ratio %.4f is below 0.5" % ratio, ratio < 0.5)
  
  
@@ -402,6 +575,7 @@ diff -ruN -x __pycache__ a/model/test_model.py b/model/test_model.py
      test_saturation()
      test_drift_figure()
 +    test_impulse_figures()
++    test_guard_boundary()
      test_cases_current()
      test_unity()
      test_limits()
