@@ -16,6 +16,7 @@ SHELL := bash
 include tools/tools.mk
 include mk/final.mk
 include mk/guard.mk
+include mk/metal_eco.mk
 include mk/views.mk
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)

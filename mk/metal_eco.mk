@@ -1,0 +1,76 @@
+# Metal ECO: the impulse guard on the final revision's spare cells
+
+# METAL_ECO_FROM names the routed final revision with spares that the ECO starts from.
+METAL_ECO_BUILD ?= build/metal_eco
+METAL_ECO_FROM ?= $(FINAL_BUILD)
+METAL_ECO_TOP_LAYER ?= Metal3
+METAL_ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+METAL_ECO_RUN = BUILD_DIR=$(METAL_ECO_BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) METAL_ECO_FROM=$(METAL_ECO_FROM) \
+	METAL_ECO_PLAN=$(METAL_ECO_BUILD)/11_metal_eco.plan METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) $(PNR_RUN)
+MEB := $(METAL_ECO_BUILD)
+
+.PHONY: final-metal-eco metal-eco-layout metal-eco-held metal-eco-equiv
+
+# Synthesize the guard's copy, then change, route and prove the layout
+final-metal-eco: guard-synth
+	$(MAKE) --no-print-directory metal-eco-held metal-eco-equiv
+
+metal-eco-layout: $(MEB)/12_final.gds
+
+# Take the guard's constraints, which are the final revision's
+$(MEB)/1_synth.sdc: $(GUARD_BUILD)/1_synth.sdc
+	mkdir -p $(MEB)/logs $(MEB)/reports
+	cp $< $@
+
+# Find the changed register and the spare gates that give its new next state
+$(MEB)/11_metal_eco.plan: $(METAL_ECO_FROM)/12_final.v $(GUARD_BUILD)/1_synth.v scripts/metal_eco_cone.py flow/spares.tcl
+	mkdir -p $(MEB)/logs
+	python3 scripts/metal_eco_cone.py --routed $(METAL_ECO_FROM)/12_final.v --patched $(GUARD_BUILD)/1_synth.v \
+		--liberty $(METAL_ECO_LIBERTY) --spare-plan flow/spares.tcl --out $@ 2>&1 | tee $(MEB)/logs/11_metal_eco_cone.log
+
+# Wire the spares and drop the changed nets' wires
+$(MEB)/11_metal_eco_patched.def $(MEB)/11_metal_eco.nets &: $(MEB)/11_metal_eco.plan $(METAL_ECO_FROM)/12_final.odb \
+		$(MEB)/1_synth.sdc flow/metal_eco.tcl $(FLOW_SHARED)
+	time $(METAL_ECO_RUN) flow/metal_eco.tcl 2>&1 | tee $(MEB)/logs/11_metal_eco.log
+	test -s $(MEB)/11_metal_eco_patched.def -a -s $(MEB)/11_metal_eco.nets
+
+# Route the changed nets alone, every other wire held
+$(MEB)/11_metal_eco_routed.def: $(MEB)/11_metal_eco_patched.def $(MEB)/11_metal_eco.nets flow/metal_eco_route.tcl
+	time $(METAL_ECO_RUN) flow/metal_eco_route.tcl 2>&1 | tee $(MEB)/logs/11_metal_eco_route.log
+	test -s $@
+
+# Put the new wiring into the patched layout
+$(MEB)/11_metal_eco_spliced.def: $(MEB)/11_metal_eco_routed.def scripts/metal_eco_def.py
+	python3 scripts/metal_eco_def.py splice --patched $(MEB)/11_metal_eco_patched.def --routed $< \
+		--nets $(MEB)/11_metal_eco.nets --out $@ 2>&1 | tee $(MEB)/logs/11_metal_eco_splice.log
+
+# Fill, check and time the changed layout
+$(MEB)/11_metal_eco.odb $(MEB)/11_metal_eco.def &: $(MEB)/11_metal_eco_spliced.def flow/metal_eco_fill.tcl
+	time $(METAL_ECO_RUN) flow/metal_eco_fill.tcl 2>&1 | tee $(MEB)/logs/11_metal_eco_fill.log
+	test -s $(MEB)/11_metal_eco.odb -a -s $(MEB)/11_metal_eco.def
+
+# Write the final views and the GDS from the changed layout
+# final.tcl reads 11_fill by name, so a driver redirects that one read, as for the timing ECO.
+$(MEB)/final_from_metal_eco.tcl: mk/metal_eco.mk
+	mkdir -p $(MEB)
+	printf '%s\n' 'rename read_db read_db_as_given' \
+		'proc read_db {args} { read_db_as_given {*}[string map {/11_fill.odb /11_metal_eco.odb} $$args] }' \
+		'puts "12_final: from 11_metal_eco"' 'source flow/final.tcl' > $@
+
+$(MEB)/12_final.odb $(MEB)/12_final.def $(MEB)/12_final.v $(MEB)/12_final.gds &: $(MEB)/11_metal_eco.odb \
+		$(MEB)/final_from_metal_eco.tcl flow/final.tcl flow/merge_gds.py
+	time BUILD_DIR=$(MEB) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $(PNR_RUN) $(MEB)/final_from_metal_eco.tcl 2>&1 \
+		| tee $(MEB)/logs/12_final.log
+	test -s $(MEB)/12_final.odb -a -s $(MEB)/12_final.def -a -s $(MEB)/12_final.v -a -s $(MEB)/12_final.gds
+
+# Hold every net but the changed ones to its wiring in the start layout
+metal-eco-held: $(MEB)/12_final.def $(MEB)/11_metal_eco.nets
+	python3 scripts/metal_eco_def.py held --start $(METAL_ECO_FROM)/12_final.def --final $< \
+		--nets $(MEB)/11_metal_eco.nets 2>&1 | tee $(MEB)/logs/metal_eco_held.log
+
+# Prove the changed layout's netlist equal to the guard's synthesis, and that to the guard's RTL
+metal-eco-equiv: BUILD = $(GUARD_BUILD)
+metal-eco-equiv: $(MEB)/12_final.v
+	time $(EQUIV_RUN) $< $(MEB)/equiv 2>&1 | tee $(MEB)/logs/metal_eco_equiv.log

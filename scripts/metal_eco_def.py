@@ -1,0 +1,147 @@
+#!/usr/bin/env python3
+# Metal ECO DEF splice and held-wire check
+
+import argparse
+import re
+import sys
+
+
+def fail(text):
+    print(f"metal-eco-def: FAIL, {text}")
+    sys.exit(1)
+
+
+# Split a DEF into its text and the statements of each section, in order
+def read_sections(path, names=("COMPONENTS", "PINS", "SPECIALNETS", "NETS")):
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    sections = {}
+    current = None
+    statement = None
+    for number, line in enumerate(lines):
+        words = line.split()
+        if current is None and words and words[0] in names and len(words) >= 2:
+            current = words[0]
+            sections[current] = {"start": number, "items": {}, "order": []}
+            continue
+        if current is None:
+            continue
+        if words[:2] == ["END", current]:
+            sections[current]["end"] = number
+            current = None
+            continue
+        if statement is None:
+            if not line.strip():
+                continue
+            if not line.lstrip().startswith("- "):
+                fail(f"{path}:{number + 1}: line outside a statement of {current}: {line[:80]}")
+            statement = [line]
+        else:
+            statement.append(line)
+        if line.rstrip().endswith(";"):
+            name = statement[0].split()[1].replace("\\", "")
+            if name in sections[current]["items"]:
+                fail(f"{path}: {current} names {name} twice")
+            sections[current]["items"][name] = "\n".join(statement)
+            sections[current]["order"].append(name)
+            statement = None
+    for name in names:
+        if name not in sections or "end" not in sections[name]:
+            fail(f"{path}: no complete {name} section")
+    return lines, sections
+
+
+def read_nets(path):
+    try:
+        return [line.strip() for line in open(path) if line.strip()]
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+# List a net statement's connections, which stand before its first option
+def connections(text):
+    head = text.split("+", 1)[0]
+    return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+
+
+def splice(options):
+    changed = read_nets(options.nets)
+    lines, patched = read_sections(options.patched)
+    _, routed = read_sections(options.routed)
+    nets = patched["NETS"]["items"]
+    for name in changed:
+        if name not in nets:
+            fail(f"{name} is not in {options.patched}")
+        if name not in routed["NETS"]["items"]:
+            fail(f"{name} is not a regular net in {options.routed}")
+        text = routed["NETS"]["items"][name]
+        if connections(text) != connections(nets[name]):
+            fail(f"{name} has other pins in {options.routed} than in {options.patched}")
+        if "+ ROUTED" not in text and len(connections(text)) > 1:
+            fail(f"{name} has no wiring in {options.routed}")
+        nets[name] = text
+    section = patched["NETS"]
+    body = [nets[name] for name in section["order"]]
+    output = lines[:section["start"] + 1] + body + lines[section["end"]:]
+    with open(options.out, "w") as out:
+        out.write("\n".join(output))
+    print(f"metal-eco-def: {len(changed)} nets spliced from {options.routed} into {options.out}")
+    print("metal-eco-def: PASS")
+
+
+def held(options):
+    changed = set(read_nets(options.nets))
+    _, start = read_sections(options.start)
+    _, final = read_sections(options.final)
+    faults = []
+    for section in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
+        before = start[section]["items"]
+        after = final[section]["items"]
+        kept = 0
+        for name, text in before.items():
+            if section == "NETS" and name in changed:
+                if name not in after:
+                    faults.append(f"changed net {name} missing from {options.final}")
+                continue
+            if name not in after:
+                faults.append(f"{section}: {name} missing from {options.final}")
+            elif after[name] != text:
+                faults.append(f"{section}: {name} differs")
+            else:
+                kept += 1
+        for name in after:
+            if name not in before and not (section == "NETS" and name in changed):
+                faults.append(f"{section}: {name} is new and not a changed net")
+        print(f"metal-eco-def: {section}: {kept} of {len(before)} statements identical")
+    new_nets = sorted(changed - set(start["NETS"]["items"]))
+    print(f"metal-eco-def: {len(changed)} changed nets, {len(new_nets)} of them new: {' '.join(sorted(changed))}")
+    for fault in faults[:20]:
+        print(f"  FAIL  {fault}")
+    if faults:
+        fail(f"{len(faults)} differences outside the changed nets")
+    print("metal-eco-def: PASS")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    splice_parser = commands.add_parser("splice")
+    splice_parser.add_argument("--patched", required=True)
+    splice_parser.add_argument("--routed", required=True)
+    splice_parser.add_argument("--nets", required=True)
+    splice_parser.add_argument("--out", required=True)
+    held_parser = commands.add_parser("held")
+    held_parser.add_argument("--start", required=True)
+    held_parser.add_argument("--final", required=True)
+    held_parser.add_argument("--nets", required=True)
+    options = parser.parse_args()
+    if options.command == "splice":
+        splice(options)
+    else:
+        held(options)
+
+
+if __name__ == "__main__":
+    main()
