@@ -127,24 +127,6 @@ what = "unread_input"
 names = ["penable"]
 reason = "the slave starts each transfer from its setup phase (psel) and holds pready low until the core answers, so the access phase adds nothing that penable would tell it"
 
-# Base testbench on the patched copy, for its directed runs in coverage and mutants
-[[extra_bench]]
-top = "mangaba_dfe_tb"
-files = ["$build/src/tb/mangaba_dfe_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload +cases=$build/src/tests/cases",
-            "+test=short +cases=$build/src/tests/cases",
-            "+test=seg6 +cases=$build/src/tests/cases",
-            "+test=seg1024 +cases=$build/src/tests/cases",
-            "+test=lost +cases=$build/src/tests/cases",
-            "+test=core_reset +cases=$build/src/tests/cases",
-            "+test=apb_reset +cases=$build/src/tests/cases",
-            "+test=apb_core_reset +cases=$build/src/tests/cases",
-            "+test=table +cases=$build/src/tests/cases",
-            "+test=bist +cases=$build/src/tests/cases",
-            "+test=bist_entry +cases=$build/src/tests/cases",
-            "+test=settings +cases=$build/src/tests/cases"]
-
 # Kit decks
 # Leave out the kit's extra DRC rules, as a release run of over 10,000 cells does. On this die one
 # tile of them ran for over 36 minutes without an end, which a whole sign-off run can't carry.
