@@ -125,9 +125,10 @@ lock,design,bench,coverage --out build/bench11/signoff/cov -j 4`` passed all fou
      - 98.7% (598 of 606)
 
 The time is the processor time that the bench check adds up, and it depends on the load of the
-machine. The same bench took 37.0 s at a load of about 14 (``build/bench11/signoff/bench1``) and
-47 s in ``make final-bench`` (``build/bench11/signoff/bench``) at a load of 15 to 18, where the
-command noted that it was over 40 s. In ``cov`` the largest runs were ``base_cases`` (16.7 s),
+machine. The same bench took 37.0 s at a load of about 14 (``build/bench11/signoff/bench1``),
+39.3 s on the impulse guard's copy (``make guard-bench GUARD_BUILD=build/bench11_guard``, where
+all twelve runs passed) and 47 s in ``make final-bench`` (``build/bench11/signoff/bench``) at a
+load of 15 to 18, where the command noted that it was over 40 s. In ``cov`` the largest runs were ``base_cases`` (16.7 s),
 ``base_directed`` (5.9 s) and ``track_workload`` (4.3 s). The merge adds about 8 s of simulation
 (``base_directed`` and the longer ``in_service``), so little of the 40 s is left for new runs.
 
