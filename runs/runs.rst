@@ -199,6 +199,51 @@ reached or not recorded.
      - 25,004 tracks at global route
      - 0 (DRC main rules)
      - 1,042,190 placed
+   * - release bars on release 1.0, base (release_base)
+     - ``release_bars_1_0.rst``
+     - GDS, SIGNOFF PASS at the release bars
+     - +1.375
+     - 0
+     - +0.080
+     - 8.2% of gcells at global route
+     - 0 (DRC main rules)
+     - 982,733 placed
+   * - release bars on release 1.0, final (release_final)
+     - ``release_bars_1_0.rst``
+     - GDS, SIGNOFF FAIL at the release bars (mutants, 21 of 30)
+     - +0.838
+     - 0
+     - +0.072
+     - 25,004 tracks at global route
+     - 0 (DRC main rules)
+     - 1,042,190 placed
+   * - clock balance on the routed layouts with slow-corner parasitics, both revisions
+     - ``clock_balance_routed.rst``
+     - project check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - impulse guard, model study of guards 4 to 8
+     - ``impulse_guard_model.rst``
+     - model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - final revision, own testbench alone, mutants before and after merging the base's runs
+     - ``final_bench_mutants.rst``
+     - testbench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
