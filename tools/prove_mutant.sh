@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sequential equivalence of a mutant unit with the frozen unit
+# Sequential equivalence of a mutant unit with its reference unit
 set -euo pipefail
 
 usage() {
@@ -44,8 +44,8 @@ mkdir -p "$work/in"
 mapfile -t golden_files < "$golden_list"
 mapfile -t mutant_files < "$mutant_list"
 
-# Write the frozen unit as the reference
-echo "prove: reference of $top from ${#golden_files[@]} frozen files"
+# Write the reference unit, frozen or patched
+echo "prove: reference of $top from ${#golden_files[@]} files"
 gatesyn ref --top "$top" --lib "$library" --findings "$work/in/golden.findings" -o "$work/in/golden.v" \
     "${golden_files[@]}" "${extras[@]}" > "$work/ref.log" 2>&1 || { echo "prove: FAIL, reference not written (see $work/ref.log)"; exit 5; }
 
