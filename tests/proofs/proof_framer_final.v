@@ -1,0 +1,143 @@
+// Patched framer and register block as the rest of the core sees them
+
+module proof_framer_final (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        pclk,
+    input  wire        prst_n,
+    input  wire        scan_en,
+
+    input  wire        psel,
+    input  wire        penable,
+    input  wire        pwrite,
+    input  wire [11:0] paddr,
+    input  wire [31:0] pwdata,
+    output wire [31:0] prdata,
+    output wire        pready,
+    output wire        pslverr,
+
+    input  wire        in_valid,
+    input  wire [9:0]  in_symbol,
+    input  wire        in_seg_sync,
+    input  wire        in_group_start,
+
+    output wire        run,
+    output wire        start,
+    output wire        slot_accept,
+    output wire        table_valid,
+    output wire [10:0] seg_length,
+    output wire [3:0]  train_step,
+    output wire [3:0]  track_step,
+    input  wire        bist_active,
+    input  wire        bist_entry,
+    input  wire [15:0] sequences_trained,
+    input  wire [15:0] sequences_lost,
+    output wire        table_read,
+    output wire        table_write,
+    output wire [8:0]  table_addr,
+    output wire [63:0] table_wdata,
+    input  wire [63:0] table_rdata,
+    input  wire        table_rdata_valid,
+
+    output wire        slot_start,
+    output wire [9:0]  symbol_sample,
+    output wire [23:0] symbol_index,
+    output wire        symbol_seg_start,
+    output wire        symbol_group_start,
+    output wire [23:0] group_index,
+    output wire [7:0]  group_count,
+    output wire        in_group,
+    output wire        group_broken,
+    output wire [11:0] symbol_address,
+    output wire [2:0]  symbol_position,
+    output wire        write_enable,
+    output wire [11:0] write_address,
+    output wire [63:0] write_data,
+    output wire        ahead_read,
+    output wire [11:0] ahead_address,
+    output wire [2:0]  ahead_position,
+    output wire        decide_valid,
+    output wire [23:0] decide_index,
+    output wire        filled
+);
+
+    wire       sync_error_event;
+    wire       spacing_error_event;
+    wire [7:0] count;
+
+    dfe_framer u_framer (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .scan_en             (scan_en),
+        .in_valid            (in_valid),
+        .in_symbol           (in_symbol),
+        .in_seg_sync         (in_seg_sync),
+        .in_group_start      (in_group_start),
+        .run                 (run),
+        .start               (start),
+        .seg_length          (seg_length),
+        .slot_accept         (slot_accept),
+        .slot_start          (slot_start),
+        .symbol_sample       (symbol_sample),
+        .symbol_index        (symbol_index),
+        .symbol_seg_start    (symbol_seg_start),
+        .symbol_group_start  (symbol_group_start),
+        .group_index         (group_index),
+        .group_count         (count),
+        .in_group            (in_group),
+        .group_broken        (group_broken),
+        .symbol_address      (symbol_address),
+        .symbol_position     (symbol_position),
+        .write_enable        (write_enable),
+        .write_address       (write_address),
+        .write_data          (write_data),
+        .ahead_read          (ahead_read),
+        .ahead_address       (ahead_address),
+        .ahead_position      (ahead_position),
+        .decide_valid        (decide_valid),
+        .decide_index        (decide_index),
+        .filled              (filled),
+        .sync_error_event    (sync_error_event),
+        .spacing_error_event (spacing_error_event)
+    );
+
+    dfe_registers u_registers (
+        .pclk                (pclk),
+        .prst_n              (prst_n),
+        .psel                (psel),
+        .penable             (penable),
+        .pwrite              (pwrite),
+        .paddr               (paddr),
+        .pwdata              (pwdata),
+        .prdata              (prdata),
+        .pready              (pready),
+        .pslverr             (pslverr),
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .scan_en             (scan_en),
+        .run                 (run),
+        .start               (start),
+        .table_valid         (table_valid),
+        .seg_length          (seg_length),
+        .train_step          (train_step),
+        .track_step          (track_step),
+        .sync_error_event    (sync_error_event),
+        .spacing_error_event (spacing_error_event),
+        .filled              (filled),
+        .bist_active         (bist_active),
+        .bist_entry          (bist_entry),
+        .sequences_trained   (sequences_trained),
+        .sequences_lost      (sequences_lost),
+        .table_read          (table_read),
+        .table_write         (table_write),
+        .table_addr          (table_addr),
+        .table_wdata         (table_wdata),
+        .table_rdata         (table_rdata),
+        .table_rdata_valid   (table_rdata_valid)
+    );
+
+    // Show the group count only in a slot, because its one reader, the trainer's sequence
+    // record, loads it only at a slot start
+    assign group_count = slot_start ? count : 8'd0;
+
+endmodule
