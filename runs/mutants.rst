@@ -255,3 +255,87 @@ more than the rest of the core can drive, so a pass holds at the pins. The wrapp
 rest on one line each of the reader, named in the wrapper's comment, and that line is not part of
 the proof. The open-source proof starts registers without reset at 0 in both copies, so it does
 not cover two copies that power up with different values in such registers.
+
+Final revision, mutants 23 and 108
+----------------------------------
+
+The final revision's own bench (``build/bench11/signoff/mut_after``, section Mutants of
+``final_bench_mutants.rst``) leaves four survivors. Mutants 15 and 16 are the base's, in units
+that the patches leave as they are. Mutant 23 (``u_registers.u_req_sync.stable`` never reset) and
+108 (``u_framer.group_count`` never reset) make the changes of the base's 22 and 105, but the
+patches touch both units. The framer gains the ``slot_accept`` output, which the tracking block
+reads, and the register block refuses an illegal ``TRACK_STEP`` write and holds the written value
+in the APB domain until the core is stopped. The proofs were therefore run again on the patched
+copy, with the same mutant scripts, provers and time limits:
+
+::
+
+    make final-src FINAL_BUILD=build/bench11
+    SOURCE_ROOT=build/bench11/src PROOF_WORK=build/proofs_final tests/proofs/run_proofs.sh
+
+``SOURCE_ROOT`` points the script at a copy with its own design description, and both the
+reference and the mutant are built from it. Without it the script proves on the frozen RTL as
+before. A fresh ``make final-src`` from the same series into ``build/proofs_final`` gave RTL and a
+design description identical to those of ``build/bench11/src``. The framer pair takes its own
+wrapper (``tests/proofs/proof_framer_final.v``), which adds ``slot_accept`` as an output without a
+qualifier and shows the group count only in a slot, as before. The trainer's line that reads the
+count is not patched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Base change
+     - Unit
+     - Prover
+     - Expected
+     - Result
+     - Time (s)
+   * - 23
+     - 22
+     - ``dfe_registers``
+     - equivalence checker
+     - equal
+     - proved equal
+     - 1
+   * - 23-short, request through one flop
+     - 22-short
+     - ``dfe_registers``
+     - equivalence checker
+     - difference
+     - difference found
+     - 2
+   * - 108
+     - 105
+     - ``proof_framer_final``
+     - open-source
+     - equal
+     - proved equal
+     - 13
+   * - 108-kept, count not cleared by the start
+     - 105-kept
+     - ``proof_framer_final``
+     - open-source
+     - difference
+     - difference found
+     - 8
+
+The run ended with ``proofs: 4 passed, 0 failed``, and a first run with the entries named gave the
+same verdicts in 1, 1, 12 and 7 s. The equivalence checker proved 23 from a reset of both domains
+with the registers matched freely, as for 22. On 108 ABC proved the miter of 2,351 flops with an
+invariant of 103 clauses (``Networks are equivalent``, 7.3 s of the 900 s limit), and on 108-kept
+it found the difference in frame 34 of the miter's global steps. Mutants 23 and 108 therefore
+change no output of their units as the rest of the core reads them, within the limits of the
+section Proofs. The mutants check of sign-off does not take these proofs, so it still lists both
+as survivors.
+
+Each prover is now also stopped 300 s after its own limit, and a prover stopped that way counts
+as no answer, so as failed. A direct run of ``tests/proofs/prove_pdr.sh`` on 108 with its limit
+cut to 1 s gave ``UNDECIDED`` and exit 2, which the script counts as no answer. Naming 23 or 108
+without ``SOURCE_ROOT`` fails both entries, because they need the patched sources. After the
+change the four short proofs on the frozen RTL passed again (22 and 22-short in 2 s each, 105 in
+13 s, 105-kept in 7 s, ``build/proofs_final/frozen``). The trainer pair (16 and 16-issued) was
+not run again on either revision.
+
+Note that on an undecided answer ABC writes the unsolved miter (``sm01.aig``) into the folder it
+was started from, which is the top of the repository, and ``prove_pdr.sh`` leaves it there.
