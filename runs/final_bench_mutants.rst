@@ -137,4 +137,5 @@ Not run
 
 The gate-level check was not run. The sequences of ``base_directed`` have never run on the final
 revision's netlists, because an extra bench does not count there, and the next whole sign-off
-runs them. The proofs of mutants 23 and 108 on the patched units stay open.
+runs them. Mutants 23 and 108 were later proved unobservable on the patched units (Mutant
+survivors, section Final revision, mutants 23 and 108).
