@@ -11,7 +11,7 @@ METAL_ECO_RUN = BUILD_DIR=$(METAL_ECO_BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR
 	METAL_ECO_PLAN=$(METAL_ECO_BUILD)/11_metal_eco.plan METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) $(PNR_RUN)
 MEB := $(METAL_ECO_BUILD)
 
-.PHONY: final-metal-eco metal-eco-layout metal-eco-held metal-eco-equiv
+.PHONY: final-metal-eco metal-eco-layout metal-eco-held metal-eco-equiv metal-eco-rejects
 
 # Synthesize the guard's copy, then change, route and prove the layout
 final-metal-eco: guard-synth
@@ -53,7 +53,7 @@ $(MEB)/11_metal_eco.odb $(MEB)/11_metal_eco.def &: $(MEB)/11_metal_eco_spliced.d
 
 # Write the final views and the GDS from the changed layout
 # final.tcl reads 11_fill by name, so a driver redirects that one read, as for the timing ECO.
-$(MEB)/final_from_metal_eco.tcl: mk/metal_eco.mk
+$(MEB)/final_from_metal_eco.tcl:
 	mkdir -p $(MEB)
 	printf '%s\n' 'rename read_db read_db_as_given' \
 		'proc read_db {args} { read_db_as_given {*}[string map {/11_fill.odb /11_metal_eco.odb} $$args] }' \
@@ -74,3 +74,9 @@ metal-eco-held: $(MEB)/12_final.def $(MEB)/11_metal_eco.nets
 metal-eco-equiv: BUILD = $(GUARD_BUILD)
 metal-eco-equiv: $(MEB)/12_final.v
 	time $(EQUIV_RUN) $< $(MEB)/equiv 2>&1 | tee $(MEB)/logs/metal_eco_equiv.log
+
+# Run the ECO's own checks on bad inputs
+metal-eco-rejects: BUILD = $(GUARD_BUILD)
+metal-eco-rejects: $(MEB)/12_final.def $(MEB)/11_metal_eco.nets
+	ECO_BUILD=$(MEB) START_BUILD=$(METAL_ECO_FROM) PATCHED_NETLIST=$(GUARD_BUILD)/1_synth.v LIBERTY="$(METAL_ECO_LIBERTY)" \
+		EQUIV_RUN="$(EQUIV_RUN)" tests/metal_eco_rejects.sh 2>&1 | tee $(MEB)/logs/metal_eco_rejects.log
