@@ -76,7 +76,8 @@ metal-eco-equiv: $(MEB)/12_final.v
 	time $(EQUIV_RUN) $< $(MEB)/equiv 2>&1 | tee $(MEB)/logs/metal_eco_equiv.log
 
 # Run the ECO's own checks on bad inputs
+# The layout is required, not rebuilt, so that the checks always judge the layout that was made.
 metal-eco-rejects: BUILD = $(GUARD_BUILD)
-metal-eco-rejects: $(MEB)/12_final.def $(MEB)/11_metal_eco.nets
+metal-eco-rejects:
 	ECO_BUILD=$(MEB) START_BUILD=$(METAL_ECO_FROM) PATCHED_NETLIST=$(GUARD_BUILD)/1_synth.v LIBERTY="$(METAL_ECO_LIBERTY)" \
 		EQUIV_RUN="$(EQUIV_RUN)" tests/metal_eco_rejects.sh 2>&1 | tee $(MEB)/logs/metal_eco_rejects.log
