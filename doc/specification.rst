@@ -1591,7 +1591,9 @@ from ``tests/cases``. The testbench owns the final list of runs.
 
 In the final revision the tracking testbench (``tb/dfe_tracking_tb.sv``, top module
 ``dfe_tracking_tb``) is the bench of the design description, so its runs are the ones that the
-bench check runs and that give the figures. Its run ``test=base_cases`` plays every base case
+bench check runs and that give the figures. It also plays the base testbench's runs, and the
+final revision has no other testbench. A bench has at most twelve runs, and a run can play several
+sequences in turn, each with all of its checks. Its run ``test=base_cases`` plays every base case
 from the base revision's files with ``TRACK_STEP`` at 0, and each must pass bit-exact on the final
 RTL. Each tracking case writes its own ``TRACK_STEP`` in ``registers.hex``.
 
@@ -1608,7 +1610,8 @@ RTL. Each tracking case writes its own ``TRACK_STEP`` in ``registers.hex``.
        ``track_off``
      - every base case with tracking off, bit-exact with the base revision, ``early_load`` after
        ``group_in_run`` with a decision history that a restart must clear, and ``TRACK_STEP``
-       written as 0 through the tracking bench
+       written as 0 through the tracking bench. It holds the base's runs ``test=short``,
+       ``test=seg6``, ``test=seg1024``, ``test=lost`` and ``test=workload``
    * - ``test=track_slots``, ``test=track_gaps``
      - ``track_slots9`` and ``track_slots10``, ``track_gaps``
      - the error line and the apply register with slots exactly 9 and 10 cycles apart and with
@@ -1641,18 +1644,22 @@ RTL. Each tracking case writes its own ``TRACK_STEP`` in ``registers.hex``.
    * - ``test=track_workload``
      - ``track_workload``
      - the in-service workload with tracking on, prints ``FIGURE cycles_per_symbol N``
+   * - ``test=base_directed``
+     - ``first_group``, ``short_preecho``, ``seg6``, ``flags_spacing``
+     - the base's seven directed runs in turn (``core_reset``, ``apb_reset``,
+       ``apb_core_reset``, ``table``, ``bist``, ``bist_entry`` and ``settings``), with both
+       domains reset before each
 
-``test=base_cases`` plays ``in_service`` for its first 50,000 symbols (30,032 outputs), which
-take in both brackets of its first group and the held taps after them, because the whole case
-of 160,044 symbols takes 1.44 million cycles and the bench's runs must stay under 40 seconds
-together. ``+symbols=160044`` plays it whole.
+``test=base_cases`` plays ``in_service`` for its first 64,000 symbols (44,032 outputs), as the
+base's workload run, which take in both brackets of its first group and the held taps after
+them, because the whole case of 160,044 symbols takes 1.44 million cycles and the bench's runs
+must stay under 40 seconds together. ``+symbols=160044`` plays it whole.
 
-The base testbench runs in the final revision's sign-off configuration as an extra bench, which
-counts in coverage and mutants only. Its ``test=table`` run is changed in the final revision's
-copy, because it wrote ``TRACK_STEP`` values of 5 and 10 as plain read-write checks and left 10
-in the register when its ``seg6`` case started. There it writes 6 and 10, checks that a write of
-5 ends with ``pslverr`` and leaves 10, and writes 0 before the case. Its other runs are
-unchanged.
+The final revision's sign-off configuration runs no other bench. The base testbench stays in the
+final revision's copy, but no sign-off run uses it. The base's ``test=table`` wrote
+``TRACK_STEP`` values of 5 and 10 as plain read-write checks and left 10 in the register when its
+``seg6`` case started, so the ``table`` sequence of ``test=base_directed`` writes 6 and 10, checks
+that a write of 5 ends with ``pslverr`` and leaves 10, and writes 0 before the case.
 
 ``R`` is the mean of ``e_n^2`` over every output of ``track_drift_on`` divided by the same mean
 over ``track_drift_off``, with ``e_n`` formed from ``out_soft`` and ``out_decision``. The two cases
@@ -1665,9 +1672,15 @@ In the metal ECO every tracking case's expected file comes from the model with t
 ``track_saturate`` changes. Its hot input clamped ``f_18`` at the top of ``sat18`` through nudges
 from errors that the guard now drops, so the ECO's copy takes another seed of the same input,
 whose remaining nudges clamp ``b_53``, ``f_2``, ``f_3``, ``f_7`` and ``f_14`` at the top and
-``b_20``, ``b_21``, ``f_8``, ``f_13`` and ``f_21`` at the bottom. Every other case, and
-``track_drift_off`` and ``track_drift_on`` in particular, keeps its expected file byte for byte,
-so the bit-exact comparison holds ``R`` at 0.2563. The ECO adds three cases:
+``b_20``, ``b_21``, ``f_8``, ``f_13`` and ``f_21`` at the bottom. These clamps can't be seen at
+the pins, so coverage of the RTL must reach both ends of ``sat18`` in ``dfe_lane_taps``. Every
+other case, and ``track_drift_off`` and ``track_drift_on`` in particular, keeps its expected file
+byte for byte, so the bit-exact comparison holds ``R`` at 0.2563.
+
+The ECO adds three cases. To keep the testbench at twelve runs, ``test=track_drift`` plays
+``track_impulse`` after the drift cases, and ``test=track_guard`` takes the place of
+``test=track_saturate`` and plays ``track_saturate`` after its own two cases. Both domains are
+reset before each of these sequences.
 
 .. list-table::
    :header-rows: 1
@@ -1676,15 +1689,15 @@ so the bit-exact comparison holds ``R`` at 0.2563. The ECO adds three cases:
    * - Run
      - Case
      - Covers
-   * - ``test=track_impulse``
+   * - ``test=track_drift``, second sequence
      - ``track_impulse``
      - the input of ``track_drift_on`` with bursts of impulse noise, at step 6, prints
        ``FIGURE impulse_guard_ratio I``
    * - ``test=track_guard``
-     - ``track_guard6`` and ``track_guard10``
+     - ``track_guard6`` and ``track_guard10``, then ``track_saturate``
      - errors of 399, -400, +-64 and +-65 (dropped) and +-63 (kept) among ordinary symbols, and
        a dropped symbol between kept ones with output slots 9, 15, 16 and 40 cycles apart, at
-       steps 6 and 10
+       steps 6 and 10, then the final revision's ``test=track_saturate`` on the ECO's case
 
 The case ``track_impulse`` has 7,424 symbols and 4,352 outputs. Its ``impulse.hex`` has a line per
 output, 1 where a sample of the output's feedforward sum (``x[n - 13]`` to ``x[n + 18]``) carries
@@ -1694,7 +1707,9 @@ in the figure, with the same mask in both terms of the ratio. ``I`` is the mean 
 ``e_n^2`` over the outputs marked 0 divided by ``mse_clean_unguarded``, the same mean in the model
 without the guard, which the generator writes into ``track_impulse/figures.txt``. The run fails
 when ``I`` is above 0.5. The model gives 0.2833 (run record Impulse guard), and a guard at 8
-would give 0.513.
+would give 0.513. The run also fails when the outputs marked 0 differ in number from
+``clean_outputs``, or their sum of ``e_n^2`` from ``error_squares_clean_guarded``, so a mask read
+one output off shows even where every output matches.
 
 ``track_guard6`` and ``track_guard10`` have the same symbols at steps 6 and 10, with an empty
 table, so the taps move only by nudges. Each has 1,600 symbols and 1,216 outputs. The generator
@@ -1704,10 +1719,11 @@ seven times each, and 65 and -65 twice each. The others carry 63 and -63 seven t
 40, -40, 20 and -20 four times each as the kept neighbours. No other output reaches the guard.
 The output slots of each scene, and three on either side, are 9, 15, 16 or 40 cycles apart. Besides
 the bit-exact comparison, the run counts the outputs whose ``e_n`` is 64 or more in magnitude
-and fails unless there are exactly 20. The model checks that each of these wrong guards changes
-the output of both cases: no guard, a guard of 5 or 7, a comparison of ``|e_n|`` above 64, a
-negative error reduced by one before the comparison, a dropped entry replaced by the older or the
-newer entry, and the nudge before or after a dropped symbol cancelled.
+and fails unless there are exactly 20, each of the six dropped errors comes exactly as often as
+stated, and each kept error at least as often. The model checks that each of these wrong guards
+changes the output of both cases: no guard, a guard of 5 or 7, a comparison of ``|e_n|`` above
+64, a negative error reduced by one before the comparison, a dropped entry replaced by the older
+or the newer entry, and the nudge before or after a dropped symbol cancelled.
 
 The ECO's runs add 10,624 symbols to the bench, which must still stay under 40 seconds.
 
