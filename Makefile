@@ -25,7 +25,7 @@ FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl)
 STAMPS := $(BUILD)/stamps
 
 
-.PHONY: crossings signoff-revision signoff-release
+.PHONY: crossings signoff-revision signoff-release spares-check
 .PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
 	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants signoff test tool-commands clean FORCE
 all: gds
@@ -204,6 +204,15 @@ mutants:
 crossings: $(BUILD)/9_grt.odb
 	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$< $(PNR_RUN) scripts/channel_crossings.tcl 2>&1 \
 		| tee $(BUILD)/logs/channel_crossings.log
+
+# List the spare cells of a layout by cluster and kind, and check them against their placement
+# SPARES_DB names another stage's database, and SPARES_NEAR an instance name pattern whose nearest
+# clusters are listed too. The database is not rebuilt, so a missing one fails the check.
+SPARES_DB ?= $(BUILD)/12_final.odb
+spares-check:
+	mkdir -p $(BUILD)/logs
+	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$(SPARES_DB) $(PNR_RUN) scripts/spare_cells.tcl 2>&1 \
+		| tee $(BUILD)/logs/spare_cells.log
 
 # Sign-off of one revision from its final layout, then its project checks, and its release bars
 # with SIGNOFF_RELEASE=1
