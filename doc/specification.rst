@@ -1530,6 +1530,117 @@ over the east part. The power grid uses Metal5 straps across the macros' Metal4 
 (TopMetal1 with stacked vias over the turned table) and TopMetal1 straps as the block's supply
 pins.
 
+Spare cells
+~~~~~~~~~~~
+
+Both revisions are to carry the same spare cells, so that a late change of function can be made
+in metal alone after the base layers' masks are ordered. ``flow/spares.tcl`` places them at the
+start of detailed placement, after global placement and scan stitching and before any repair. The
+flow does not run it yet, because the detailed route of the nets between the channels failed in
+trial layouts with the spares (``runs/spare_cells.rst``). A cluster holds eleven cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 14 22
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs
+     - Area (um2)
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - high
+     - 14.52
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - high
+     - 14.52
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - high
+     - 10.89
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - low
+     - 14.52
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - low
+     - 18.14
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - low
+     - 9.07
+   * - ``tiehi``, ``tielo``
+     - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     -
+     - 14.52
+   * - Cluster
+     -
+     - 11
+     -
+     - 96.16
+
+The cluster's high tie holds the eight inputs of its NAND, XOR and inverter cells, and its low tie
+the eight inputs of its NOR, multiplexer and buffer, which is the kit's fanout limit. Every output
+is left unconnected. The plan holds no flip-flop, because a flop that repair may not touch stops
+the clock tree builder. Each spare is put on the free sites nearest its place in the cluster,
+within six rows, so no placed cell moves, and is fixed there, so no later legalization moves it.
+The spares and their two tie nets are marked dont_touch, so no repair, resizing or buffering of a
+later stage changes them. A cell is named ``spare_<cluster>_<kind>_<n>`` (for example
+``spare_e29_nand2_1``) and the tie nets ``spare_<cluster>_high`` and ``spare_<cluster>_low``, so
+that an ECO finds them by name.
+
+The cluster sites are derived from the macro rows. One row of sites runs along the middle of each
+channel at most 280 um apart, one column runs down the middle of the west strip at most 200 um
+apart, and a grid at most 120 um apart in both directions covers the east part, where the equalizer
+lanes and the tracking logic lie. Global routing is over capacity in the channels and worst at
+their ends (``runs/overflow_1.rst``), so no site lies within 150 um of a channel's end in either
+direction. No site lies within 50 um of the line through the slit between two macros of a row
+either, because the nets between the two channels cross the tap banks there. Sites are also kept
+out of the macro halos and the capture strips, whose region the legalizer keeps other cells out of.
+This leaves 50 clusters:
+
+================ ======== ==================== ======================
+Region           Clusters Names                Area per cluster (um2)
+================ ======== ==================== ======================
+South channel    2        ``s01`` and ``s02``  114,000
+North channel    2        ``n01`` and ``n02``  114,000
+West strip       6        ``w01`` to ``w06``   34,000
+East part        40       ``e01`` to ``e40``   22,600
+================ ======== ==================== ======================
+
+The 50 clusters hold 550 cells (450 spare gates and 100 ties) in 4,808 um2, 0.28 points of the
+1,705,971 um2 beside the macros. Utilization at placement start is measured before the spares are
+placed, so they come on top of it:
+
+========== ============== =========== ========
+Revision   Without spares With spares Ceiling
+========== ============== =========== ========
+Base       49.4%          49.7%       52%
+Final      52.7%          53.0%       56%
+========== ============== =========== ========
+
+The base's ceiling is its 50% within the floorplan check's 2 points, and the final's is the 54%
+planned for its netlist with the same margin. The final's figure is that of the final layout check
+on the cells at placement start. The east clusters add 3,847 um2 to the east part, 0.43 points of
+its local density.
+
+``make spares-check`` lists the spares of a layout by cluster and kind with each cell's centre. It
+fails unless every cell that placement recorded in ``7_dpl.spares`` is still there, of its own
+master, marked dont_touch, fixed, within 50 um of its cluster's centre, with its inputs on its own
+tie net and its output unconnected, and unless each tie net holds nothing else. With
+``SPARES_NEAR`` set to an instance name pattern it also lists the three clusters nearest those
+instances, for the ECO.
+
 Verification plan
 -----------------
 
