@@ -100,6 +100,88 @@ foreach blockage $partial_blockages {
     }
 }
 
+# Buffer the listed inputs beside their pins
+# The timing model lumps the net from a pin to its first cell into the pin's capacitance, which
+# is optimistic on hold where that net is long. Each of these inputs gets a buffer, held with the
+# others of its edge in a region at the core edge in front of their pins, so that the long net
+# lies inside the model's arcs. The registers stay where the placer put them, because regions
+# that held the registers themselves at the pins left global routing overflowed.
+set die [$block getDieArea]
+set pin_groups [dict create]
+set pin_nets {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set listed 0
+    foreach pattern $pin_buffer_ports {
+        if {[string match $pattern $name]} {
+            set listed 1
+        }
+    }
+    if {!$listed || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        error "input $name drives nothing"
+    }
+    set suffix [string map {[ _ ] _} $name]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name pin_buffer_$suffix -net_name pin_net_$suffix
+    set loads [$net getITerms]
+    if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} {
+        error "input $name: its pin net does not end at one buffer"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    lappend pin_nets [$net getName]
+    set pin [$bterm getBBox]
+    if {[$pin xMin] == [$die xMin]} {
+        set edge W
+    } elseif {[$pin xMax] == [$die xMax]} {
+        set edge E
+    } elseif {[$pin yMin] == [$die yMin]} {
+        set edge S
+    } else {
+        set edge N
+    }
+    set along [expr {$edge in {W E} ? ([$pin yMin] + [$pin yMax]) / 2 : ([$pin xMin] + [$pin xMax]) / 2}]
+    dict lappend pin_groups $edge [list $along $buffer]
+}
+if {[dict size $pin_groups] == 0} {
+    error "no input matches $pin_buffer_ports"
+}
+set margin [expr {round($pin_buffer_margin * $dbu)}]
+set depth [expr {round($pin_buffer_depth * $dbu)}]
+dict for {edge entries} $pin_groups {
+    set places [lmap entry $entries {lindex $entry 0}]
+    set low [expr {[tcl::mathfunc::min {*}$places] - $margin}]
+    set high [expr {[tcl::mathfunc::max {*}$places] + $margin}]
+    switch $edge {
+        W {set box [list [$core xMin] $low [expr {[$core xMin] + $depth}] $high]}
+        E {set box [list [expr {[$core xMax] - $depth}] $low [$core xMax] $high]}
+        S {set box [list $low [$core yMin] $high [expr {[$core yMin] + $depth}]]}
+        N {set box [list $low [expr {[$core yMax] - $depth}] $high [$core yMax]]}
+    }
+    set region [odb::dbRegion_create $block "pin_buffers_$edge"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$box
+    foreach entry $entries {
+        lassign $entry along buffer
+        $region addInst $buffer
+        set master [$buffer getMaster]
+        switch $edge {
+            W {$buffer setLocation [lindex $box 0] [expr {$along - [$master getHeight] / 2}]}
+            E {$buffer setLocation [expr {[lindex $box 2] - [$master getWidth]}] [expr {$along - [$master getHeight] / 2}]}
+            S {$buffer setLocation [expr {$along - [$master getWidth] / 2}] [lindex $box 1]}
+            N {$buffer setLocation [expr {$along - [$master getWidth] / 2}] [expr {[lindex $box 3] - [$master getHeight]}]}
+        }
+        $buffer setPlacementStatus PLACED
+    }
+    puts "[llength $entries] input buffers held at the $edge edge in [lmap value $box {format %.1f [expr {$value / double($dbu)}]}]"
+}
+
+# Keep the buffers and their pin nets as built, because repair would take the buffers out again
+set_dont_touch [get_cells pin_buffer_*]
+set_dont_touch [get_nets $pin_nets]
+
 # Build the scan enable tree from the placed pins, eight loads a buffer
 # Each level groups the loads along upright columns and puts a buffer at the middle of each group.
 proc group_loads {loads band} {

@@ -102,6 +102,10 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
     set east_place_density 0.62
 }
 set capture_density     0.60
+# Inputs buffered beside their pins, and the size of each edge's region for the buffers
+set pin_buffer_ports    {in_* mbist_select*}
+set pin_buffer_margin   10.0
+set pin_buffer_depth    20.0
 
 # Detailed placement
 set max_displacement    {200 40}
