@@ -1,3 +1,4 @@
 model.patch
 cases.patch
 rtl.patch
+tb.patch
