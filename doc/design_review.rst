@@ -175,6 +175,59 @@ corrected to the design.
        slot schedule in the specification. The RTL is frozen and unchanged.
      - ``test=bist_entry`` (entry in each cycle of a slot, first access in cycle 22)
 
+Found at release 1.0
+--------------------
+
+Reading release 1.0 as a chip integrator would, and running its release bars, gave four
+findings. None changes the RTL or the final revision's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A release counts only the design's own bench for mutants. The final revision's own bench,
+       the tracking testbench, caught 21 of 30 mutants over all modules against the release bar of
+       85%, although every ordinary run passed with the base testbench as extra bench.
+     - high
+     - The tracking testbench takes in the base's directed runs (``test=base_cases`` and
+       ``test=base_directed``) with every check of both, and the extra bench is removed. The own
+       bench alone catches 27 of 30 and 19 of 20.
+     - The final revision's release run, and runs ``mut_before`` and ``mut_after`` (Final
+       revision testbench on its own)
+   * - H2
+     - The release bars had never been run. ``make signoff`` had no way to run them, so a clean
+       checkout could not show that a release passes them.
+     - medium
+     - ``make signoff SIGNOFF_RELEASE=1`` runs ``signoff run --release`` on each revision after
+       its sign-off and project checks, into a folder of its own, and fails on any verdict but
+       PASS or OPEN.
+     - Release bars on release 1.0 (base PASS, final FAIL on mutants), and the release runs of
+       release 1.1
+   * - H3
+     - The typical-corner timing model missed the block's hold by 49 ps at ``in_symbol[0]`` and
+       36 ps at ``mbist_select[0]`` (tolerance 35 ps), because each input ran up to 1 mm from its
+       pin to its first cell and the model lumps that net into the pin.
+     - medium
+     - Each west input and each select input of the test port is buffered beside its pin, the
+       buffers held in a region at the core edge. Two attempts that held the capture registers at
+       their pins stalled detailed routing.
+     - ``make views-check``, runs west4 and west4_final (Input nets at the pins), and the
+       release build
+   * - H4
+     - The clock insertion and macro balance check read the clock-tree database, before routing,
+       hold repair and fill, so a routed detour or a hold buffer on a macro clock was never seen.
+     - low
+     - The check reads the routed final database with slow-corner parasitics that it extracts
+       itself, and refuses an older, non-standard or incomplete SPEF.
+     - ``make clock-skew`` and its three bad inputs on the routed database (Clock balance on the
+       routed layout)
+
 Review of the final revision
 ----------------------------
 
@@ -187,7 +240,9 @@ both halves, ``TRACK_STEP`` at 0 and written while running, the clearing of pend
 tap writes across a slot boundary.
 
 Each fault below is covered by a run of the tracking testbench (``tb/dfe_tracking_tb.sv``),
-except T9, which concerned the documents only. No run of that testbench had been made on the
+except T9, which concerned the documents only. In the final revision the base's runs named in the
+sections above play inside ``test=base_cases`` (short, seg6, seg1024, lost and workload) and
+``test=base_directed`` (the other seven) of that testbench. No run of that testbench had been made on the
 final RTL when T5 to T9 were added.
 
 .. list-table::
@@ -274,3 +329,112 @@ final RTL when T5 to T9 were added.
        the floorplan derives the row count that keeps the die 2:1 with whole sites, 49.4% for the
        base netlist and about 53.4% for the final one at 8% more logic.
      - None, the documents only
+
+Review of the impulse guard
+---------------------------
+
+The impulse guard of the final revision's metal ECO was reviewed once, given only the
+requirements and the changed specification, by working cases through them (G1 to G12). The
+specification, interface, model and cases were then changed as below. The runs named are those of
+the tracking testbench on the ECO's copy (``eco/guard/tb.patch``). That review found sound the
+threshold arithmetic (an error of 64 or more is exactly ``m`` of 6 or more, reached only for
+``|y|`` of 176 or more), the guard at saturation, the base's outputs with ``TRACK_STEP`` at 0, the
+timing of the guard ahead of the apply register, and the unchanged latency and throughput.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - After an impulse at symbol ``p`` of ``track_impulse`` the guard drops ``p``'s nudge, so the
+       taps and outputs from ``p + 3`` on differ from the final revision's. The text said that
+       decisions and soft outputs were the final revision's.
+     - medium
+     - Only the equations are unchanged. Outputs equal the final revision's up to ``n + 2`` for
+       the first guarded symbol ``n`` and can differ from ``n + 3`` on, in both documents.
+     - None, the documents only
+   * - G2
+     - The hot input of ``track_saturate`` has 1,107 of its errors at the guard, and its taps no
+       longer clamp at the top of ``sat18``. The text did not say which cases change.
+     - medium
+     - Every tracking case's expected file comes from the guarded model. Only ``track_saturate``
+       changes: it takes seed 16, which clamps five taps at each end. The guarded bounds are
+       given.
+     - ``test=track_guard``, which plays ``track_saturate`` last, and the model's check that the
+       case clamps at both ends
+   * - G3
+     - An ECO that moved the drift figure from 0.2563 to 0.70 passed every stated check.
+     - medium
+     - ``track_drift_off`` and ``track_drift_on`` keep their expected files byte for byte, so
+       the bit-exact runs hold ``R`` at 0.2563.
+     - ``test=track_drift``, and the goals on ``tracking_mse_ratio`` (0.2537 to 0.2589) and
+       ``impulse_guard_ratio`` (at most 0.5) in the metal ECO's sign-off configuration
+   * - G4
+     - An exponent taken from the one's complement of a negative error guards -65 but not -64.
+       A comparison above 64, or a guard of 7, also survives ``track_impulse``, which runs at
+       step 6 only.
+     - medium
+     - Directed cases ``track_guard6`` and ``track_guard10`` set errors of 399, -400, +-64, +-65
+       and +-63 exactly, and put a dropped symbol between kept ones with slots 9, 15, 16 and 40
+       cycles apart. The model finds nine wrong guards, each changing both cases.
+     - ``test=track_guard``
+   * - G5
+     - With the start taps and a post-echo of 0.6, a symbol at +7 after another at +7 gives
+       ``y`` of 179 and is guarded without any impulse. The interface said that only impulse
+       noise reaches the guard.
+     - medium
+     - Both documents give the rule: every output 64 or more beyond an outer level, whatever the
+       cause, with that example and ``track_saturate``. The study's clean inputs reach the guard
+       at most twice (in service at step 8).
+     - None, the documents only
+   * - G6
+     - "Its slot" read as the slot of the guarded symbol ``n``. The text also left open whether a
+       dropped entry could cancel or shift the nudges of ``n - 1`` and ``n + 1``.
+     - low
+     - The slot that decides ``n + 2`` writes only the interpolator's values. A dropped entry
+       still shifts the line with its valid bit cleared, as for an error of 0. Only the nudge
+       enable reads that bit.
+     - ``test=track_guard`` (slots 9, 15, 16 and 40 cycles apart)
+   * - G7
+     - The specification gave no rule for choosing ``G`` and did not say which inputs and steps
+       the 2.7 to 3.5% covered.
+     - low
+     - ``G`` is the smallest guard that keeps every input without impulses within 1%. The
+       specification and the run record give the figures for 4 to 8 with their steps.
+     - None, the documents only
+   * - G8
+     - The mask was called "out of the bursts' reach", but decision feedback carries a burst
+       further. No figure over every output was given.
+     - low
+     - The mask is called the feedforward reach. The whole case is 0.8902 of its figure without
+       the guard.
+     - ``test=track_drift``, which plays ``track_impulse`` after the drift cases
+   * - G9
+     - The text did not say in which release the ECO comes, and the interface intro named two
+       revisions only.
+     - low
+     - Releases 1.0 and 1.1 have no guard. Release 1.2 adds spare cells and the ECO, the third
+       database, handed over beside the two revisions. The interface intro names the ECO.
+     - None, the documents only
+   * - G10
+     - Software can't tell the ECO from the final revision: ``ID`` and ``TRACK_STEP`` are the
+       same in both.
+     - low
+     - The interface says so. The guard is turned off only with tracking, by ``TRACK_STEP`` at 0.
+     - None, the documents only
+   * - G11
+     - The step bounds (largest nudge 2,048) were the unguarded design's.
+     - low
+     - With the guard, ``|v|`` is at most 16,384 and 3,584, and ``delta`` is at most
+       ``2^(14 - s)``. The legal range stays 6 to 10.
+     - None, the documents only
+   * - G12
+     - The 40-second budget of the bench was not checked for the added runs.
+     - low
+     - The specification gives the added length (10,624 symbols) and keeps the budget.
+     - The bench's own run time, when the ECO's runs are added
