@@ -11,7 +11,7 @@ METAL_ECO_RUN = BUILD_DIR=$(METAL_ECO_BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR
 	METAL_ECO_PLAN=$(METAL_ECO_BUILD)/11_metal_eco.plan METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) $(PNR_RUN)
 MEB := $(METAL_ECO_BUILD)
 
-.PHONY: final-metal-eco metal-eco-layout metal-eco-held metal-eco-equiv metal-eco-rejects
+.PHONY: final-metal-eco metal-eco-layout metal-eco-held metal-eco-equiv metal-eco-rejects metal-eco-standin
 
 # Synthesize the guard's copy, then change, route and prove the layout
 final-metal-eco: guard-synth
@@ -81,3 +81,23 @@ metal-eco-rejects: BUILD = $(GUARD_BUILD)
 metal-eco-rejects:
 	ECO_BUILD=$(MEB) START_BUILD=$(METAL_ECO_FROM) PATCHED_NETLIST=$(GUARD_BUILD)/1_synth.v LIBERTY="$(METAL_ECO_LIBERTY)" \
 		EQUIV_RUN="$(EQUIV_RUN)" tests/metal_eco_rejects.sh 2>&1 | tee $(MEB)/logs/metal_eco_rejects.log
+
+# Make a stand-in start: a routed layout without spares gets one cluster beside the changed
+# register, in place of fill, with only its tie nets routed by the ECO's own routing step
+STANDIN_BUILD ?= build/metal_eco_start
+STANDIN_FROM ?= $(FINAL_BUILD)
+STANDIN_NEAR ?= u_equalizer.u_tracking.entry_newer[6]$$_DFF_PP0_
+STANDIN_RUN = BUILD_DIR=$(STANDIN_BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $(PNR_RUN)
+metal-eco-standin: $(GUARD_BUILD)/1_synth.sdc
+	mkdir -p $(STANDIN_BUILD)/logs $(STANDIN_BUILD)/reports
+	cp $(STANDIN_FROM)/1_synth.sdc $(STANDIN_BUILD)/1_synth.sdc
+	STANDIN_FROM=$(STANDIN_FROM) STANDIN_NEAR='$(STANDIN_NEAR)' $(STANDIN_RUN) scripts/metal_eco_standin.tcl 2>&1 \
+		| tee $(STANDIN_BUILD)/logs/standin.log
+	$(STANDIN_RUN) flow/metal_eco_route.tcl 2>&1 | tee $(STANDIN_BUILD)/logs/11_metal_eco_route.log
+	python3 scripts/metal_eco_def.py splice --patched $(STANDIN_BUILD)/11_metal_eco_patched.def \
+		--routed $(STANDIN_BUILD)/11_metal_eco_routed.def --nets $(STANDIN_BUILD)/11_metal_eco.nets \
+		--out $(STANDIN_BUILD)/11_metal_eco_spliced.def 2>&1 | tee $(STANDIN_BUILD)/logs/11_metal_eco_splice.log
+	$(STANDIN_RUN) flow/metal_eco_fill.tcl 2>&1 | tee $(STANDIN_BUILD)/logs/11_metal_eco_fill.log
+	$(MAKE) --no-print-directory METAL_ECO_BUILD=$(STANDIN_BUILD) $(STANDIN_BUILD)/final_from_metal_eco.tcl
+	$(STANDIN_RUN) $(STANDIN_BUILD)/final_from_metal_eco.tcl 2>&1 | tee $(STANDIN_BUILD)/logs/12_final.log
+	test -s $(STANDIN_BUILD)/12_final.def -a -s $(STANDIN_BUILD)/12_final.v

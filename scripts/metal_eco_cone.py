@@ -252,9 +252,8 @@ def map_to_spares(variable_count, target, counts, most_gates=5):
             if row >> index & 1:
                 table |= 1 << row
         variables.append(table)
-    kinds = [kind for kind in GATES if counts.get(kind, 0) > 0]
 
-    def search(signals, gates, used, depth):
+    def search(kinds, signals, gates, used, depth):
         if gates and signals[-1] == target:
             return list(gates)
         if depth == 0:
@@ -266,22 +265,30 @@ def map_to_spares(variable_count, target, counts, most_gates=5):
             for chosen in itertools.product(range(len(signals)), repeat=len(pins)):
                 if kind in ("nand2", "nor2", "xor2") and chosen[0] >= chosen[1]:
                     continue
+                # Give each input of a gate its own net, since two pins of one small cell on one
+                # net left the router no way into them between held wires.
+                if len(set(chosen)) < len(chosen):
+                    continue
                 value = function(*[signals[index] for index in chosen]) & full
                 if value in signals:
                     continue
                 gates.append((kind, chosen))
                 used[kind] = used.get(kind, 0) + 1
-                found = search(signals + [value], gates, used, depth - 1)
+                found = search(kinds, signals + [value], gates, used, depth - 1)
                 used[kind] -= 1
                 gates.pop()
                 if found:
                     return found
         return None
 
-    for depth in range(1, most_gates + 1):
-        found = search(variables, [], {}, depth)
-        if found:
-            return found
+    # Try the small gates alone first, whose pins are the easiest to reach
+    available = [kind for kind in GATES if counts.get(kind, 0) > 0]
+    simple = [kind for kind in ("inv", "nand2", "nor2") if kind in available]
+    for kinds in (simple, available):
+        for depth in range(1, most_gates + 1):
+            found = search(kinds, variables, [], {}, depth)
+            if found:
+                return found
     return None
 
 
