@@ -11,7 +11,7 @@ METAL_ECO_RUN = BUILD_DIR=$(METAL_ECO_BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR
 	METAL_ECO_PLAN=$(METAL_ECO_BUILD)/11_metal_eco.plan METAL_ECO_TOP_LAYER=$(METAL_ECO_TOP_LAYER) $(PNR_RUN)
 MEB := $(METAL_ECO_BUILD)
 
-.PHONY: final-metal-eco metal-eco-layout metal-eco-held metal-eco-equiv metal-eco-rejects metal-eco-standin
+.PHONY: final-metal-eco metal-eco-layout metal-eco-held metal-eco-equiv metal-eco-rejects metal-eco-standin metal-eco-slack
 
 # Synthesize the guard's copy, then change, route and prove the layout
 final-metal-eco: guard-synth
@@ -74,6 +74,12 @@ metal-eco-held: $(MEB)/12_final.def $(MEB)/11_metal_eco.nets
 metal-eco-equiv: BUILD = $(GUARD_BUILD)
 metal-eco-equiv: $(MEB)/12_final.v
 	time $(EQUIV_RUN) $< $(MEB)/equiv 2>&1 | tee $(MEB)/logs/metal_eco_equiv.log
+
+# Time the changed register's data pin in the start layout and in the changed one
+metal-eco-slack:
+	for database in $(METAL_ECO_FROM)/12_final.odb $(MEB)/12_final.odb; do
+	  CHECK_DB=$$database $(METAL_ECO_RUN) scripts/metal_eco_slack.tcl 2>&1 | grep metal-eco-slack | sed "s|^|$$database: |"
+	done | tee $(MEB)/logs/metal_eco_slack.log
 
 # Run the ECO's own checks on bad inputs
 # The layout is required, not rebuilt, so that the checks always judge the layout that was made.
