@@ -151,6 +151,18 @@ frozen,equiv,routing,antenna,slack,electrical,placement`` (out folder
    PASS  routing      6 of 6 items passed, 1055 s
    SIGNOFF PARTIAL mangaba_dfe_final_eco (not signed off): 7 passed
 
+Once the guard's testbench patch had landed, ``--only lock,design,bench,goals`` (out folder
+``build/metal_eco1/signoff/bench``) ran the guard's copy. Lock, design and bench passed (16 of 16
+items), and every goal on a bench figure passed::
+
+   bench_tracking_mse_ratio            0.2563 (at most 0.8)
+   bench_tracking_mse_ratio/min        0.2563 (at least 0.2537)
+   bench_tracking_mse_ratio/max        0.2563 (at most 0.2589)
+   bench_impulse_guard_ratio           0.2833 (at most 0.5)
+
+The goals check itself ended in an error there, on ``die_area_um2``, which only the placement
+check measures and that run left out.
+
 The proof of the make target, the changed netlist against the guard's synthesis and that
 synthesis against the guard's RTL, passed in 38 s.
 
@@ -207,10 +219,9 @@ Not done
 - The run started from the stand-in, not from a routed final revision with spares, because none
   existed. The stage takes the start from ``METAL_ECO_FROM`` and must be run again on the
   official build.
-- The bench goals (``bench_tracking_mse_ratio`` and ``bench_impulse_guard_ratio``) were not run,
-  because the guard's bench run ``track_impulse`` and its testbench patch have not landed.
-- No whole sign-off run was made, so lock, design, bench, coverage, mutants, gatesim, rtl,
-  structure, crossings, macros, grid, power, ir, drc and lvs were not run on the changed layout.
+- No whole sign-off run was made, so coverage, mutants, gatesim, rtl, structure, crossings,
+  macros, grid, power, ir, drc and lvs were not run on the changed layout, and the goals were
+  judged only in the two partial runs above.
 - If routing fails on the chosen spares, the stage stops. It does not try other spares of the
   cluster or the next cluster.
 - The cone step handles one changed register whose new function is the old one with further
