@@ -244,6 +244,69 @@ reached or not recorded.
      - -
      - -
      - -
+   * - west1, capture registers of the west and select inputs in regions at their pins, base
+     - ``west_capture.rst``
+     - detailed route, stopped at 257 violations
+     - +0.491 (global route)
+     - -
+     - -0.134 (global route)
+     - 9.4% of gcells
+     - -
+     - -
+   * - west3, the same regions made after global placement, base
+     - ``west_capture.rst``
+     - detailed route, stopped at 79,881 violations
+     - +0.104 (global route)
+     - -
+     - -0.253 (global route)
+     - 8.8% of gcells
+     - -
+     - -
+   * - west4, a buffer beside each west and select input pin, base
+     - ``west_capture.rst``
+     - GDS, sign-off slack, electrical, clocks; views check passed
+     - +1.363
+     - 0
+     - +0.086
+     - 8.9% of gcells
+     - 0 (router)
+     - -
+   * - west4_final, the same on the final revision
+     - ``west_capture.rst``
+     - GDS, sign-off slack, electrical, clocks; views check passed
+     - +1.288
+     - 0
+     - +0.069
+     - -
+     - 0 (router)
+     - -
+   * - spare cell trials B to D, both revisions
+     - ``spare_cells.rst``
+     - B base signed off in part (+1.367/+0.090); others stalled on Metal5
+     - -
+     - -
+     - -
+     - 8.6 to 9.5% of gcells
+     - 20 to 222 (stalled)
+     - -
+   * - guard testbench runs on the guard's copy
+     - ``guard_bench.rst``
+     - testbench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - metal_eco1, impulse guard on a stand-in with one spare cluster
+     - ``metal_eco.rst``
+     - GDS, sign-off frozen, equiv, routing, antenna, slack, electrical, placement
+     - +0.838
+     - 0
+     - +0.072
+     - -
+     - 0 (router)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
