@@ -1,0 +1,145 @@
+Clock skew and grid current on the release 1.1 base
+===================================================
+
+The clean build of commit dd4e3b4 (the release 1.1 candidate, ``/var/cache/mangaba/rel11/main``)
+passed the whole sign-off on its base layout, but two of the project's own checks failed on it::
+
+    info  clock clk  registers  8229 pins  insertion min 2.729 mean 2.856 max 3.633 ns  spread 0.904 ns
+    FAIL  u_banks.ram[3].u_ram.u_macro/B_CLK         macro 2.825 ns   32 capture flops  flop minus macro +0.640 to +0.809 ns  limit 0.300
+    clock-skew: FAIL, 4 misses at the slow corner
+
+    FAIL  Via1       worst 0.5347 mA/um2  limit 0.4  133.7% at VDD (1434.88, 816.48)
+    grid-em: FAIL, 20 segments over their current density limit
+
+Both come from one cause, a clock tree of another shape. The only flow change since release 1.0
+is the buffer at each west and select input pin (Input nets at the pins, attempt 3). It does not
+touch the clock, but the 17 buffers and their kept pin nets shift the repair and legalization of
+global placement a little (legalizer displacement 141,348 um before, 142,580 um after, and the
+gate of the tap banks' B capture flops 11.5 um away at detailed placement). On that slightly
+different placement the tree builder made another choice of its own. In release 1.0 its trial
+repair found nothing to gain by skew on purpose, and it built a balanced tree. In the candidate it
+built a tree with skew on purpose, kept back 240 ps of the 250 ps ``-max_skew`` for it, reported
+that the 500 um ``-distance_between_buffers`` could not be kept (cells up to 570 um apart), and
+joined far cells in twos to fours in a deeper tree.
+
+The clock tree step was run again from both ``7_dpl.odb`` at 4 threads, and each gave its build's
+tree exactly. On the candidate's database the tree kept its new shape when the two regions of the
+pin buffers were removed, when the buffers and pin nets were no longer kept, and when the 17
+buffers were taken out altogether. The choice therefore follows the shifted placement, not the
+buffers themselves. Among the other builds kept under ``build/``, only ``west4`` (the trial of
+the same change) and ``ovf_a4`` took the skewed tree, and the final revision with the change
+(``west4_final`` and the candidate's own final build) stayed balanced.
+
+Clock skew
+----------
+
+The 128 B capture flops of the tap banks hang on one clock gate (``u_banks.u_b_capture_gate``),
+and they lie on both sides of the tap banks, in the strips in front of the macro pins at y = 495
+and 797 um. The tree builder moved the gate to (1189, 472) um and drove the flops through 4 to 5
+levels, against 7 in release 1.0. The top buffer of the branch (``clkbuf_0__00615_``, two loads)
+drives 3,638 um of routed wire, 0.61 pF, and the next one (``clkbuf_2_0_0__00615_``, 1,249 um)
+takes 0.863 ns. The clock path of the latest flop at the slow corner, on the clock-skew check's
+own parasitics::
+
+    11.665 ^ u_banks.u_b_capture_gate.u_cell/GCLK (sg13g2_slgcp_1)
+    11.846 ^ clkbuf_0__00615_/X (sg13g2_buf_16)        fanout 2, 0.612 pF
+    12.709 ^ clkbuf_2_0_0__00615_/X (sg13g2_buf_16)    fanout 4, 0.299 pF
+    13.013 ^ clkbuf_3_3__f__00615_/X (sg13g2_buf_4)
+    13.229 ^ clkbuf_leaf_9__00615_/X (sg13g2_buf_4)
+    13.232 ^ u_banks.b_capture[119]$_DFF_P_/CLK
+
+The macros are hung on ungated register leaves after the tree is built, so the four tap bank
+macros stay at 2.83 to 2.95 ns while their B capture flops reach up to 3.63 ns. The same flops set
+the register maximum of 3.633 ns and with it the spread of 0.904 ns.
+
+Grid current
+------------
+
+The rows at y = 812.7 and 816.5 um share the VDD rail at y = 816.48 um. They are the first free
+rows above the capture strips of ``u_banks.ram[2]`` and ``u_banks.ram[3]``, which end at
+y = 812 um and take no other cells, so the legalizer puts there the tree cells that the builder
+places near the tap banks. The skewed tree put much of its trunk and its fanout-one balancing
+chains there. On the way to the ram[3] macro clock, for example, ``clkbuf_9_5_0_clk``,
+``clkbuf_10_6_0_clk``, ``clkbuf_11_5_0_clk`` and ``clkbuf_12_3__f_clk`` are a chain of single
+loads at x = 1,425 to 1,441 um on the row at y = 812.7 um, beside the worst via stack. The power per cell is sign-off's own (``ir/VDD.tcl``) and the via currents
+are those of ``ir/VDD.current.csv``. Both files belong to sign-off's IR run of each build.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 candidate
+   * - Tree built at the clock tree stage
+     - balanced, no skew on purpose
+     - skew on purpose, 240 of 250 ps kept back
+   * - clk tree buffers, path depth
+     - 1,917, 15 to 16
+     - 1,940, 13 to 17
+   * - Routed clock wire (um)
+     - 297,898
+     - 316,428
+   * - B capture branch: levels, buffers, wire, longest net
+     - 7, 45, 10,526 um, 703 um
+     - 4 to 5, 39, 13,786 um, 3,638 um
+   * - clk register insertion min, mean, max (ns)
+     - 2.402, 2.545, 2.673
+     - 2.729, 2.856, 3.633
+   * - clk register spread (ns)
+     - 0.271
+     - 0.904
+   * - B_CLK flop minus macro, worst (ns)
+     - +0.047
+     - +0.809 (ram[3])
+   * - Sign-off clock skew (ns)
+     - 0.383
+     - 0.839
+   * - Clock buffers on the rail at y = 816.48 um, x = 850 to 1,520 um
+     - 22, 0.060 mW
+     - 62, 0.510 mW
+   * - All cells on that rail
+     - 542, 0.090 mW
+     - 465, 0.539 mW
+   * - Via stack current at x = 935, 1,335, 1,435 um (uA)
+     - 8.0, 14.6, 23.9
+     - 72.6, 74.3, 77.2
+   * - Same, share of the DC limit
+     - 14%, 25%, 41%
+     - 126%, 129%, 134%
+   * - Worst VDD drop
+     - 0.815 mV, filler at (982, 869) um
+     - 1.805 mV, ``clkbuf_6_1_0_clk`` at (1406, 816) um
+   * - Clock power, total power (mW)
+     - 6.02, 26.68
+     - 6.63, 27.44
+
+The 1.0 shares of the limit at these three stacks are scaled from the candidate's figures by the
+ratio of the currents. The clock tree's 0.61 mW is most of the 0.75 mW rise in power.
+
+Fix
+---
+
+The tree builder's choice between a balanced tree and one with skew on purpose must be fixed in
+``flow/cts.tcl`` rather than left to its trial repair, which flips on small changes of placement.
+The clk tree should be built with a limit of zero on skew on purpose (the tree builder's option
+for it, beside ``-max_skew``), the balanced kind of tree that release 1.0 and the other builds
+got. The tree builder itself suggested a ``-max_skew`` of about 285 ps for its tree with skew on
+purpose. That would keep skew on purpose, was not tried, and is not proposed here. The clock tree
+stage should also fail when the builder reports that it spends skew on purpose or cannot keep
+``-distance_between_buffers``, so that a flip stops the build at that stage rather than at the
+final checks. Leaving out the input buffers instead would bring back the layout of release 1.0,
+and with it the typical-corner miss of the views check at ``in_symbol[0]`` and
+``mbist_select[0]``.
+
+Not checked
+-----------
+
+Neither fix was built, and neither the clock-skew nor the grid-em check has been seen to pass on a
+layout with the input buffers. The tree step was run again only up to the tree itself, without
+the macro hanging, repair and later stages. The final revision of the candidate was not run
+through either check. Sign-off passed the base with both figures. Its IR check judges only the
+drop on VDD and VSS, and its clock skew is a figure with no item of its own, so neither the via
+current nor the late B capture flops can fail it.
