@@ -143,3 +143,154 @@ the macro hanging, repair and later stages. The final revision of the candidate 
 through either check. Sign-off passed the base with both figures. Its IR check judges only the
 drop on VDD and VSS, and its clock skew is a figure with no item of its own, so neither the via
 current nor the late B capture flops can fail it.
+
+Trial of the tree builder's skew options
+----------------------------------------
+
+The clock tree stage was run again on the ``7_dpl.odb`` and ``1_synth.sdc`` of both bases at 4
+threads, each in its own folder under ``build/cts_trial``, first with ``flow/cts.tcl`` as committed
+and then with ``-may_skew 0`` and with ``-may_skew 0 -useful_skew 0`` added to its
+``clock_tree_synthesis`` line in a scratch copy (runs ``rel11_flow``, ``rel11_may0``,
+``rel11_useful0`` and the same for ``rel10``). The committed script gave each build's own
+``8_cts.def`` byte for byte (the candidate was built at 8 threads). Both options left the tree, the
+repair and the ``8_cts.def`` of each base byte for byte as they were.
+
+The options change nothing because the candidate's tree has no skew on purpose. The builder called
+both trees balanced. In release 1.0 its trial repair found nothing to gain by skew on purpose. In
+the candidate it gave another reason: the 240 ps that it keeps back for a tree with skew on purpose
+would take up the whole 250 ps of ``-max_skew``, and only a limit of about 285 ps would leave room
+for one. The reading in the sections above, a tree built with skew on purpose, is therefore wrong.
+With ``-useful_skew 0`` the builder said that it had nothing to spend, and it built the same tree.
+What sets the candidate's tree apart are two other reports of the builder, which release 1.0 does
+not give: it could not keep the 500 um buffer distance (cells up to 570 um apart), and it joined far
+cells in twos to fours in a deep tree.
+
+On the placed tree with estimated wires the two bases look alike. The clock balance check has no
+mode for placed layouts, so its figures were taken by a scratch query on ``8_cts.odb`` that times
+the slow corner with placement parasitics and follows the check's own rules. On the candidate's
+``12_final.odb`` and SPEF the same query gives the check's figures exactly (2.729, 2.856 and 3.633
+ns, +0.809 ns at ``ram[3]``) and counts the 62 rail buffers of the table above.
+
+.. list-table:: Clock tree stage, slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 candidate, committed
+     - 1.1 candidate, ``-may_skew 0 -useful_skew 0``
+     - 1.0, committed
+     - 1.0, ``-may_skew 0 -useful_skew 0``
+   * - ``8_cts.def`` against the build's own
+     - identical
+     - identical
+     - identical
+     - identical
+   * - Builder's reason for a balanced tree
+     - reserve takes up ``-max_skew``
+     - no skew left to spend
+     - nothing to gain
+     - no skew left to spend
+   * - Buffer distance kept, deep tree of far pairs
+     - no, yes
+     - no, yes
+     - yes, no
+     - yes, no
+   * - clk tree buffers, path depth
+     - 1,940, 13 to 17
+     - 1,940, 13 to 17
+     - 1,917, 15 to 16
+     - 1,917, 15 to 16
+   * - clk register insertion min, mean, max (ns)
+     - 2.627, 2.711, 2.813
+     - 2.627, 2.711, 2.813
+     - 2.796, 2.886, 2.984
+     - 2.796, 2.886, 2.984
+   * - clk register spread (ns)
+     - 0.186
+     - 0.186
+     - 0.188
+     - 0.188
+   * - B_CLK flop minus macro, four tap banks (ns)
+     - -0.108 to +0.081
+     - -0.108 to +0.081
+     - -0.018 to +0.063
+     - -0.018 to +0.063
+   * - B capture branch: levels, buffers
+     - 4 to 5, 39
+     - 4 to 5, 39
+     - 7, 45
+     - 7, 45
+   * - Longest branch net, half perimeter
+     - 732 um (``clkbuf_0__00615_``)
+     - 732 um
+     - 516 um (``clkbuf_4_2_0__00615_``)
+     - 516 um
+   * - Clock buffers on the rail at y = 816.48 um, x = 850 to 1,520 um
+     - 62 (43 in the row at 812.70, 19 at 816.48)
+     - 62
+     - 22 (12, 10)
+     - 22
+   * - Setup, hold slack after the stage (ns)
+     - +1.379, +0.060
+     - +1.379, +0.060
+     - +1.398, +0.057
+     - +1.398, +0.057
+   * - Hold buffers, slew and capacitance misses
+     - 1,325, 3
+     - 1,325, 3
+     - 1,098, 0
+     - 1,098, 0
+
+``-may_skew 0`` alone gave the same figures as the pair on both bases. The 0.81 ns of the B capture
+flops does not show on the placed tree, where the candidate's spread (0.186 ns) equals that of
+release 1.0. It comes from the routing of the branch's top net, which runs from ``clkbuf_0__00615_``
+at (1195, 465) um across the tap banks to ``clkbuf_2_0_0__00615_`` at (1244, 813) um, 732 um by half
+perimeter and 3,638 um as routed in the candidate. A clock balance check on estimated wires at the
+clock tree stage would therefore pass the candidate. The builder's report that it could not keep the
+buffer distance, and the rail count, do tell the two trees apart.
+
+The stage was also run with ``cts_buffer_distance`` at 600 um (runs ``rel11_dist600`` and
+``rel10_dist600``), just above the 570 um that the builder reported. On the candidate the builder
+then kept the distance, built no deep tree of far pairs and found nothing to gain by skew on
+purpose, as in release 1.0. The rail count fell to 33 but not to 22, and the branch's own gate was
+moved onto the row at y = 812.70 um.
+
+.. list-table:: Clock tree stage with a buffer distance of 600 um
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 candidate
+     - 1.0
+   * - clk tree buffers, path depth
+     - 1,906, 12 to 14
+     - 1,896, 15 to 16
+   * - clk register insertion min, mean, max, spread (ns)
+     - 2.118, 2.245, 2.346, 0.228
+     - 2.391, 2.506, 2.648, 0.257
+   * - B_CLK flop minus macro (ns)
+     - -0.055 to +0.073
+     - -0.134 to +0.137
+   * - B capture branch: levels, buffers, longest net
+     - 4, 34, 703 um
+     - 7, 44, 596 um
+   * - Clock buffers on the rail, x = 850 to 1,520 um
+     - 33
+     - 18
+   * - Setup, hold slack after the stage (ns)
+     - +1.391, +0.060
+     - +1.403, +0.060
+
+Proposal
+--------
+
+``-may_skew 0`` (or ``-may_skew 0 -useful_skew 0``) should not be added to the
+``clock_tree_synthesis`` line of ``flow/cts.tcl``, because it does not change the tree on either
+base. The fix proposed in the section above is withdrawn. No skew option is proposed in its place.
+The buffer distance is the better candidate. ``cts_buffer_distance`` of 600 um in
+``flow/settings.tcl`` is the setting to build next, through routing, the clock-skew and grid-em
+checks and sign-off's slack check, before any flow change. The stage guard proposed above should
+fail on the builder's report that it cannot keep the buffer distance rather than on skew on purpose.
+That report is the tool's own message, so such a guard belongs with the tool's hooks.
+
+Not checked in this trial: no tree was routed, so neither the clock-skew nor the grid-em check was
+run on a new tree, and the 600 um setting may still leave a branch net routed round the tap banks
+(four of its branch nets cross them, against three in release 1.0). The final revision was not run.
