@@ -18,9 +18,10 @@ global placement a little (legalizer displacement 141,348 um before, 142,580 um 
 gate of the tap banks' B capture flops 11.5 um away at detailed placement). On that slightly
 different placement the tree builder made another choice of its own. In release 1.0 its trial
 repair found nothing to gain by skew on purpose, and it built a balanced tree. In the candidate it
-built a tree with skew on purpose, kept back 240 ps of the 250 ps ``-max_skew`` for it, reported
-that the 500 um ``-distance_between_buffers`` could not be kept (cells up to 570 um apart), and
-joined far cells in twos to fours in a deeper tree.
+reported that the 500 um ``-distance_between_buffers`` could not be kept (cells up to 570 um
+apart), and joined far cells in twos to fours in a deeper tree. The first reading, that this tree
+spends skew on purpose, was wrong (section Trial of the tree builder's skew options): the builder
+called both trees balanced.
 
 The clock tree step was run again from both ``7_dpl.odb`` at 4 threads, and each gave its build's
 tree exactly. On the candidate's database the tree kept its new shape when the two regions of the
