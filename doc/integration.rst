@@ -54,10 +54,14 @@ includes the block's 5% on-chip variation, so you derate the model's arcs as you
 ``make views-check`` reads the abstract and each model into a small top that only wires the
 block's ports, applies the port budgets below, and compares the slack at every port with the
 routed block's own timing. It fails where they differ by more than 35 ps or where a port or arc
-is missing, and ``make views-damaged`` shows it failing on damaged views. On the base, the slow
-and fast models agree within 31 ps. The typical model is 49 ps optimistic on hold at
-``in_symbol[0]`` and 42 ps at ``mbist_select[0]``, whose registers sit far from their pins, so
-that check stays open (``runs/views_base.rst``, ``signoff/pending``). Time ``rst_n`` and
+is missing, and ``make views-damaged`` shows it failing on damaged views. Each west input and
+each select input of the memory test port is buffered beside its pin, so that the model does not
+lump a long net from the pin into the pin's capacitance. With those buffers the models of both
+revisions agree with the block within 35 ps at every port and corner, and within 7 ps at
+``in_symbol[0]`` and ``mbist_select[0]`` (runs west4 and west4_final, whose layouts the release
+1.1 build repeats byte for byte). The largest differences left are 29 ps at ``scan_in[2]`` in
+the base and 31 ps at ``mbist_ren`` in the final revision, both on hold at the typical corner and
+both ports whose first cell lies far from the pin. Time ``rst_n`` and
 ``presetn`` from the block's SDC rather than from the model, because the model's arcs include
 the clock latency that their budget leaves out.
 
