@@ -295,3 +295,132 @@ That report is the tool's own message, so such a guard belongs with the tool's h
 Not checked in this trial: no tree was routed, so neither the clock-skew nor the grid-em check was
 run on a new tree, and the 600 um setting may still leave a branch net routed round the tap banks
 (four of its branch nets cross them, against three in release 1.0). The final revision was not run.
+
+Routed trial of a 600 um buffer distance
+----------------------------------------
+
+The release 1.1 base was built again from its clock tree stage to GDS with ``cts_buffer_distance``
+at 600 um, at 8 threads (run ``ctsdist600``). The stages up to detailed placement are those of the
+candidate's build, and the setting was changed in an export of the committed flow, so
+``flow/settings.tcl`` still gives 500 um. The clock tree stage gave the ``8_cts.def`` of the stage
+trial ``rel11_dist600`` byte for byte, and global routing ended normally. Detailed routing did not
+finish. The run was stopped after 72 minutes in that stage, so there is no routed layout of the
+new tree, and none of the checks that need one was run.
+
+Detailed routing stalled on one signal net over the tap banks, as in the trials of the record
+Spare cells on both revisions (section Cause). The first route took 1,392 s, against 224 to 355 s
+in the candidate's builds, and left 27 shorts on Metal5 and 309 nets with antenna faults. After
+the antenna repair the second route held 26 to 28 markers on Metal5 for 49 minutes, up to its ninth
+iteration, when it was stopped. At the end every marker was on one net::
+
+    violation type: Same Net
+        srcs: net:net6837 net:net15739
+        bbox = (1049.0850, 548.8400) - (1049.2850, 549.0400) on Layer Metal5
+
+``net6837`` runs from the repair buffer ``rebuffer6837`` at (1144.3, 820.3) um in the north channel
+to ``_40166_`` at (1177.4, 453.6) um in the south one. It is not a clock net. The global router
+led it round the east end of the tap banks (guides at x = 2,052 um, 3,096 um in all). The detailed
+router took the open Metal5 column beside the slit instead, and the markers lie between x = 1,042.9
+and 1,058.6 um and y = 547 and 751 um. The net was made by repair after the new tree, and the
+candidate routed with no marker. At 8 threads the result repeats exactly, so the same build will
+reach the same markers.
+
+Up to global routing the tree is what the stage trial showed. The figures below come from the
+scratch query of the section above on each build's ``9_grt.odb`` (slow corner, placement
+parasitics) and from the global routing log. The branch guide length adds the long side of every
+guide box, so it counts a gcell once for each layer.
+
+.. list-table:: Global routing, release 1.1 base and 600 um
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 base
+     - 600 um (``ctsdist600``)
+   * - clk register insertion min, mean, max (ns)
+     - 2.662, 2.730, 2.845
+     - 2.121, 2.265, 2.367
+   * - clk register spread (ns)
+     - 0.183
+     - 0.245
+   * - B_CLK flop minus macro, four tap banks (ns)
+     - -0.108 to +0.109
+     - -0.056 to +0.067
+   * - B capture gate, branch levels, buffers
+     - (1189.4, 472.5) um, 4 to 5, 39
+     - (1107.4, 812.7) um, 4, 34
+   * - Branch nets across the tap banks
+     - 5
+     - 4
+   * - Longest branch guide, all branch guides (um)
+     - 4,270 (``clkbuf_0__00615_``), 23,666
+     - 2,016 (``clkbuf_2_1_0__00615_``), 18,432
+   * - Clock buffers on the rail at y = 816.48 um, x = 850 to 1,520 um
+     - 62 (43 in the row at 812.70, 19 at 816.48)
+     - 33 (19, 14)
+   * - Setup, hold slack at global routing (ns)
+     - +0.863, -0.080
+     - +0.992, -0.007
+   * - Slew, capacitance and fanout misses at global routing
+     - 4
+     - 0
+   * - Global routing overflow (tracks)
+     - 22,938
+     - 21,629
+
+The routed figures of the base are those of the release 1.1 build, its clock-skew and grid-em
+checks and its sign-off run.
+
+.. list-table:: Routed, release 1.1 base and 600 um
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 base
+     - 600 um (``ctsdist600``)
+   * - clk register spread, clock-skew check (ns)
+     - 0.904
+     - not run, no routed layout
+   * - B_CLK flop minus macro, worst (ns)
+     - +0.809 (``ram[3]``)
+     - not run
+   * - Sign-off clock skew (ns)
+     - 0.839
+     - not run
+   * - Clock buffers on the rail at y = 816.48 um, x = 850 to 1,520 um
+     - 62
+     - 33 at global routing
+   * - Worst via stack current, share of the DC limit
+     - 133.7% (Via1 at 1434.88, 816.48 um)
+     - not run
+   * - Worst VDD drop
+     - 1.805 mV (0.150%)
+     - not run
+   * - Setup, hold slack, sign-off (ns)
+     - +1.363, +0.086
+     - not run
+   * - Electrical (slew, capacitance, fanout)
+     - pass, no pin over
+     - not run
+   * - Views check
+     - pass at slow, typ and fast
+     - not run
+   * - Router markers
+     - 0
+     - 27 after the first route, 26 when stopped
+   * - Global routing overflow (tracks)
+     - 22,938
+     - 21,629
+
+The 600 um setting is therefore neither shown to mend the clock-skew and grid-em misses nor ruled
+out. Its tree at global routing is shallower, with a shorter top net on the B capture branch and
+about half the clock buffers on the rail, but the 0.81 ns of the candidate did not show before
+routing either. The setting can be judged only on a layout that routes, so it must be built again
+with the open Metal5 column over the tap banks closed, for example by the Metal5 obstructions in
+line with the straps from the record Spare cells on both revisions (section Fix). Those are not in
+the flow, and they were built only together with the spares, so such a build tries two flow
+changes at once.
+
+Not checked in this trial: the clock-skew and grid-em checks, sign-off's ir, slack, electrical and
+clocks groups, the views and the views check, and the final revision. It is also not known whether
+the rest of the routing stage, the routes after repair and the mending of the markers that remain,
+would have cleared the markers. The stage has no time limit (``route_time_limit`` 0), and its
+second route had spent about 5 minutes an iteration without progress.
