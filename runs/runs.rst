@@ -307,6 +307,51 @@ reached or not recorded.
      - -
      - 0 (router)
      - -
+   * - release 1.1, ``make signoff`` from a clean checkout, base
+     - ``release_1_1.rst``
+     - GDS, SIGNOFF PASS, and PASS at the release bars; clock balance and grid current checks failed
+     - +1.363
+     - 0
+     - +0.086
+     - 8.9% of gcells at global route
+     - 0 (DRC main rules)
+     - 1,000,382 placed
+   * - release 1.1, ``make signoff`` from a clean checkout, final
+     - ``release_1_1.rst``
+     - GDS, SIGNOFF PASS, and PASS at the release bars; clock balance check failed
+     - +1.288
+     - 0
+     - +0.069
+     - -
+     - 0 (DRC main rules)
+     - -
+   * - cts_trial, the clock tree stage with skew options and a 600 um buffer distance, both bases
+     - ``release_1_1_checks.rst``
+     - clock tree
+     - +1.379 to +1.403 (clock tree stage)
+     - -
+     - +0.057 to +0.060
+     - -
+     - -
+     - -
+   * - ctsdist600, a 600 um buffer distance through routing, base
+     - ``release_1_1_checks.rst``
+     - detailed route, stopped at 26 Metal5 markers
+     - +0.992 (global route)
+     - -
+     - -0.007 (global route)
+     - 21,629 tracks
+     - 26 (stalled)
+     - -
+   * - spares2 and spares2_final, spares with Metal5 obstructions over the slits and a second repair round
+     - ``spare_cells.rst``
+     - GDS, sign-off in part; base views check missed at scan_in[2]
+     - +1.118 / +1.228
+     - 0
+     - +0.073 / +0.080
+     - 8.2% / 9.7% of gcells
+     - 0 (router)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
