@@ -179,7 +179,8 @@ Found at release 1.0
 --------------------
 
 Reading release 1.0 as a chip integrator would, and running its release bars, gave four
-findings. None changes the RTL or the final revision's function.
+findings (H1 to H4). The release 1.1 build of their fixes gave a fifth (H5). None changes the RTL
+or the final revision's function.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +228,18 @@ findings. None changes the RTL or the final revision's function.
        itself, and refuses an older, non-standard or incomplete SPEF.
      - ``make clock-skew`` and its three bad inputs on the routed database (Clock balance on the
        routed layout)
+   * - H5
+     - In the release 1.1 build the input buffers of H3 shifted the base's placement a little. The
+       tree builder then could not keep its buffer distance and built a deep tree, whose B
+       capture branch is routed across the tap banks. Its flops come up to 0.809 ns after their
+       macros (0.345 ns in the final revision), and 62 clock buffers on one VDD rail put its via
+       stacks at 134% of the DC current density limit.
+     - high
+     - None yet. Turning skew on purpose off changed nothing, and a 600 um buffer distance
+       stalled detailed routing on the open Metal5 column beside the tap banks' slit. The misses
+       stay open in ``signoff/pending``.
+     - ``make clock-skew`` and ``make grid-em`` on the release 1.1 build (Clock skew and grid
+       current on the release 1.1 base)
 
 Review of the final revision
 ----------------------------
