@@ -102,8 +102,8 @@ and a via array at every crossing.
 
 The specification's limit of 3% static drop per rail covers the block and the chip grid
 together, because the two drops add. The block's own drop, from its TopMetal1 pins to the cells
-and macros, is 0.07% (0.8 mV) on each rail in the base revision at the workload's power (sign-off
-run full4). Give the chip grid at most 2.9% of the budget to the block's pins.
+and macros, is at most 0.15% (1.8 mV) in the base revision at the workload's power (release 1.1).
+Give the chip grid at most 2.85% of the budget to the block's pins.
 
 .. list-table::
    :header-rows: 1
@@ -113,13 +113,13 @@ run full4). Give the chip grid at most 2.9% of the budget to the block's pins.
      - Own static drop
      - Run
    * - Base
-     - 26.7 mW (6.0 mW clock network, 2.4 mW macros)
-     - 0.07%
-     - sign-off full4
+     - 27.4 mW (6.6 mW clock network, 2.4 mW macros)
+     - 0.15%
+     - release 1.1
    * - Final, tracking on
-     - 24.7 mW on its own workload case (``test=track_workload``)
+     - 24.9 mW on its own workload case (``test=track_workload``)
      - 0.07%
-     - sign-off final1
+     - release 1.1
 
 Tracking opens every live-tap clock gate once per output slot, so the final revision's clock
 power in the east part rises while tracking is on. The two workload figures come from different
