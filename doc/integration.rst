@@ -103,7 +103,11 @@ and a via array at every crossing.
 The specification's limit of 3% static drop per rail covers the block and the chip grid
 together, because the two drops add. The block's own drop, from its TopMetal1 pins to the cells
 and macros, is at most 0.15% (1.8 mV) in the base revision at the workload's power (release 1.1).
-Give the chip grid at most 2.85% of the budget to the block's pins.
+Give the chip grid at most 2.85% of the budget to the block's pins. Note that in the base revision of
+release 1.1 the via stacks on the VDD rail at y = 816.48 um, above the tap banks, carry up to
+134% of the technology LEF's DC current density limit, because the clock tree placed 62 buffers
+on that rail (``runs/release_1_1_checks.rst``). Don't tape out that base until a rebuild fixes
+it. The base of release 1.0 keeps every grid via within 63% of the limit.
 
 .. list-table::
    :header-rows: 1
