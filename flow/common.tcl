@@ -1,6 +1,7 @@
 # Shared stage steps
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 file mkdir $report_dir
 set_thread_count $flow_threads
 

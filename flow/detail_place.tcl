@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 6_stitch
+
+# Place the spare cells before any repair
+source [file join [file dirname [info script]] spares.tcl]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -29,15 +29,18 @@ for {set round 1} {$antenna_faults > 0 && $round <= $antenna_rounds} {incr round
 # Two SRAM inputs that met hold on global routes missed it by 0.17 ns once extracted.
 widen_macro_hold $macro_hold_uncertainty
 set limit_margins [list -slew_margin $route_slew_margin -cap_margin $route_cap_margin]
-repair_routed_timing -setup_margin $route_setup_margin -hold_margin $cts_hold_margin \
-    -extract_args [list -ext_model_file $rc_rules] -route_args $route_options -design_args $limit_margins
+hook_repair_on_routes $route_setup_margin $cts_hold_margin [list -ext_model_file $rc_rules] $route_options $limit_margins
 
-# Repair the limits with margins on extracted wires, and route the changes
+# Repair the limits with margins on extracted wires, and route the changes, in two rounds
 # Sign-off's slow corner found two nets up to 8% over their capacitance limit, which
-# these rules put under it.
-extract_parasitics -ext_model_file $rc_rules -for_timing
-repair_design {*}$limit_margins
-detailed_route {*}$route_options
+# these rules put under it. A net that the first round splits is routed only after that repair,
+# and one such net came out 1.1 mm long and 7% over its limit at sign-off, so the second round
+# repairs the wires of that route.
+for {set round 1} {$round <= 2} {incr round} {
+    extract_parasitics -ext_model_file $rc_rules -for_timing
+    repair_design {*}$limit_margins
+    detailed_route {*}$route_options
+}
 connect_supplies
 set antenna_faults [check_antennas -report_file $report_dir/10_drt.antenna.rpt]
 
@@ -55,7 +58,7 @@ set route_faults [route_fault_count $report_dir/10_drt.drc.rpt]
 # iterations don't clear.
 if {$route_faults > 0} {
     puts "10_drt: $route_faults router violations, mending them"
-    finish_route
+    hook_mend_route_faults
     detailed_route -check_only -output_drc $report_dir/10_drt.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
     set route_faults [route_fault_count $report_dir/10_drt.drc.rpt]
 }

@@ -11,6 +11,48 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Close the gaps that the grid's Metal5 strap rows leave over the slits between macros
+# The straps over each macro stop short of its slit, so a column without straps runs across the
+# tap banks there. The global router gives the banks no north-south capacity, but the detailed
+# router ran nets between the channels down that column on Metal5 against its direction, across
+# every east-west wire over the banks, and stalled on shorts. An obstruction in line with each
+# strap closes that way and leaves the tracks between the straps open.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set strap_rows [dict create]
+foreach supply {VDD VSS} {
+    foreach swire [[$block findNet $supply] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $metal5 && [$box dx] > [$box dy]} {
+                dict lappend strap_rows "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+}
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set closed_gaps 0
+dict for {band spans} $strap_rows {
+    lassign $band y0 y1
+    set spans [lsort -integer -index 0 $spans]
+    foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+        set x0 [lindex $west 1]
+        set x1 [lindex $east 0]
+        set macro_ends 0
+        set macro_starts 0
+        foreach box $macro_boxes {
+            if {[$box yMin] <= $y0 && [$box yMax] >= $y1} {
+                incr macro_ends [expr {[$box xMax] > $x0 && [$box xMax] < $x1}]
+                incr macro_starts [expr {[$box xMin] > $x0 && [$box xMin] < $x1}]
+            }
+        }
+        if {$x1 > $x0 && $macro_ends && $macro_starts} {
+            odb::dbObstruction_create $block $metal5 $x0 $y0 $x1 $y1
+            incr closed_gaps
+        }
+    }
+}
+puts "9_grt: $closed_gaps gaps of the Metal5 strap rows closed over the slits"
+
 # Route and report the congestion
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/9_grt.congestion.rpt
 

@@ -184,6 +184,14 @@ proc output_net {inst} {
     return $net
 }
 
+# Place a buffer at a port, inside the core
+proc place_at_port {buffer port_x port_y} {
+    set core [[ord::get_db_block] getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min($port_x, [$core xMax] - [[$buffer getMaster] getWidth]))}] \
+        [expr {max([$core yMin], min($port_y, [$core yMax] - [[$buffer getMaster] getHeight]))}]
+    $buffer setPlacementStatus PLACED
+}
+
 # Wire each chain from scan_in to scan_out
 set buffer_master [$db findMaster $scan_output_buffer]
 set report [open $report_dir/6_stitch.chains.rpt w]
@@ -195,9 +203,19 @@ dict for {chain members} $chains {
         set in_net [odb::dbNet_create $block "scan_in_${chain}_chain"]
         $in_port connect $in_net
     }
-    set previous $in_net
     set wire 0
     set last_point [port_center "scan_in\[$chain\]"]
+
+    # Drive the chain from a buffer beside scan_in, held as built
+    # The timing model lumps the net from a pin to its first cell into the pin's capacitance, which
+    # is optimistic on hold where that net is long, as the west inputs' buffers also answer.
+    set in_buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "scan_in_${chain}_buffer"]
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm X] connect $previous
+    place_at_port $in_buffer {*}$last_point
+    $in_buffer setDoNotTouch 1
+    $in_net setDoNotTouch 1
     foreach entry $members {
         set inst [lindex $entry 0]
         set scan_input [$inst findITerm SCD]
@@ -242,10 +260,7 @@ dict for {chain members} $chains {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm X] connect $out_net
     lassign [port_center "scan_out\[$chain\]"] port_x port_y
-    set core [$block getCoreArea]
-    $buffer setLocation [expr {max([$core xMin], min($port_x, [$core xMax] - [[$buffer getMaster] getWidth]))}] \
-        [expr {max([$core yMin], min($port_y, [$core yMax] - [[$buffer getMaster] getHeight]))}]
-    $buffer setPlacementStatus PLACED
+    place_at_port $buffer $port_x $port_y
     set wire [expr {$wire + [distance [list {} $port_x $port_y] $last_point]}]
 
     set clock [expr {$chain == $scan_pclk_chain ? "pclk" : "clk"}]
