@@ -21,7 +21,7 @@ include mk/views.mk
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl)
+FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl)
 STAMPS := $(BUILD)/stamps
 
 
@@ -30,6 +30,11 @@ STAMPS := $(BUILD)/stamps
 	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants signoff test tool-commands clean FORCE
 all: gds
 
+# Synthesis and layout rules, left out where the layout is given
+# A layout made by another stage, such as the metal ECO, is checked and signed off with these
+# targets but never rebuilt by this file's rules, whose stages it did not pass through.
+LAYOUT_GIVEN ?=
+ifeq ($(LAYOUT_GIVEN),)
 # Synthesis
 $(STAMPS)/synth: FORCE
 	@scripts/content_stamp $@ --text "$(SYNTH_RUN)" $(SYNTH_INPUTS) $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILES)
@@ -63,7 +68,7 @@ endif
 $(eval $(call layout_stage,scan_swap,4_scan,3_pdn.odb))
 $(eval $(call layout_stage,global_place,5_gpl,4_scan.odb))
 $(eval $(call layout_stage,scan_stitch,6_stitch,5_gpl.odb))
-$(eval $(call layout_stage,detail_place,7_dpl,6_stitch.odb))
+$(eval $(call layout_stage,detail_place,7_dpl,6_stitch.odb,flow/spares.tcl))
 $(eval $(call layout_stage,cts,8_cts,7_dpl.odb))
 $(eval $(call layout_stage,global_route,9_grt,8_cts.odb))
 $(eval $(call layout_stage,detail_route,10_drt,9_grt.odb))
@@ -107,6 +112,7 @@ $(BUILD)/12_final.odb $(BUILD)/12_final.def $(BUILD)/12_final.v $(BUILD)/12_fina
 	time BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) $(PNR_RUN) $(FINAL_SCRIPT) 2>&1 \
 		| tee $(BUILD)/logs/12_final.log
 	test -s $(BUILD)/12_final.odb -a -s $(BUILD)/12_final.def -a -s $(BUILD)/12_final.v -a -s $(BUILD)/12_final.gds
+endif
 
 ifeq ($(REVISION),final)
 floorplan pdn: $(BUILD)/3_pdn.odb
@@ -214,17 +220,22 @@ spares-check:
 	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$(SPARES_DB) $(PNR_RUN) scripts/spare_cells.tcl 2>&1 \
 		| tee $(BUILD)/logs/spare_cells.log
 
-# Sign-off of one revision from its final layout, then its project checks, and its release bars
-# with SIGNOFF_RELEASE=1
+# Sign-off of one revision from its final layout, then its project checks
+# With SIGNOFF_RELEASE=1 the one sign-off run applies the release bars as well, in the same output
+# folder, so that the project checks read its reports.
 # A project check that fails counts as open, not failed, while signoff/pending lists it under its
 # own name with the reason.
 SIGNOFF_RUN ?= signoff run
-SIGNOFF_CHECKS := scan-sim xprop clock-skew pin-file grid-em checks views views-check views-damaged
+SIGNOFF_CHECKS := scan-sim xprop clock-skew pin-file grid-em spares-check checks views views-check views-damaged
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 signoff-revision: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	failed=0
-	time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed=1
+	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then
+	  $(MAKE) --no-print-directory SIGNOFF_RELEASE_OUT=$(SIGNOFF_OUT) signoff-release || failed=1
+	else
+	  time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed=1
+	fi
 	for check in $(SIGNOFF_CHECKS); do
 	  if $(MAKE) --no-print-directory $$check; then
 	    echo "signoff: $$check passed"
@@ -235,9 +246,6 @@ signoff-revision: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	    failed=1
 	  fi
 	done
-	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then
-	  $(MAKE) --no-print-directory signoff-release || failed=1
-	fi
 	[ $$failed -eq 0 ]
 
 # Release bars of one revision, in an output folder of their own
@@ -248,7 +256,7 @@ SIGNOFF_RELEASE_OUT ?= $(SIGNOFF_OUT)_release
 signoff-release: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	mkdir -p $(BUILD)/logs
 	status=0
-	time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RELEASE_OUT) 2>&1 \
+	time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) --release $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RELEASE_OUT) 2>&1 \
 		| tee $(BUILD)/logs/signoff_release.log || status=$$?
 	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(BUILD)/logs/signoff_release.log | tail -n 1)
 	case "$$status $$verdict" in
@@ -257,12 +265,21 @@ signoff-release: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	  *) echo "signoff: release of $(CONFIG) FAILED, exit $$status, verdict $${verdict:-missing}"; exit 1 ;;
 	esac
 
-# Rebuild every revision to GDS, the final one on the base's floorplan, and sign off each
+# Rebuild every revision to GDS, the final one on the base's floorplan and its metal ECO on the
+# final's routed layout, and sign off each
 # A further revision adds its build target and its sign-off target to these lists.
-SIGNOFF_BUILDS := gds final-gds
-SIGNOFF_REVISIONS := signoff-revision final-signoff
+# The base's grid comes first, since the final revision's floorplan reads it; the two revisions
+# then build side by side with the guard's synthesis, and the builds that start from a built
+# revision after them. Sign-off runs one at a time.
+SIGNOFF_PARALLEL_BUILDS := gds final-gds guard-synth
+SIGNOFF_BUILDS := final-metal-eco
+SIGNOFF_REVISIONS := signoff-revision final-signoff final-eco-signoff
 signoff:
 	failed=0
+	if ! { $(MAKE) --no-print-directory pdn && $(MAKE) --no-print-directory -j $(words $(SIGNOFF_PARALLEL_BUILDS)) $(SIGNOFF_PARALLEL_BUILDS); }; then
+	  echo "signoff: $(SIGNOFF_PARALLEL_BUILDS) FAILED"
+	  failed=1
+	fi
 	for target in $(SIGNOFF_BUILDS) $(SIGNOFF_REVISIONS); do
 	  if ! $(MAKE) --no-print-directory $$target; then
 	    echo "signoff: $$target FAILED"

@@ -1530,14 +1530,30 @@ over the east part. The power grid uses Metal5 straps across the macros' Metal4 
 (TopMetal1 with stacked vias over the turned table) and TopMetal1 straps as the block's supply
 pins.
 
+The Metal5 straps over each macro stop short of its edge, so over the slit between two macros of
+a row a column without straps runs across the whole row. The global router gives that column no
+north-south capacity, but the detailed router ran nets between the channels down it on Metal5
+against the layer's direction, across every east-west wire over the banks, and stalled on the
+shorts. The global routing stage therefore puts a Metal5 obstruction in line with each strap
+across each such gap (48 in all), which closes that way and leaves the tracks between the straps
+open.
+
+Each west input, each select input of the memory test port and each ``scan_in`` pin drives one
+buffer beside its pin, held there and marked dont_touch, so that the timing model does not lump a
+long net from the pin into the pin's capacitance (document Mangaba-DFE integration notes, section
+Revisions and views). After routing, the limits are repaired on extracted wires and the changes
+routed in two rounds, because a net that the first round splits is routed only after that repair.
+
 Spare cells
 ~~~~~~~~~~~
 
 Both revisions are to carry the same spare cells, so that a late change of function can be made
 in metal alone after the base layers' masks are ordered. ``flow/spares.tcl`` places them at the
-start of detailed placement, after global placement and scan stitching and before any repair. The
-flow does not run it yet, because the detailed route of the nets between the channels failed in
-trial layouts with the spares (``runs/spare_cells.rst``). A cluster holds eleven cells:
+start of detailed placement, after global placement and scan stitching and before any repair, in
+both revisions from release 1.2. In the first trial layouts with the spares, detailed routing of
+the nets between the channels stalled on the open Metal5 column over the tap banks' slit
+(``runs/spare_cells.rst``); the routing rules under Floorplan close it. A cluster holds eleven
+cells:
 
 .. list-table::
    :header-rows: 1

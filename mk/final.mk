@@ -91,7 +91,7 @@ final-bench: final-src
 FINAL_SIGNOFF_MAKE = $(FINAL_MAKE) CONFIG=signoff/mangaba_dfe_final.toml SIGNOFF_OUT=build/signoff/mangaba_dfe_final \
 	SIGNOFF_DEFINES="-D build=$(FINAL_BUILD)"
 final-signoff: final-src
-	$(FINAL_SIGNOFF_MAKE) SIGNOFF_CHECKS="scan-sim xprop clock-skew pin-file grid-em views views-check final-layout-check-routed" \
+	$(FINAL_SIGNOFF_MAKE) SIGNOFF_CHECKS="scan-sim xprop clock-skew pin-file grid-em spares-check views views-check final-layout-check-routed" \
 		signoff-revision
 
 # Run the final revision's release bars alone

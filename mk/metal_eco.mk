@@ -71,9 +71,14 @@ metal-eco-held: $(MEB)/12_final.def $(MEB)/11_metal_eco.nets
 		--nets $(MEB)/11_metal_eco.nets 2>&1 | tee $(MEB)/logs/metal_eco_held.log
 
 # Prove the changed layout's netlist equal to the guard's synthesis, and that to the guard's RTL
-metal-eco-equiv: BUILD = $(GUARD_BUILD)
+# The proof reads the guard's synthesis folder, named on a make of its own, since a BUILD given
+# on the command line, as the ECO's sign-off gives it, outweighs a target's own.
 metal-eco-equiv: $(MEB)/12_final.v
-	time $(EQUIV_RUN) $< $(MEB)/equiv 2>&1 | tee $(MEB)/logs/metal_eco_equiv.log
+	$(MAKE) --no-print-directory BUILD=$(GUARD_BUILD) metal-eco-equiv-run
+
+.PHONY: metal-eco-equiv-run
+metal-eco-equiv-run:
+	time $(EQUIV_RUN) $(MEB)/12_final.v $(MEB)/equiv 2>&1 | tee $(MEB)/logs/metal_eco_equiv.log
 
 # Time the changed register's data pin in the start layout and in the changed one
 metal-eco-slack:
@@ -107,3 +112,25 @@ metal-eco-standin: $(GUARD_BUILD)/1_synth.sdc
 	$(MAKE) --no-print-directory METAL_ECO_BUILD=$(STANDIN_BUILD) $(STANDIN_BUILD)/final_from_metal_eco.tcl
 	$(STANDIN_RUN) $(STANDIN_BUILD)/final_from_metal_eco.tcl 2>&1 | tee $(STANDIN_BUILD)/logs/12_final.log
 	test -s $(STANDIN_BUILD)/12_final.def -a -s $(STANDIN_BUILD)/12_final.v
+
+# Give the ECO's layout the patched synthesis that its proof and sign-off read
+$(MEB)/1_synth.v: $(GUARD_BUILD)/1_synth.v
+	mkdir -p $(MEB)
+	cp $< $@
+
+# Sign off the metal ECO from its layout, with its own checks, its views and its release bars
+# The layout is given: the project's stage rules are left out, so that no check rebuilds it. The
+# scan shift and four-state reset simulations read stage netlists that the ECO does not make;
+# its scan chains are held by the held-wire check and its logic by the proof.
+METAL_ECO_SIGNOFF_OUT := build/signoff/mangaba_dfe_final_eco
+METAL_ECO_SIGNOFF_MAKE = $(MAKE) --no-print-directory LAYOUT_GIVEN=1 REVISION=final BUILD=$(METAL_ECO_BUILD) \
+	CONFIG=signoff/mangaba_dfe_final_eco.toml SIGNOFF_OUT=$(METAL_ECO_SIGNOFF_OUT) \
+	SIGNOFF_DEFINES="-D build=$(METAL_ECO_BUILD) -D guard=$(GUARD_BUILD) -D start=$(METAL_ECO_FROM)"
+METAL_ECO_CHECKS := metal-eco-held metal-eco-equiv metal-eco-slack clock-skew pin-file grid-em views views-check
+
+.PHONY: final-eco-signoff final-eco-signoff-release
+final-eco-signoff: $(MEB)/1_synth.v
+	$(METAL_ECO_SIGNOFF_MAKE) SIGNOFF_CHECKS="$(METAL_ECO_CHECKS)" signoff-revision
+
+final-eco-signoff-release: $(MEB)/1_synth.v
+	$(METAL_ECO_SIGNOFF_MAKE) signoff-release
