@@ -220,9 +220,10 @@ spares-check:
 	BUILD_DIR=$(BUILD) DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) CHECK_DB=$(SPARES_DB) $(PNR_RUN) scripts/spare_cells.tcl 2>&1 \
 		| tee $(BUILD)/logs/spare_cells.log
 
-# Sign-off of one revision from its final layout, then its project checks
-# With SIGNOFF_RELEASE=1 the one sign-off run applies the release bars as well, in the same output
-# folder, so that the project checks read its reports.
+# Sign-off of one revision from its final layout, then its project checks, and its release bars
+# with SIGNOFF_RELEASE=1
+# The release run compares the figures with the record and can't write it, so it runs after the
+# run that records, in a folder of its own.
 # A project check that fails counts as open, not failed, while signoff/pending lists it under its
 # own name with the reason.
 SIGNOFF_RUN ?= signoff run
@@ -231,11 +232,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 signoff-revision: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	failed=0
-	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then
-	  $(MAKE) --no-print-directory SIGNOFF_RELEASE_OUT=$(SIGNOFF_OUT) signoff-release || failed=1
-	else
-	  time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed=1
-	fi
+	time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) || failed=1
 	for check in $(SIGNOFF_CHECKS); do
 	  if $(MAKE) --no-print-directory $$check; then
 	    echo "signoff: $$check passed"
@@ -246,6 +243,9 @@ signoff-revision: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	    failed=1
 	  fi
 	done
+	if [ "$(SIGNOFF_RELEASE)" = 1 ]; then
+	  $(MAKE) --no-print-directory signoff-release || failed=1
+	fi
 	[ $$failed -eq 0 ]
 
 # Release bars of one revision, in an output folder of their own
@@ -256,7 +256,7 @@ SIGNOFF_RELEASE_OUT ?= $(SIGNOFF_OUT)_release
 signoff-release: $(BUILD)/1_synth.v $(BUILD)/12_final.def $(BUILD)/12_final.gds
 	mkdir -p $(BUILD)/logs
 	status=0
-	time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) --release $(SIGNOFF_RECORD) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RELEASE_OUT) 2>&1 \
+	time $(SIGNOFF_RUN) $(CONFIG) $(SIGNOFF_DEFINES) --release -j $(SIGNOFF_THREADS) --out $(SIGNOFF_RELEASE_OUT) 2>&1 \
 		| tee $(BUILD)/logs/signoff_release.log || status=$$?
 	verdict=$$(sed -n 's/^SIGNOFF \([A-Z]*\) .*/\1/p' $(BUILD)/logs/signoff_release.log | tail -n 1)
 	case "$$status $$verdict" in
