@@ -43,18 +43,42 @@ if {$route_faults > 0 || $antenna_faults > 0} {
     exit 1
 }
 
-# Time the layout after the change
+# Time the layout after the change against the start
+# The change may add no miss and make no miss worse. A miss that the start layout already has is
+# not the change's to mend, since no cell may be added, and sign-off judges it in both layouts.
+set before [dict create]
+set channel [open $report_dir/11_metal_eco.before.rpt]
+foreach line [split [string trim [read $channel]] "\n"] {
+    if {![regexp {^(\w+) setup (-?\d+\.\d+) hold (-?\d+\.\d+)$} $line -> corner setup hold]} {
+        puts "11_metal_eco failed: unread line in 11_metal_eco.before.rpt: $line"
+        exit 1
+    }
+    dict set before $corner [list $setup $hold]
+}
+close $channel
 extract_parasitics -ext_model_file $rc_rules -for_timing
 set timing [open $report_dir/11_metal_eco.after.rpt w]
+set missed {}
 foreach corner {slow fast} {
+    if {![dict exists $before $corner]} {
+        puts "11_metal_eco failed: no timing of the $corner corner before the change"
+        exit 1
+    }
     set setup [worst_slack -max -corner $corner]
     set hold [worst_slack -min -corner $corner]
     puts $timing [format "%s setup %.3f hold %.3f" $corner $setup $hold]
     puts [format "11_metal_eco: after, %s corner: worst setup %.3f ns, worst hold %.3f ns" $corner $setup $hold]
+    foreach check {setup hold} after [list $setup $hold] start [dict get $before $corner] {
+        if {$after < 0 && $after < $start - 0.0005} {
+            lappend missed [format "%s %s %.3f ns, %.3f before" $corner $check $after $start]
+        } elseif {$after < 0} {
+            puts [format "11_metal_eco: %s %s %.3f ns, as in the start layout" $corner $check $after]
+        }
+    }
 }
 close $timing
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
-    puts "11_metal_eco failed: timing missed after the change"
+if {[llength $missed] > 0} {
+    puts "11_metal_eco failed: timing missed after the change: [join $missed {; }]"
     exit 1
 }
 

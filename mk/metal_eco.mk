@@ -88,10 +88,13 @@ metal-eco-slack:
 
 # Run the ECO's own checks on bad inputs
 # The layout is required, not rebuilt, so that the checks always judge the layout that was made.
-metal-eco-rejects: BUILD = $(GUARD_BUILD)
 metal-eco-rejects:
+	$(MAKE) --no-print-directory BUILD=$(GUARD_BUILD) metal-eco-rejects-run
+
+.PHONY: metal-eco-rejects-run
+metal-eco-rejects-run:
 	ECO_BUILD=$(MEB) START_BUILD=$(METAL_ECO_FROM) PATCHED_NETLIST=$(GUARD_BUILD)/1_synth.v LIBERTY="$(METAL_ECO_LIBERTY)" \
-		EQUIV_RUN="$(EQUIV_RUN)" tests/metal_eco_rejects.sh 2>&1 | tee $(MEB)/logs/metal_eco_rejects.log
+		EQUIV_RUN="$(EQUIV_RUN)" PNR_RUN="$(PNR_RUN)" DESIGN=$(DESIGN) FLOW_THREADS=$(PNR_THREADS) tests/metal_eco_rejects.sh 2>&1 | tee $(MEB)/logs/metal_eco_rejects.log
 
 # Make a stand-in start: a routed layout without spares gets one cluster beside the changed
 # register, in place of fill, with only its tie nets routed by the ECO's own routing step
@@ -126,7 +129,8 @@ METAL_ECO_SIGNOFF_OUT := build/signoff/mangaba_dfe_final_eco
 METAL_ECO_SIGNOFF_MAKE = $(MAKE) --no-print-directory LAYOUT_GIVEN=1 REVISION=final BUILD=$(METAL_ECO_BUILD) \
 	CONFIG=signoff/mangaba_dfe_final_eco.toml SIGNOFF_OUT=$(METAL_ECO_SIGNOFF_OUT) \
 	SIGNOFF_DEFINES="-D build=$(METAL_ECO_BUILD) -D guard=$(GUARD_BUILD) -D start=$(METAL_ECO_FROM)"
-METAL_ECO_CHECKS := metal-eco-held metal-eco-equiv metal-eco-slack clock-skew pin-file grid-em views views-check
+METAL_ECO_CHECKS := metal-eco-held metal-eco-equiv metal-eco-slack metal-eco-rejects clock-skew pin-file grid-em views \
+	views-check
 
 .PHONY: final-eco-signoff final-eco-signoff-release
 final-eco-signoff: $(MEB)/1_synth.v

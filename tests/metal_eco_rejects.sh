@@ -96,6 +96,33 @@ expect_fail "no mapping" "no circuit" python3 "$root/scripts/metal_eco_cone.py" 
     --routed "$START_BUILD/12_final.v" --patched "$PATCHED_NETLIST" --liberty $LIBERTY \
     --spare-plan "$work/spares_xor.tcl" --out "$work/xor.plan"
 
+# Time the changed layout against a start whose fast corner met hold with room
+# The fill step fails where the change adds a miss or makes one worse than the start's. The first
+# case needs a miss in the changed layout, as the release 1.2 layout has at the fast corner (3 ps
+# on a shift path that the start layout has as well); on a layout without one it fails as a test.
+if [ -n "${PNR_RUN:-}" ]; then
+    echo "metal_eco_rejects: the timing gate against a start that met hold by 50 ps"
+    case_dir=$work/fill_timing
+    rm -rf "$case_dir"
+    mkdir -p "$case_dir/reports"
+    for file in 11_metal_eco_spliced.def 1_synth.sdc; do
+        test -s "$ECO_BUILD/$file" || { echo "  FAIL  missing $ECO_BUILD/$file"; failures=$((failures + 1)); }
+        ln -sf "$(realpath "$ECO_BUILD/$file")" "$case_dir/$file"
+    done
+    printf 'slow setup 9.000 hold 0.050\nfast setup 9.000 hold 0.050\n' > "$case_dir/reports/11_metal_eco.before.rpt"
+    expect_fail "hold worse than the start" "timing missed after the change" \
+        env BUILD_DIR="$case_dir" DESIGN="${DESIGN:-mangaba_dfe}" FLOW_THREADS="${FLOW_THREADS:-4}" \
+        $PNR_RUN "$root/flow/metal_eco_fill.tcl"
+    echo "metal_eco_rejects: the timing gate with an unreadable start report"
+    printf 'slow setup 9.000 hold 0.050\nfast setup nine hold 0.050\n' > "$case_dir/reports/11_metal_eco.before.rpt"
+    expect_fail "unreadable start timing" "unread line" \
+        env BUILD_DIR="$case_dir" DESIGN="${DESIGN:-mangaba_dfe}" FLOW_THREADS="${FLOW_THREADS:-4}" \
+        $PNR_RUN "$root/flow/metal_eco_fill.tcl"
+else
+    echo "  FAIL  PNR_RUN is not set, so the timing gate was not run"
+    failures=$((failures + 1))
+fi
+
 # Prove the start layout's netlist, which lacks the change, against the patched synthesis
 if [ -n "${EQUIV_RUN:-}" ]; then
     echo "metal_eco_rejects: the proof on the netlist without the change"
