@@ -34,6 +34,15 @@ foreach inst [$block getInsts] {
 }
 puts "8_cts: [dict size $macro_clock_pins] macros taken off the clock nets"
 
+# Give shared capture gates a copy for each macro's capture flops
+if {$macro_clock_shadows} {
+    source [file join [file dirname [info script]] macro_clocks.tcl]
+    if {[copy_capture_gates $block] > 0} {
+        connect_supplies
+        detailed_placement -max_displacement $max_displacement
+    }
+}
+
 # Build the clk and pclk trees within the kit's fanout limit of eight
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_max_fanout -sink_clustering_max_diameter $cts_cluster_diameter \
@@ -85,6 +94,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "8_cts: [llength $free_leaves] ungated leaf buffers with room on their parent"
+
+# Clock the macro ports by shadows of their capture flops' gated branches
+if {$macro_clock_shadows} {
+    set macro_clock_pins [shadow_macro_ports $block $macro_clock_pins $shadow_gate_buffer]
+}
 
 # Hang each macro on a copy of the nearest ungated leaf buffer
 # The copy hangs on the same parent net, so the macro is clocked like a register leaf, as its

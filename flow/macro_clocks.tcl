@@ -1,0 +1,194 @@
+# Capture gate copies and macro clock shadows
+# Sourced by the clock tree stage when macro_clock_shadows is set (run record Capture gate copies
+# and macro clock shadows).
+
+# Give the macro whose read data a flop's D pin takes through buffers, or an empty string
+proc capture_macro {flop} {
+    set net [[$flop findITerm D] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
+            return ""
+        }
+        set inst [$output getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return $inst
+        }
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc is_clock_gate {inst} {
+    return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
+}
+
+# Give each macro's capture flops a copy of their clock gate, before the tree is built
+# One gate that clocks the capture flops of several macros gets a gated branch across them all,
+# which the tree builder balances only coarsely. The flops of each further macro get a copy of the
+# gate, placed at their centre, with the same enable, test enable and clock. A gate that also
+# clocks other flops is left as it is. Returns the number of copies.
+proc copy_capture_gates {block} {
+    set copies 0
+    foreach gate [$block getInsts] {
+        if {![is_clock_gate $gate]} {
+            continue
+        }
+        set groups [dict create]
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$load isInputSignal] || [[$load getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            set macro [capture_macro [$load getInst]]
+            dict lappend groups [expr {$macro eq "" ? "" : [$macro getName]}] $load
+        }
+        if {[dict size $groups] < 2 || [dict exists $groups ""]} {
+            continue
+        }
+        set first 1
+        dict for {macro loads} $groups {
+            if {$first} {
+                set first 0
+                continue
+            }
+            set name [string map {. _ \\ {} [ _ ] _ / _} $macro]
+            set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$name]
+            # The test enable's buffer tree is dont_touch, so its mark is lifted for the connection
+            foreach pin {GATE SCE CLK} {
+                set input [[$gate findITerm $pin] getNet]
+                set held [$input isDoNotTouch]
+                $input setDoNotTouch 0
+                [$copy findITerm $pin] connect $input
+                $input setDoNotTouch $held
+            }
+            set net [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_$name]
+            [$copy findITerm GCLK] connect $net
+            set x 0
+            set y 0
+            foreach load $loads {
+                $load disconnect
+                $load connect $net
+                lassign [[$load getInst] getLocation] load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+            $copy setPlacementStatus PLACED
+            incr copies
+            puts "8_cts: [$gate getName] copied for the [llength $loads] capture flops of $macro"
+        }
+    }
+    return $copies
+}
+
+# Give the flops that a macro port's read data reaches through buffers
+proc port_capture_flops {macro port} {
+    set flops {}
+    foreach iterm [$macro getITerms] {
+        if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pending [list [$iterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $pending] > 0} {incr depth} {
+            set next {}
+            foreach net $pending {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    set load_inst [$load getInst]
+                    if {[string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
+                        lappend next [[$load_inst findITerm X] getNet]
+                    } elseif {[[$load getMTerm] getName] eq "D"} {
+                        lappend flops $load_inst
+                    }
+                }
+            }
+            set pending $next
+        }
+    }
+    return $flops
+}
+
+# Give the branch from a clock gate down to a flop, gate first, or nothing if no gate is met
+proc gated_branch {flop} {
+    set branch {}
+    set net [[$flop findITerm CLK] getNet]
+    while {[set output [$net getFirstOutput]] ne "NULL"} {
+        set driver [$output getInst]
+        set branch [linsert $branch 0 $driver]
+        if {[is_clock_gate $driver]} {
+            return $branch
+        }
+        if {[llength $branch] > 40 || [$driver findITerm A] eq "NULL"} {
+            return {}
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+
+# Clock each macro port like the flops that capture its read data, once the tree is built
+# The port gets a shadow of one capture flop's gated branch, the flop of median depth: a buffer of
+# gate_buffer in place of the gate on the gate's own clock input, then a copy of each buffer of the
+# branch, placed where that buffer stands. Ports that share a part of a branch share its shadow.
+# Takes and returns the dictionary of macro clock pins; pins without a gated capture flop stay in
+# it, for the nearest ungated leaf.
+proc shadow_macro_ports {block macro_clock_pins gate_buffer} {
+    set shadow_of [dict create]
+    set shadowed 0
+    dict for {inst iterms} $macro_clock_pins {
+        set left {}
+        foreach iterm $iterms {
+            set port [string index [[$iterm getMTerm] getName] 0]
+            set branches {}
+            foreach flop [port_capture_flops $inst $port] {
+                set branch [gated_branch $flop]
+                if {[llength $branch] > 0} {
+                    lappend branches [list [llength $branch] $branch]
+                }
+            }
+            if {[llength $branches] == 0} {
+                lappend left $iterm
+                continue
+            }
+            set branches [lsort -integer -index 0 $branches]
+            set branch [lindex $branches [expr {[llength $branches] / 2}] 1]
+            set net [[[lindex $branch 0] findITerm CLK] getNet]
+            foreach original $branch {
+                set name [string map {. _ \\ {} [ _ ] _ / _} [$original getName]]
+                if {[dict exists $shadow_of $name]} {
+                    set net [[[dict get $shadow_of $name] findITerm X] getNet]
+                    continue
+                }
+                set master [$original getMaster]
+                if {[is_clock_gate $original]} {
+                    set master [[ord::get_db] findMaster $gate_buffer]
+                }
+                set shadow [odb::dbInst_create $block $master clkbuf_shadow_$name]
+                set output [odb::dbNet_create $block clknet_shadow_$name]
+                $output setSigType CLOCK
+                [$shadow findITerm A] connect $net
+                [$shadow findITerm X] connect $output
+                lassign [$original getLocation] x y
+                $shadow setLocation $x $y
+                $shadow setPlacementStatus PLACED
+                dict set shadow_of $name $shadow
+                set net $output
+            }
+            $iterm connect $net
+            incr shadowed
+            puts "8_cts: [$inst getName] port $port clocked by a shadow of [llength $branch] levels from [[lindex $branch 0] getName], [llength $branches] capture flops"
+        }
+        if {[llength $left] > 0} {
+            dict set macro_clock_pins $inst $left
+        } else {
+            dict unset macro_clock_pins $inst
+        }
+    }
+    puts "8_cts: $shadowed macro ports clocked by shadows, [dict size $shadow_of] shadow buffers"
+    return $macro_clock_pins
+}
