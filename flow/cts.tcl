@@ -97,7 +97,7 @@ puts "8_cts: [llength $free_leaves] ungated leaf buffers with room on their pare
 
 # Clock the macro ports by shadows of their capture flops' gated branches
 if {$macro_clock_shadows} {
-    set macro_clock_pins [shadow_macro_ports $block $macro_clock_pins $shadow_gate_buffer]
+    set macro_clock_pins [shadow_macro_ports $block $macro_clock_pins $shadow_gate_buffer $shadow_branch_buffer $cts_max_fanout]
 }
 
 # Hang each macro on a copy of the nearest ungated leaf buffer

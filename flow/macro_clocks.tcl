@@ -131,13 +131,18 @@ proc gated_branch {flop} {
     return {}
 }
 
+proc shadow_name {inst} {
+    return [string map {. _ \\ {} [ _ ] _ / _} [$inst getName]]
+}
+
 # Clock each macro port like the flops that capture its read data, once the tree is built
 # The port gets a shadow of one capture flop's gated branch, the flop of median depth: a buffer of
-# gate_buffer in place of the gate on the gate's own clock input, then a copy of each buffer of the
-# branch, placed where that buffer stands. Ports that share a part of a branch share its shadow.
-# Takes and returns the dictionary of macro clock pins; pins without a gated capture flop stay in
-# it, for the nearest ungated leaf.
-proc shadow_macro_ports {block macro_clock_pins gate_buffer} {
+# gate_buffer in place of the gate on the gate's own clock input, then a buffer of branch_buffer
+# for each buffer of the branch, each placed where the cell it stands for stands. Where the gate's
+# clock net already has max_fanout loads, the shadow starts one level higher. Ports that share a
+# part of a branch share its shadow. Takes and returns the dictionary of macro clock pins; pins
+# without a gated capture flop stay in it, for the nearest ungated leaf.
+proc shadow_macro_ports {block macro_clock_pins gate_buffer branch_buffer max_fanout} {
     set shadow_of [dict create]
     set shadowed 0
     dict for {inst iterms} $macro_clock_pins {
@@ -158,13 +163,22 @@ proc shadow_macro_ports {block macro_clock_pins gate_buffer} {
             set branches [lsort -integer -index 0 $branches]
             set branch [lindex $branches [expr {[llength $branches] / 2}] 1]
             set net [[[lindex $branch 0] findITerm CLK] getNet]
+            # Start one level higher where the gate's clock net has no room for the shadow
+            while {![dict exists $shadow_of [shadow_name [lindex $branch 0]]] && [load_count $net] >= $max_fanout} {
+                set output [$net getFirstOutput]
+                if {$output eq "NULL" || [[$output getInst] findITerm A] eq "NULL"} {
+                    break
+                }
+                set branch [linsert $branch 0 [$output getInst]]
+                set net [[[$output getInst] findITerm A] getNet]
+            }
             foreach original $branch {
-                set name [string map {. _ \\ {} [ _ ] _ / _} [$original getName]]
+                set name [shadow_name $original]
                 if {[dict exists $shadow_of $name]} {
                     set net [[[dict get $shadow_of $name] findITerm X] getNet]
                     continue
                 }
-                set master [$original getMaster]
+                set master [[ord::get_db] findMaster $branch_buffer]
                 if {[is_clock_gate $original]} {
                     set master [[ord::get_db] findMaster $gate_buffer]
                 }

@@ -132,13 +132,15 @@ set rc_rules            $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rule
 set cts_max_fanout      8
 set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
-# Macro ports clocked by shadows of their capture flops' gated branches, with this buffer in the
-# gate's place, after the capture gates shared by several macros are copied: 1 on, 0 off. Off, each
-# macro hangs on the nearest ungated leaf. The trial builds passed the clock balance check on both
-# revisions, but the final revision then missed the grid current density check (run record Capture
-# gate copies and macro clock shadows).
+# Macro ports clocked by shadows of their capture flops' gated branches, after the capture gates
+# shared by several macros are copied: 1 on, 0 off. The shadows take the first buffer in the gate's
+# place and the second for each buffer of the branch. Off, each macro hangs on the nearest ungated
+# leaf. The trial builds passed the clock balance check on both revisions, but the final revision
+# then missed the grid current density check (run record Capture gate copies and macro clock
+# shadows).
 set macro_clock_shadows 0
 set shadow_gate_buffer  sg13g2_buf_1
+set shadow_branch_buffer sg13g2_buf_2
 # Tap registers come in gated groups of 18 that span about 200 um, and a cluster of 100 um
 # splits each group over five to seven leaves. Larger clusters than 150 um leave long leaf
 # wires, whose skew on global routes then costs more hold buffers than the tree saves.

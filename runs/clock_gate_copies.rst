@@ -135,16 +135,59 @@ The shadows also add a load to the clock input net of each capture gate without 
 fanout limit, and in each trial one leaf net came to 9 loads, which sign-off's electrical check
 fails at every corner of both modes. The flow's own limit report saw it only in the final trial.
 
+Second trial
+------------
+
+Trial cg2_final, final revision only, changed two things: every shadow of a branch buffer is an
+``sg13g2_buf_2`` instead of a copy of that buffer's master, so that the shadows draw less current,
+and where the gate's clock net already has eight loads the shadow starts one level higher. It
+was built from synthesis to GDS and signed off with ``--only ir,slack,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final, trial cg2_final
+   * - Clock balance misses, of 13 macro pins
+     - 0 (at global route: flop minus macro -0.037 to +0.233 ns)
+   * - Register and macro insertion spread (ns)
+     - 0.418 and 0.468
+   * - Shadow buffers
+     - 45
+   * - Grid current density, worst
+     - 122.9%, failed, Via1 to Via4, VDD, x = 1,335 um, y = 816.48 um
+   * - Flow's worst setup and hold (ns)
+     - +1.081 and +0.060
+   * - Sign-off's worst setup and hold (ns)
+     - +1.307 and +0.079
+   * - Sign-off's electrical check
+     - passed, 19 of 19
+   * - Sign-off's static drop
+     - 0.15%
+
+The fanout miss is gone, but the via stacks at x = 1,335 um still carry 122.9% of the limit. On
+the two rows beside that rail, from x = 1,235 to 1,435 um, the release's final revision has 16
+cells, one of them a clock buffer; the trial has 21, seven of them on the clock: the two gate
+copies for ``u_banks.ram[3]``'s capture flops and five shadows. Those rows lie just above the
+north tap banks' pin edge, where their capture flops and now their gates sit, and every cell
+there toggles with the clock. A fix has to give that rail more current capacity (more via stacks
+or straps over the tap banks' north edge) or keep the clock cells off those rows; neither was
+tried. Two scan enable nets also drive 11 loads in the routed trial, since each gate copy takes
+its test enable from the gate's own net. The flow's limit report showed them at global route but
+not at the final stage, and sign-off's electrical check passed; why neither counts them there was
+not traced, and the copies should take a scan enable net with room.
+
 The flow therefore keeps the change off (``macro_clock_shadows`` 0 in ``flow/settings.tcl``,
 the code in ``flow/macro_clocks.tcl``). With it on, the committed procedures give the trial's
 ``8_cts.def`` byte for byte (build ``v_on``), and with it off the release's (build ``v_off``).
+Both were made before the second trial's changes; the committed procedures are those of cg2_final,
+whose flow with the switch off differs from v_off's only inside the switched code.
 
 Not done
 --------
 
 - The rows beside the VDD rail at y = 816.48 um were not kept free of clock buffers, and the grid
   was not made denser there, so the change has no grid fix yet.
-- The fanout of the capture gates' clock input nets is not checked when a shadow is added.
 - Only the sign-off groups named above were run on the trials: no DRC, LVS, bench, gate-level
   simulation, power, views or release bars.
 - The ECO was not tried on a trial build.
