@@ -22,8 +22,9 @@ The markers came from a column over the tap banks that the grid's Metal5 straps 
 the slit, where the detailed router ran nets between the channels against Metal5's direction
 (section Cause). With that column closed and a second round of limit repair after routing (section
 Fix), both revisions routed with the spares to GDS with no router marker and passed seven sign-off
-groups. The base's views check then failed at ``scan_in[2]`` by 1.8 ps, though, so neither change
-is in the flow and the flow still does not place the spares (section Builds with the spares).
+groups. The base's views check then failed at ``scan_in[2]`` by 1.8 ps, though (section Builds
+with the spares). With a buffer at each ``scan_in`` pin as well, the flow places the spares in both
+revisions from release 1.2 on (section In the flow).
 
 Trials
 ------
@@ -380,8 +381,42 @@ um)::
 The spares are fixed when they are placed, and every cell of ``e33`` stands in
 ``build/spares2_final`` where trial D put it.
 
+In the flow
+-----------
+
+Release 1.2 places the spares in both revisions: ``flow/detail_place.tcl`` sources
+``flow/spares.tcl``, ``flow/global_route.tcl`` closes the 48 gaps of the Metal5 strap rows over
+the slit, ``flow/detail_route.tcl`` repairs limits in two rounds after routing, and
+``flow/scan_stitch.tcl`` puts a buffer beside each ``scan_in`` pin. The figures below come from
+the release run (Release 1.2). The base's final DEF equals, byte for byte, that of the trial run
+r12 made from the same commits before it.
+
+======================================= ======================= =======================
+Figure                                  Base                    Final
+======================================= ======================= =======================
+Spare clusters and cells, by the check  50 and 550, passed      50 and 550, passed
+Router markers after detailed routing   0                       0
+Flow's worst setup and hold at the end  +0.814 and +0.061 ns    +1.378 and -0.003 ns
+Sign-off's worst setup and hold         +0.689 and +0.076 ns    +1.390 and +0.057 ns
+Views check, largest difference         20.1 ps (limit 35)      30.1 ps (limit 35)
+======================================= ======================= =======================
+
+Both views figures are at ``mbist_ren``, typical corner, hold, and the ``scan_in[2]`` miss of the
+trials is gone. The flow's fast-corner hold of -0.003 ns in the final revision is on a shift path
+(``product[12]`` to ``update_values[110]``, scan data pin) on the flow's own extraction; sign-off
+reads +0.057 ns.
+
 Not done
 --------
+
+- The spare placement was not tried without the Metal5 closures, or the closures without the
+  spares, in the release flow, so the share of each in the moved figures of release 1.2 is not
+  known.
+- Trial D's routed databases were not kept, so its failing nets' paths were read from the router's
+  report and the guides, not from the wires.
+
+Earlier list, before the flow placed the spares
+-----------------------------------------------
 
 - The base's views check fails with the spares, so ``flow/detail_place.tcl`` does not source the
   script, the Metal5 obstructions and the second round of limit repair are not in the flow, and
