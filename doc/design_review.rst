@@ -236,10 +236,17 @@ or the final revision's function.
        stacks at 134% of the DC current density limit.
      - high
      - None yet. Turning skew on purpose off changed nothing, and a 600 um buffer distance
-       stalled detailed routing on the open Metal5 column beside the tap banks' slit. The misses
-       stay open in ``signoff/pending``.
+       stalled detailed routing on the open Metal5 column beside the tap banks' slit. In release
+       1.2 the grid check passes on every database (worst 99.4%, on the same rail), but the clock
+       balance check fails on all three. Its cause is the tap banks' two capture gates, each of
+       which clocks the capture flops of all four banks through a branch 5 to 10 buffers deep,
+       and the macros' hang points. Gate copies for each macro and macro clocks that shadow the
+       capture flops' branches passed the clock check in trial builds of both revisions, but the
+       final revision's trial then missed the grid check at 126.9% on that rail, so they are off.
+       The clock miss stays open in ``signoff/pending``.
      - ``make clock-skew`` and ``make grid-em`` on the release 1.1 build (Clock skew and grid
-       current on the release 1.1 base)
+       current on the release 1.1 base), the release 1.2 build (Release 1.2), and trial builds
+       cg1 and cg1_final (Capture gate copies and macro clock shadows)
 
 Review of the final revision
 ----------------------------
