@@ -6,11 +6,30 @@ scan chains. You place it once per chip, between the front end on its west edge 
 decoder on its east edge, with its register port and memory test port on the north edge. The
 pins and registers are described in the document Mangaba-DFE interface.
 
-Two revisions are delivered. The base revision is the frozen design. The final revision adds
+Three databases are delivered. The base revision is the frozen design. The final revision adds
 decision-directed tracking of the live taps between training bursts (section Decision-directed
-tracking of the document Mangaba-DFE specification). Both have the same outline, pins, macro
-placement and power grid, so you can swap one for the other without touching the chip's
-floorplan, and the base stays the fallback if tracking is not wanted.
+tracking of the document Mangaba-DFE specification). The final revision's metal ECO adds the
+impulse guard to its tracking (section Impulse guard of the same document) in metal alone, on
+spare cells that both revisions carry. All three have the same outline, pins, macro placement and
+power grid, so you can swap one for another without touching the chip's floorplan. The ECO also
+has the final revision's base layers, so it can follow the final revision after the base layers'
+masks are ordered.
+
+Which one to tape out:
+
+- The base revision, if the field trials do not call for tracking. It has no tracking register,
+  and its spares are the way out for a late change of its own.
+- The final revision, if tracking is wanted and the trials show no need for the guard, for
+  example where the vehicle channels carry no impulse noise that upsets tracking.
+- The metal ECO, if tracking is wanted in vehicle channels with impulse noise. Order the base
+  layers of the final revision; the ECO differs from it only in Metal1 to Metal3 and Via1 and Via2.
+
+The guard has no switch of its own. Its threshold is a constant in the logic and no register holds
+it, so while tracking is on every symbol whose error reaches the guard nudges no tap. It is turned
+off only with tracking as a whole: ``TRACK_STEP`` at 0 turns tracking off, and every output then
+equals the base revision's, as in the final revision. Tracking without the guard needs the final
+revision without the ECO. No register tells the ECO from the final revision, so the chip's
+software must know which database was taped out.
 
 Revisions and views
 -------------------
@@ -18,10 +37,14 @@ Revisions and views
 ``make gds`` builds the base revision in ``build/mangaba_dfe/`` and ``make final-gds`` builds
 the final revision in ``build/final/``. The final netlist is placed on the base's floorplan
 database, so its outline, pins, macros and grid are taken from the base and not rebuilt.
-``make final-layout-check-routed`` compares them shape by shape.
+``make final-layout-check-routed`` compares them shape by shape. ``make final-metal-eco`` makes
+the metal ECO in ``build/metal_eco/`` from the routed final revision: it wires the guard on the
+nearest spare cells, routes only the changed nets with every other wire held, and proves the
+result against the guard's synthesis.
 
 ``make views BUILD=build/mangaba_dfe`` (or ``BUILD=build/final``) writes the hand-off views of a
-built revision into its ``views/`` folder. The final stage must be built first.
+built revision into its ``views/`` folder, and ``make views LAYOUT_GIVEN=1 REVISION=final
+BUILD=build/metal_eco`` those of the metal ECO. The final stage must be built first.
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +79,12 @@ block's ports, applies the port budgets below, and compares the slack at every p
 routed block's own timing. It fails where they differ by more than 35 ps or where a port or arc
 is missing, and ``make views-damaged`` shows it failing on damaged views. Each west input and
 each select input of the memory test port is buffered beside its pin, so that the model does not
-lump a long net from the pin into the pin's capacitance. With those buffers the models of both
-revisions agree with the block within 35 ps at every port and corner, and within 7 ps at
-``in_symbol[0]`` and ``mbist_select[0]`` (runs west4 and west4_final, whose layouts the release
-1.1 build repeats byte for byte). The largest differences left are 29 ps at ``scan_in[2]`` in
-the base and 31 ps at ``mbist_ren`` in the final revision, both on hold at the typical corner and
-both ports whose first cell lies far from the pin. Time ``rst_n`` and
+lump a long net from the pin into the pin's capacitance, and so is each ``scan_in`` pin. With
+those buffers the models agree with the block within 35 ps at every port and corner: in release
+1.2 within 20.1 ps in the base and 30.1 ps in the final revision and in the metal
+ECO, each at ``mbist_ren`` on hold at the typical corner, after the driving cell's own difference
+is taken out. The largest difference before that is taken out is 35.1 ps, at ``mbist_ren`` on
+setup at the slow corner in the final revision. Time ``rst_n`` and
 ``presetn`` from the block's SDC rather than from the model, because the model's arcs include
 the clock latency that their budget leaves out.
 
@@ -70,7 +93,7 @@ Outline and pins
 
 The outline is a rectangle of 2,600.64 x 1,300.32 um (core 2,580.48 x 1,277.64 um), long side
 east-west, fixed at RTL freeze (section Floorplan of the document Mangaba-DFE specification). Pin
-positions are identical in both revisions and equal the committed pin file
+positions are identical in all three databases and equal the committed pin file
 ``signoff/mangaba_dfe.pins``, which ``make pin-file`` compares with each layout.
 
 .. list-table::
@@ -102,28 +125,32 @@ and a via array at every crossing.
 
 The specification's limit of 3% static drop per rail covers the block and the chip grid
 together, because the two drops add. The block's own drop, from its TopMetal1 pins to the cells
-and macros, is at most 0.15% (1.8 mV) in the base revision at the workload's power (release 1.1).
-Give the chip grid at most 2.85% of the budget to the block's pins. Note that in the base revision of
-release 1.1 the via stacks on the VDD rail at y = 816.48 um, above the tap banks, carry up to
-134% of the technology LEF's DC current density limit, because the clock tree placed 62 buffers
-on that rail (``runs/release_1_1_checks.rst``). Don't tape out that base until a rebuild fixes
-it. The base of release 1.0 keeps every grid via within 63% of the limit.
+and macros, is at most 0.11% (1.3 mV) in the base revision at the workload's power (release 1.2).
+Give the chip grid at most 2.85% of the budget to the block's pins. Every grid via stays within
+the technology LEF's DC current density limit in release 1.2, but the via stacks on the VDD rail
+at y = 816.48 um, above the tap banks, carry 99.4% of it in the base. In the base of release 1.1
+the same stacks carried 134% of the limit, because the clock tree put 62 buffers on that rail;
+don't tape out that base.
 
 .. list-table::
    :header-rows: 1
 
-   * - Revision
+   * - Database
      - Power on the workload (typical corner)
      - Own static drop
      - Run
    * - Base
-     - 27.4 mW (6.6 mW clock network, 2.4 mW macros)
-     - 0.15%
-     - release 1.1
+     - 27.3 mW (6.5 mW clock network, 2.4 mW macros)
+     - 0.11%
+     - release 1.2
    * - Final, tracking on
      - 24.9 mW on its own workload case (``test=track_workload``)
-     - 0.07%
-     - release 1.1
+     - 0.08%
+     - release 1.2
+   * - Metal ECO, tracking on
+     - 24.9 mW on the same case, 0.2 uW more than the final revision
+     - 0.08%
+     - release 1.2
 
 Tracking opens every live-tap clock gate once per output slot, so the final revision's clock
 power in the east part rises while tracking is on. The two workload figures come from different
