@@ -352,6 +352,69 @@ reached or not recorded.
      - 8.2% / 9.7% of gcells
      - 0 (router)
      - -
+   * - r12 and eco12, the flow with spares, Metal5 closures and ``scan_in`` buffers, base, and the metal ECO on the final revision of a stopped release run
+     - ``spare_cells.rst``, ``metal_eco.rst``
+     - GDS; ECO stage with its proof
+     - +0.814 / ECO +1.378
+     - 0
+     - +0.061 / ECO -0.003 (as its start)
+     - -
+     - 0 (router)
+     - -
+   * - release 1.2, base
+     - ``release_1_2.rst``
+     - sign-off, recorded and at the release bars
+     - +0.689 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - -
+     - 0 (DRC main rules)
+     - -
+   * - release 1.2, final revision
+     - ``release_1_2.rst``
+     - sign-off, recorded and at the release bars
+     - +1.390 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - -
+     - 0 (DRC main rules)
+     - -
+   * - release 1.2, metal ECO
+     - ``release_1_2.rst``, ``metal_eco.rst``
+     - sign-off, recorded and at the release bars
+     - +1.390 (sign-off)
+     - 0
+     - +0.057 (sign-off)
+     - -
+     - 0 (DRC main rules)
+     - -
+   * - cg1 and cg1_final, capture gate copies and macro clock shadows, both revisions
+     - ``clock_gate_copies.rst``
+     - GDS, sign-off groups equiv, structure, clocks, ir, slack and electrical; final's grid current check missed
+     - +1.268 / +1.328 (sign-off)
+     - 0
+     - +0.079 / +0.078 (sign-off)
+     - -
+     - 0 (router)
+     - -
+   * - cg2_final, the shadows with small buffers and room on the gate's clock net, final revision
+     - ``clock_gate_copies.rst``
+     - GDS, sign-off groups ir, slack and electrical; grid current check missed
+     - +1.307 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - -
+     - 0 (router)
+     - -
+   * - cg3_final, meant as cg2_final with six via columns under each rail's grid via, final revision; the base's grid database was not rebuilt, so it repeats cg2_final
+     - ``clock_gate_copies.rst``
+     - GDS, sign-off groups grid, ir, slack and electrical; grid current check missed as cg2_final
+     - +1.307 (sign-off)
+     - 0
+     - +0.079 (sign-off)
+     - -
+     - 0 (router)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
