@@ -177,6 +177,19 @@ its test enable from the gate's own net. The flow's limit report showed them at 
 not at the final stage, and sign-off's electrical check passed; why neither counts them there was
 not traced, and the copies should take a scan enable net with room.
 
+Third try: more cuts under the grid's straps
+--------------------------------------------
+
+The rails meet each TopMetal1 strap through a via stack with ``rail_via_columns`` cuts a level,
+four in the flow. Six would carry the same current at two thirds of the density. Trial cg3_final
+set six on cg2_final's flow, but ``make final-gds`` reads the base's grid database as it stands and
+does not rebuild it, so cg3_final kept four columns and repeated cg2_final's figures (122.9%,
++1.307 and +0.079 ns). Trial cg4_final rebuilt the base's grid first (``make pdn``), which then
+held via arrays of one row by six cuts. Its detailed routing began at 35,025 violations, against
+5,304 in the release's final revision, and still stood at 12,966 in the fifth iteration, where the
+release's had 15. The wider arrays take Metal2 and Metal3 tracks under every strap. The run was
+stopped there, so the grid check was never reached, and six columns are not a fix as they stand.
+
 The flow therefore keeps the change off (``macro_clock_shadows`` 0 in ``flow/settings.tcl``,
 the code in ``flow/macro_clocks.tcl``). With it on, the committed procedures give the trial's
 ``8_cts.def`` byte for byte (build ``v_on``), and with it off the release's (build ``v_off``).
@@ -186,8 +199,9 @@ whose flow with the switch off differs from v_off's only inside the switched cod
 Not done
 --------
 
-- The rows beside the VDD rail at y = 816.48 um were not kept free of clock buffers, and the grid
-  was not made denser there, so the change has no grid fix yet.
+- The rows beside the VDD rail at y = 816.48 um were not kept free of clock cells, and the grid
+  was not made denser there; the one grid change tried, six cuts a level, stalled detailed
+  routing. So the change has no grid fix yet.
 - Only the sign-off groups named above were run on the trials: no DRC, LVS, bench, gate-level
   simulation, power, views or release bars.
 - The ECO was not tried on a trial build.

@@ -415,6 +415,15 @@ reached or not recorded.
      - -
      - 0 (router)
      - -
+   * - cg4_final, cg2_final with six via columns under each rail's grid via, the base's grid rebuilt
+     - ``clock_gate_copies.rst``
+     - detailed route, stopped at 12,966 violations in the fifth iteration
+     - -
+     - -
+     - -
+     - -
+     - 12,966 (stopped)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
