@@ -21,7 +21,9 @@ include mk/views.mk
 
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FILES := $(wildcard constraints/*.sdc)
-FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl)
+# A file of trial settings that flow/settings.tcl reads from FLOW_SETTINGS_EXTRA counts as an input
+# of every stage, so that a trial setting, as any other, rebuilds the stages that read it.
+FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl) $(FLOW_SETTINGS_EXTRA)
 STAMPS := $(BUILD)/stamps
 
 

@@ -30,9 +30,10 @@ $(FINAL_SRC)/design.json: $(FINAL_SOURCES)
 final-src: $(FINAL_SRC)/design.json
 
 # Build the final revision with the base's rules, in its own folder and from the patched copy
-# Its floorplan stage places the final netlist on the base's grid database as that stands. The
-# base's floorplan and grid are built first only where they are missing, so that a final build
-# never rewrites the signed-off base.
+# Its floorplan stage places the final netlist on the base's grid database. The base's grid stage
+# is brought up to date first, by the content of its inputs as every stage is, so that a changed
+# grid setting rebuilds the grid that both revisions read; with unchanged inputs it is left as it
+# stands.
 BASE_BUILD ?= build/mangaba_dfe
 REVISION ?= base
 ifeq ($(REVISION),final)
@@ -49,11 +50,11 @@ final-synth: final-src
 	$(FINAL_MAKE) synth
 
 $(addprefix final-,$(FINAL_LAYOUT_TARGETS)): final-%: final-src
-	test -s $(BASE_BUILD)/3_pdn.def || $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
+	$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
 	$(FINAL_MAKE) $*
 
 final-grt: final-src
-	test -s $(BASE_BUILD)/3_pdn.def || $(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
+	$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
 	$(FINAL_MAKE) $(FINAL_BUILD)/9_grt.odb
 
 # Hold the final layout to the base's outline, pins, macros and grid, and measure its utilization

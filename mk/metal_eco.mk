@@ -14,7 +14,10 @@ MEB := $(METAL_ECO_BUILD)
 .PHONY: final-metal-eco metal-eco-layout metal-eco-held metal-eco-equiv metal-eco-rejects metal-eco-standin metal-eco-slack
 
 # Synthesize the guard's copy, then change, route and prove the layout
+# The final revision is brought up to date first where the ECO starts from it, so that a change
+# to its inputs, the base's grid included, reaches the ECO.
 final-metal-eco: guard-synth
+	$(if $(filter $(FINAL_BUILD),$(METAL_ECO_FROM)),$(MAKE) --no-print-directory final-gds)
 	$(MAKE) --no-print-directory metal-eco-held metal-eco-equiv
 
 metal-eco-layout: $(MEB)/12_final.gds
