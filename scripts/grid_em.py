@@ -110,6 +110,8 @@ def main():
     # Read per cut instead, the limit is looser by the inverse of the cut area (28 times for Via1).
     parser.add_argument("--cut-rule", choices=("area", "cut"), default="area",
                         help="read a cut layer's limit per square micron of cut (LEF) or per cut")
+    parser.add_argument("--rail-y", type=float, action="append", default=[],
+                        help="also give the worst rail via of the rail at this height (um)")
     args = parser.parse_args()
 
     # Read limits, shapes and currents
@@ -125,6 +127,8 @@ def main():
     print(f"grid-em: limits from {args.tech_lef}, cut layers read per {'square micron' if args.cut_rule == 'area' else 'cut'}")
 
     worst = {}
+    # Worst density of each rail via, the cuts from Metal1 up, by net and place to the micron
+    rail_vias = {}
     unmatched = 0
     inside_macros = 0
     inside_cells = 0
@@ -228,6 +232,9 @@ def main():
                 where = f"{net} ({point0[0] / units:.2f}, {point0[1] / units:.2f})"
                 if layer not in worst or ratio > worst[layer][0]:
                     worst[layer] = (ratio, density, unit, where)
+                if layer == "Via1":
+                    place = (net, round(point0[0] / units), round(point0[1] / units, 2))
+                    rail_vias[place] = max(ratio, rail_vias.get(place, 0.0))
                 if ratio > 1.0:
                     over.append((ratio, layer, density, unit, where))
         if rows == 0:
@@ -242,6 +249,23 @@ def main():
         ratio, density, unit, where = worst[layer]
         status = "pass" if ratio <= 1.0 else "FAIL"
         print(f"  {status}  {layer:<10} worst {density:.4g} {unit}  limit {limits[layer]:g}  {100 * ratio:.1f}% at {where}")
+    # Give the spread of the rail vias, the worst ten, and the worst of each rail asked for
+    if rail_vias:
+        ranked = sorted(rail_vias.items(), key=lambda item: -item[1])
+        ratios = sorted(rail_vias.values())
+        median = ratios[len(ratios) // 2]
+        high = ratios[min(len(ratios) - 1, int(0.99 * len(ratios)))]
+        print(f"  info  Via1 rail vias: {len(ratios)}, median {100 * median:.1f}%, 99th percentile {100 * high:.1f}%")
+        for (net, x, y), ratio in ranked[:10]:
+            print(f"  info  Via1 rail via {100 * ratio:.1f}% at {net} ({x}, {y:.2f})")
+        for rail_y in args.rail_y:
+            on_rail = [(ratio, net, x) for (net, x, y), ratio in rail_vias.items() if abs(y - rail_y) < 0.01]
+            if not on_rail:
+                fail(f"no rail via at y = {rail_y:.2f} um")
+            ratio, net, x = max(on_rail)
+            rank = 1 + sum(1 for value in ratios if value > ratio)
+            print(f"  info  rail y = {rail_y:.2f} um: worst Via1 rail via {100 * ratio:.1f}% at {net} x = {x}, "
+                  f"rank {rank} of {len(ratios)}")
     if inside_macros:
         print(f"  note  {inside_macros} links between shapes of one macro pin are left to the macro and not judged")
     if inside_cells:
