@@ -214,7 +214,18 @@ proc finish_stage {stage {placed 1} {parasitics placement}} {
     }
     tee -file $report_dir/$stage.timing.rpt {report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -format full -fields {slew capacitance fanout} -digits 3}
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    # The limits hold in every mode, so the ports that the modes hold constant are freed for the
+    # report, and held again as the constraints hold them: scan_mode at 0, and scan_en at 0 where
+    # the flow does not leave it free
+    set held_ports {}
+    foreach port $::mode_ports {
+        if {$port ne "scan_en" || ![info exists ::env(FLOW_SCAN_FREE)]} {
+            lappend held_ports $port
+        }
+    }
+    unset_case_analysis [get_ports $held_ports]
     tee -file $report_dir/$stage.limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set_case_analysis 0 [get_ports $held_ports]
     set limit_misses [llength [regexp -all -inline {VIOLATED} [read [set channel [open $report_dir/$stage.limits.rpt]]]]]
     close $channel
     set summary [open $report_dir/$stage.summary.rpt w]
