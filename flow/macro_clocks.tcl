@@ -26,12 +26,41 @@ proc is_clock_gate {inst} {
     return [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
 }
 
+# Give a clock gate and its copies a scan enable buffer of their own where its net has no room
+# The gate's test enable net comes from the scan enable tree, built to max_fanout loads a net, so
+# the copies would take it over the limit. The new buffer takes the gate's place on that net and
+# drives the gate and its copies; like the tree, it is kept as built. Returns the net to connect.
+proc scan_enable_with_room {block gate copy_count max_fanout master_name} {
+    set input [[$gate findITerm SCE] getNet]
+    if {$input eq "NULL" || [load_count $input] + $copy_count <= $max_fanout} {
+        return $input
+    }
+    set name [shadow_name $gate]_scan_enable
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    set held [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    [$gate findITerm SCE] disconnect
+    [$buffer findITerm A] connect $input
+    $input setDoNotTouch $held
+    [$buffer findITerm X] connect $net
+    [$gate findITerm SCE] connect $net
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    puts "8_cts: [$gate getName] and its $copy_count copies take the scan enable from $name"
+    return $net
+}
+
 # Give each macro's capture flops a copy of their clock gate, before the tree is built
 # One gate that clocks the capture flops of several macros gets a gated branch across them all,
 # which the tree builder balances only coarsely. The flops of each further macro get a copy of the
-# gate, placed at their centre, with the same enable, test enable and clock. A gate that also
-# clocks other flops is left as it is. Returns the number of copies.
-proc copy_capture_gates {block} {
+# gate, placed at their centre, with the same enable and clock, and a test enable from a net with
+# room for it (scan_enable_with_room). A gate that also clocks other flops is left as it is.
+# Returns the number of copies.
+proc copy_capture_gates {block enable_max_fanout enable_buffer} {
     set copies 0
     foreach gate [$block getInsts] {
         if {![is_clock_gate $gate]} {
@@ -48,6 +77,7 @@ proc copy_capture_gates {block} {
         if {[dict size $groups] < 2 || [dict exists $groups ""]} {
             continue
         }
+        set enable_net [scan_enable_with_room $block $gate [expr {[dict size $groups] - 1}] $enable_max_fanout $enable_buffer]
         set first 1
         dict for {macro loads} $groups {
             if {$first} {
@@ -58,7 +88,7 @@ proc copy_capture_gates {block} {
             set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$name]
             # The test enable's buffer tree is dont_touch, so its mark is lifted for the connection
             foreach pin {GATE SCE CLK} {
-                set input [[$gate findITerm $pin] getNet]
+                set input [expr {$pin eq "SCE" ? $enable_net : [[$gate findITerm $pin] getNet]}]
                 set held [$input isDoNotTouch]
                 $input setDoNotTouch 0
                 [$copy findITerm $pin] connect $input
@@ -205,4 +235,78 @@ proc shadow_macro_ports {block macro_clock_pins gate_buffer branch_buffer max_fa
     }
     puts "8_cts: $shadowed macro ports clocked by shadows, [dict size $shadow_of] shadow buffers"
     return $macro_clock_pins
+}
+
+# Trim each shadowed macro port's clock to the mean clock of its capture flops, on the placement
+# estimates once the tree is timed
+# A shadow copies its branch's levels, but not their loads and wires, so a port can come up to
+# 0.3 ns before or after its flops. A port that comes more than trim_limit ns early gets a buffer
+# of branch_buffer in front of its pin, placed at the pin; one that comes more than trim_limit ns
+# late moves up to the input net of its shadow buffer where that net has room. Up to rounds rounds,
+# each timed again. Returns the number of changes.
+proc trim_macro_clocks {block branch_buffer trim_limit max_fanout rounds} {
+    set changes 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set pin_name [[$iterm getMTerm] getName]
+                set net [$iterm getNet]
+                if {![string match {[AB]_CLK} $pin_name] || $net eq "NULL" || ![string match clknet_shadow_* [$net getName]]} {
+                    continue
+                }
+                set flops [port_capture_flops $inst [string index $pin_name 0]]
+                set sum 0.0
+                set count 0
+                foreach flop $flops {
+                    set value [get_property [get_pins [$flop getName]/CLK] arrival_max_rise]
+                    if {$value ne "" && $value ne "INF"} {
+                        set sum [expr {$sum + $value}]
+                        incr count
+                    }
+                }
+                set macro_arrival [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+                if {$count == 0 || $macro_arrival eq "" || $macro_arrival eq "INF"} {
+                    continue
+                }
+                set early [expr {$sum / $count - $macro_arrival}]
+                if {$early > $trim_limit} {
+                    set name clkbuf_trim_[shadow_name $inst]_${pin_name}_$round
+                    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_buffer] $name]
+                    set output [odb::dbNet_create $block clknet_shadow_trim_[shadow_name $inst]_${pin_name}_$round]
+                    $output setSigType CLOCK
+                    $iterm disconnect
+                    [$buffer findITerm A] connect $net
+                    [$buffer findITerm X] connect $output
+                    $iterm connect $output
+                    set box [$iterm getBBox]
+                    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+                    $buffer setPlacementStatus PLACED
+                    puts [format "8_cts: round %d, %s/%s %.3f ns before its flops, a buffer added" $round [$inst getName] $pin_name $early]
+                    incr changed
+                } elseif {$early < -$trim_limit} {
+                    set driver [[$net getFirstOutput] getInst]
+                    set parent [[$driver findITerm A] getNet]
+                    if {$parent eq "NULL" || [load_count $parent] >= $max_fanout} {
+                        puts [format "8_cts: round %d, %s/%s %.3f ns after its flops, left: no room above" $round [$inst getName] $pin_name [expr {-$early}]]
+                        continue
+                    }
+                    $iterm disconnect
+                    $iterm connect $parent
+                    puts [format "8_cts: round %d, %s/%s %.3f ns after its flops, moved up one level" $round [$inst getName] $pin_name [expr {-$early}]]
+                    incr changed
+                }
+            }
+        }
+        incr changes $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    puts "8_cts: $changes trims of the macro clocks"
+    return $changes
 }

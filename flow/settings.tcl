@@ -138,12 +138,16 @@ set cts_root_buffer     sg13g2_buf_16
 # Macro ports clocked by shadows of their capture flops' gated branches, after the capture gates
 # shared by several macros are copied: 1 on, 0 off. The shadows take the first buffer in the gate's
 # place and the second for each buffer of the branch. Off, each macro hangs on the nearest ungated
-# leaf. The trial builds passed the clock balance check on both revisions, but the final revision
-# then missed the grid current density check (run record Capture gate copies and macro clock
-# shadows).
-set macro_clock_shadows 0
+# leaf. The first trial builds passed the clock balance check on both revisions, but the final
+# revision then missed the grid current density check (run record Capture gate copies and macro
+# clock shadows), since the legalizer pushed the clock cells out of the capture strips onto the
+# rows of one rail; they are now held in the strips (run record Clock cells in the capture strips).
+set macro_clock_shadows 1
 set shadow_gate_buffer  sg13g2_buf_1
 set shadow_branch_buffer sg13g2_buf_2
+# A shadowed port whose clock comes more than this before or after its capture flops' mean, on the
+# placement estimates, gets a buffer or moves up a level (ns); the routed check allows 0.300
+set shadow_trim_limit   0.1
 # Tap registers come in gated groups of 18 that span about 200 um, and a cluster of 100 um
 # splits each group over five to seven leaves. Larger clusters than 150 um leave long leaf
 # wires, whose skew on global routes then costs more hold buffers than the tree saves.
