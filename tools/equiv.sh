@@ -119,6 +119,8 @@ prove "$work/rtl" "$synth_netlist equals the RTL"
 
 # Prove the placed netlist against the synthesized one, register by register. The placed
 # netlist alone gives the checker no relation to the RTL's registers, so the two proofs are chained.
+# The clock tree stage copies the tap banks' capture gates, one for each macro's capture flops, so
+# a paired register may take a copy of its clock gate (cloned_gates: allow, named on the pass line).
 if [ "$(realpath "$netlist")" = "$(realpath "$synth_netlist")" ]; then
     exit 0
 fi
@@ -132,6 +134,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $lib_list
 registers: paired
+cloned_gates: allow
 clock: [clk, pclk]
 control_rule: off
 constants: {scan_en: 0}
