@@ -1381,6 +1381,30 @@ test enable on ``scan_en``): one per live tap (``32 + FB_TAPS`` gates), the samp
 lines, the trainer lanes, the capture registers and the register file. A tap that an update
 writes is clocked only in that cycle, so no hold multiplexer is needed on the tap bits.
 
+Each macro port's read data is captured by flops held in a strip in front of the macro's pins,
+and every macro clock pin must come within 0.300 ns (3% of the period) of each of its capture
+flops at the slow corner, on the routed layout. The RTL has one capture gate for each buffer bank
+and for the table, and two for the tap banks, ``u_banks.u_a_capture_gate`` for the A ports and
+``u_banks.u_b_capture_gate`` for the B ports, each of which enables the capture flops of all four
+tap banks. The layout builds the clock as follows:
+
+- Before the tree is built, each tap bank capture gate gets a copy for each further tap bank's
+  capture flops, with the same enable and clock, so that every macro port's flops have a gate of
+  their own: eight tap bank gates, one buffer bank gate for each buffer bank and one table gate.
+  The two tap bank gates and their copies take their test enable from a buffer of their own on
+  the ``scan_en`` tree, which keeps every net of that tree within the fanout limit of 8.
+- The tree builder then builds the register tree, the gates' branches included, within the
+  fanout limit of 8.
+- Each macro clock pin is taken off the tree and clocked by a shadow of the gated branch of one
+  of its capture flops, the flop of median depth: an ``sg13g2_buf_1`` for the gate, on the gate's
+  own clock input, then an ``sg13g2_buf_2`` for each buffer of the branch, each placed where the
+  cell it stands for stands. On the placement estimates, a pin that comes more than 0.1 ns before
+  its flops' mean gets one more ``sg13g2_buf_2`` at the pin, and one that comes more than 0.1 ns
+  after moves up one level, for up to three rounds.
+- Clock cells within 5 um of a capture strip, the gates and their copies included, are legalized
+  inside the strip, among the flops they clock, so that they do not gather on the rows just past
+  its far edge and load the supply rail there.
+
 Crossings
 ~~~~~~~~~
 
