@@ -243,10 +243,68 @@ or the final revision's function.
        and the macros' hang points. Gate copies for each macro and macro clocks that shadow the
        capture flops' branches passed the clock check in trial builds of both revisions, but the
        final revision's trial then missed the grid check at 126.9% on that rail, so they are off.
-       The clock miss stays open in ``signoff/pending``.
+       The clock miss stays open in ``signoff/pending``. Release 1.3 fixes it by K1 and K2.
      - ``make clock-skew`` and ``make grid-em`` on the release 1.1 build (Clock skew and grid
        current on the release 1.1 base), the release 1.2 build (Release 1.2), and trial builds
        cg1 and cg1_final (Capture gate copies and macro clock shadows)
+
+Found at release 1.2
+--------------------
+
+Reading release 1.2 as a chip integrator would gave four findings (K1 to K4). None changes the
+RTL or either revision's function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The base's worst grid via stood at 99.4% of its DC current limit, on the VDD rail at
+       y = 816.48 um over the north tap banks' pin edge, and the gate copies of H5 took it to
+       122.9 to 126.9% in the final revision. The legalizer keeps every cell out of a capture
+       strip but its flops, so the clock cells that the tree builder sets among those flops were
+       pushed onto the two rows of that rail: 111 of them in the base.
+     - high
+     - Once the tree is built, every clock cell and clock gate within 5 um of a capture strip
+       joins the strip's region and is legalized among its flops.
+     - ``make grid-em`` with the rail's rank and ``scripts/rail_clock_cells.tcl``, trial t13
+       (Clock cells in the capture strips): the rail falls to 35.6% and 40.1%
+   * - K2
+     - The routed clock balance check failed on all three databases of release 1.2 (H5). Its
+       first fix left one clock leaf at 9 loads and two scan enable nets at 11, and the flow's
+       limit report did not count the scan enable nets at the final stage, since the timer checks
+       no limit on a net that case analysis holds constant.
+     - high
+     - Gate copies for each tap bank, with a scan enable buffer of their own; macro clocks that
+       shadow their capture flops' branches, trimmed on the placement estimates; the limit report
+       frees the mode ports.
+     - ``make clock-skew`` on trials t13_first, t13_second and t13 (Clock cells in the capture
+       strips), and the release 1.3 build
+   * - K3
+     - The base lost 0.674 ns of setup in release 1.2 on the test port's read path from
+       ``u_buffer.last_bank[0]`` to ``u_test.mbist_rdata[54]``, whose select net carries about
+       0.4 pF and whose gates lie on both sides of the tap banks.
+     - medium
+     - None aimed at the path. With K1 and K2 the base's sign-off setup is +1.324 ns in trial t13,
+       where the worst path is a buffer bank's read. The test port path, timed by one script on
+       each layout's sign-off parasitics, goes from +0.539 to +1.850 ns, 1.2 ns of it in its data
+       path, where repair sized and buffered two of its long nets differently; its select net
+       (386 fF) and the places of its gates are much as before. Which change of release 1.2 moved
+       it was not traced.
+     - Trial t13 (Clock cells in the capture strips), and the release 1.3 build
+   * - K4
+     - The final revision's builds took the base's grid database as it stood where one existed,
+       so a changed grid setting left trial cg3_final on the old grid.
+     - medium
+     - The final revision's targets run the base's grid stage by content first, the metal ECO
+       brings the final revision up to date first, and a trial settings file counts as a stage
+       input.
+     - Run t4 (A grid setting rebuilds both revisions)
 
 Review of the final revision
 ----------------------------

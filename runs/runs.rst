@@ -424,6 +424,69 @@ reached or not recorded.
      - -
      - 12,966 (stopped)
      - -
+   * - t13_grt, gate copies with their own scan enable buffer, shadows, clock cells held in the capture strips, base
+     - ``clock_strips.rst``
+     - global route; clock balance on global-routing parasitics passed
+     - +1.244
+     - -
+     - +0.070
+     - -
+     - -
+     - -
+   * - t13_grt, the same, final revision
+     - ``clock_strips.rst``
+     - global route; clock balance on global-routing parasitics passed
+     - +0.659
+     - -
+     - -0.190
+     - -
+     - -
+     - -
+   * - t13_first, t13_grt to GDS with clock gates held before the tree, base
+     - ``clock_strips.rst``
+     - GDS; clock balance failed at ``u_buffer.bank[2]`` (0.810 ns late)
+     - +0.759
+     - -
+     - +0.066
+     - -
+     - 0 (router)
+     - -
+   * - t13_second, clock cells held after the tree only, final revision
+     - ``clock_strips.rst``
+     - GDS; clock balance failed at ``u_banks.ram[3]`` B (0.311 ns early)
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - -
+   * - t13, t13_second with trimmed macro clocks, base
+     - ``clock_strips.rst``
+     - GDS, sign-off groups power, ir, slack, clocks, electrical, equiv, structure, routing, macros and grid; clock balance and grid current checks passed
+     - +1.324 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 8.2% (132%)
+     - 0 (router)
+     - -
+   * - t13, the same, final revision, with its metal ECO to GDS
+     - ``clock_strips.rst``
+     - GDS, sign-off groups power, ir, slack, clocks and electrical; clock balance and grid current checks passed; the ECO's held-wire check and proof passed
+     - +1.428 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 9.7% (135%)
+     - 0 (router)
+     - -
+   * - t4, a grid setting changed and restored, both revisions to the scan stage
+     - ``grid_rebuild.rst``
+     - scan; both revisions rebuilt from the grid stage and came back byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
