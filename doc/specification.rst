@@ -1562,8 +1562,8 @@ shorts. The global routing stage therefore puts a Metal5 obstruction in line wit
 across each such gap (48 in all), which closes that way and leaves the tracks between the straps
 open.
 
-Each west input, each select input of the memory test port and each ``scan_in`` pin drives one
-buffer beside its pin, held there and marked dont_touch, so that the timing model does not lump a
+Each west input, each select input of the memory test port, its read enable ``mbist_ren`` and
+each ``scan_in`` pin drives one buffer beside its pin, held there and marked dont_touch, so that the timing model does not lump a
 long net from the pin into the pin's capacitance (document Mangaba-DFE integration notes, section
 Revisions and views). After routing, the limits are repaired on extracted wires and the changes
 routed in two rounds, because a net that the first round splits is routed only after that repair.

@@ -106,7 +106,9 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
 }
 set capture_density     0.60
 # Inputs buffered beside their pins, and the size of each edge's region for the buffers
-set pin_buffer_ports    {in_* mbist_select*}
+# mbist_ren's net from its pin came to 178 fF in release 1.3's final revision, and the timing model
+# that lumps it into the pin missed the views check by 0.9 ps (run record Release 1.3)
+set pin_buffer_ports    {in_* mbist_select* mbist_ren}
 set pin_buffer_margin   10.0
 set pin_buffer_depth    20.0
 
