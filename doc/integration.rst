@@ -79,12 +79,15 @@ block's ports, applies the port budgets below, and compares the slack at every p
 routed block's own timing. It fails where they differ by more than 35 ps or where a port or arc
 is missing, and ``make views-damaged`` shows it failing on damaged views. Each west input and
 each select input of the memory test port is buffered beside its pin, so that the model does not
-lump a long net from the pin into the pin's capacitance, and so is each ``scan_in`` pin. With
-those buffers the models agree with the block within 35 ps at every port and corner: in release
-1.2 within 20.1 ps in the base and 30.1 ps in the final revision and in the metal
-ECO, each at ``mbist_ren`` on hold at the typical corner, after the driving cell's own difference
-is taken out. The largest difference before that is taken out is 35.1 ps, at ``mbist_ren`` on
-setup at the slow corner in the final revision. Time ``rst_n`` and
+lump a long net from the pin into the pin's capacitance, and so is each ``scan_in`` pin. The
+read enable ``mbist_ren`` is buffered too from the flow after release 1.3, whose final revision
+and ECO missed the check at that pin by 0.9 ps. In release 1.3 the base's models agree with the
+block within 21.6 ps at every port and corner (``mbist_wen``, typical corner, hold), after the
+driving cell's own difference is taken out; the final revision's differ by 35.9 ps at
+``mbist_ren`` on hold at the typical corner and otherwise stay within 35 ps, and so do the metal ECO's. In
+trial t14, with ``mbist_ren`` buffered, both revisions' models agree within 15.7 ps. Until a
+release carries that buffer, take the final revision's and the ECO's ``mbist_ren`` hold arc at
+the typical corner as accurate to 36 ps only. Time ``rst_n`` and
 ``presetn`` from the block's SDC rather than from the model, because the model's arcs include
 the clock latency that their budget leaves out.
 
@@ -125,12 +128,13 @@ and a via array at every crossing.
 
 The specification's limit of 3% static drop per rail covers the block and the chip grid
 together, because the two drops add. The block's own drop, from its TopMetal1 pins to the cells
-and macros, is at most 0.11% (1.3 mV) in the base revision at the workload's power (release 1.2).
+and macros, is at most 0.11% (1.3 mV) in the base revision at the workload's power (release 1.3).
 Give the chip grid at most 2.85% of the budget to the block's pins. Every grid via stays within
-the technology LEF's DC current density limit in release 1.2, but the via stacks on the VDD rail
-at y = 816.48 um, above the tap banks, carry 99.4% of it in the base. In the base of release 1.1
-the same stacks carried 134% of the limit, because the clock tree put 62 buffers on that rail;
-don't tape out that base.
+the technology LEF's DC current density limit in release 1.3, with the worst at 77.9% (base) and
+85.9% (final revision) of it, on the rails inside the north tap banks' capture strips. In the base
+of release 1.1 the via stacks on the VDD rail at y = 816.48 um carried 134% of the limit, because
+the clock tree put 62 buffers on that rail; don't tape out that base. In release 1.3 that rail
+carries at most 40.1%.
 
 .. list-table::
    :header-rows: 1
@@ -140,17 +144,17 @@ don't tape out that base.
      - Own static drop
      - Run
    * - Base
-     - 27.3 mW (6.5 mW clock network, 2.4 mW macros)
+     - 27.1 mW (6.4 mW clock network, 2.4 mW macros)
      - 0.11%
-     - release 1.2
+     - release 1.3
    * - Final, tracking on
-     - 24.9 mW on its own workload case (``test=track_workload``)
-     - 0.08%
-     - release 1.2
+     - 25.0 mW on its own workload case (``test=track_workload``)
+     - 0.09%
+     - release 1.3
    * - Metal ECO, tracking on
-     - 24.9 mW on the same case, 0.2 uW more than the final revision
-     - 0.08%
-     - release 1.2
+     - 25.0 mW on the same case, 0.2 uW more than the final revision
+     - 0.09%
+     - release 1.3
 
 Tracking opens every live-tap clock gate once per output slot, so the final revision's clock
 power in the east part rises while tracking is on. The two workload figures come from different

@@ -478,6 +478,33 @@ reached or not recorded.
      - 9.7% (135%)
      - 0 (router)
      - -
+   * - release 1.3, base
+     - ``release_1_3.rst``
+     - sign-off, recorded and release bars
+     - +1.324 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - 8.2% (132%)
+     - 0
+     - 994,015
+   * - release 1.3, final revision
+     - ``release_1_3.rst``
+     - sign-off, recorded and release bars; views check missed at ``mbist_ren`` by 0.9 ps
+     - +1.428 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 9.7% (135%)
+     - 0
+     - 1,043,275
+   * - t14, release 1.3's flow with ``mbist_ren`` buffered at its pin, both revisions at 4 layout threads
+     - ``release_1_3.rst``
+     - GDS, views and views check passed (within 15.7 and 11.5 ps), clock balance passed
+     - +1.458 and +1.317
+     - -
+     - +0.063 and +0.061
+     - -
+     - 0 (router)
+     - -
    * - t4, a grid setting changed and restored, both revisions to the scan stage
      - ``grid_rebuild.rst``
      - scan; both revisions rebuilt from the grid stage and came back byte for byte
