@@ -306,6 +306,37 @@ RTL or either revision's function.
        input.
      - Run t4 (A grid setting rebuilds both revisions)
 
+Found at release 1.3
+--------------------
+
+The release 1.3 build gave two more findings (L1 and L2). Neither changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The final revision's and the metal ECO's timing models differ from the block by 35.9 ps at
+       ``mbist_ren`` (hold, typical corner), against 35 ps. That input had no buffer beside its
+       pin, and the model lumps its 178 fF net into the pin.
+     - medium
+     - ``mbist_ren`` is buffered beside its pin, as the select inputs are (after the release).
+     - ``make views-check`` on the release 1.3 build (failed) and trial t14 (passed within
+       15.7 ps); no release yet
+   * - L2
+     - Two of the metal ECO's bad-input cases fail: the fill stage's timing gate gets a start
+       report that no longer makes a bad input once the layout's hold is positive, and the proof
+       of the unchanged netlist ends with no answer, not a difference, with the copied capture
+       gates unpaired.
+     - low
+     - None yet; both cases stay in, failing, and are listed in ``signoff/pending``.
+     - ``make metal-eco-rejects`` on the release 1.3 build (Release 1.3)
+
 Review of the final revision
 ----------------------------
 
