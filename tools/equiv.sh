@@ -51,6 +51,12 @@ open(target, "w").write(text)
 PYTHON
 }
 
+# Read eqcheck's reason for an undecided proof from its report
+reason() {
+    python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("why") or "no reason given")' "$1" 2>/dev/null \
+        || echo "no readable report"
+}
+
 # Run one job, passing only on exit 0
 prove() {
     local folder=$1 title=$2 status
@@ -61,9 +67,13 @@ prove() {
     case $status in
         0) echo "equiv: PASS, $title" ;;
         1) echo "equiv: FAIL, $title: the designs differ (see $folder/report.json)" ;;
-        2) echo "equiv: FAIL, $title: no answer within the budget (see $folder/report.json)" ;;
+        2) echo "equiv: FAIL, $title: undecided, $(reason "$folder/report.json") (see $folder/report.json)" ;;
         *) echo "equiv: FAIL, $title: eqcheck could not run (exit $status)" ;;
     esac
+    # Name the compare points that eqcheck found to differ, also where it could not decide
+    if [ $status -ne 0 ] && [ -s "$folder/eqcheck.log" ]; then
+        sed -n 's/.*diagnosis: points that differ[^:]*: /equiv: points that differ: /p' "$folder/eqcheck.log"
+    fi
     return $status
 }
 
