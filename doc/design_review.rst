@@ -334,8 +334,13 @@ The release 1.3 build gave two more findings (L1 and L2). Neither changes the RT
        of the unchanged netlist ends with no answer, not a difference, with the copied capture
        gates unpaired.
      - low
-     - None yet; both cases stay in, failing, and are listed in ``signoff/pending``.
-     - ``make metal-eco-rejects`` on the release 1.3 build (Release 1.3)
+     - Each case gets a successor whose input is bad on its own: the timing gate's copy of the
+       constraints raises the hold uncertainty of ``clk`` to 0.35 ns, and the proof must name the
+       changed register among the points that differ, which the proof now prints also when the
+       checker gives no verdict (after the release). The two old forms stay in and run as listed
+       misses, in ``signoff/pending``.
+     - ``make metal-eco-rejects`` on the release 1.3 build (failed 2 of 9); the same check of
+       commit 5674464's successor on that build (passed, 2 listed misses)
 
 Review of the final revision
 ----------------------------

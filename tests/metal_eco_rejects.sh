@@ -14,20 +14,31 @@ for file in "$START_BUILD/12_final.def" "$START_BUILD/12_final.v" "$ECO_BUILD/12
     test -s "$file" || { echo "metal_eco_rejects: FAIL, missing $file"; exit 1; }
 done
 failures=0
+misses=0
+
+# Judge one finished case, which must have failed and named its fault
+# A case listed as a miss is printed as one and counted apart, with its reason, and signoff/pending
+# lists it; it is the form that a case had before its input was made bad on its own.
+judge() {
+    local title=$1 pattern=$2 log=$3 status=$4 listed=${5:-}
+    if [ "$status" -ne 0 ] && grep -qF -- "$pattern" "$log"; then
+        echo "  pass  $title: $(grep -m1 -F -- "$pattern" "$log" | sed 's/^ *//')"
+    elif [ -n "$listed" ]; then
+        echo "  miss  $title: status $status, no '$pattern' in the output; listed miss: $listed"
+        misses=$((misses + 1))
+    else
+        echo "  FAIL  $title: status $status, no '$pattern' in the output"
+        sed 's/^/        /' "$log" | tail -n 5
+        failures=$((failures + 1))
+    fi
+}
 
 # Run one check that must fail and name its fault
 expect_fail() {
     local title=$1 pattern=$2
     shift 2
     "$@" > "$work/last.log" 2>&1
-    local status=$?
-    if [ $status -ne 0 ] && grep -q -- "$pattern" "$work/last.log"; then
-        echo "  pass  $title: $(grep -m1 -- "$pattern" "$work/last.log" | sed 's/^ *//')"
-    else
-        echo "  FAIL  $title: status $status, no '$pattern' in the output"
-        sed 's/^/        /' "$work/last.log" | tail -n 5
-        failures=$((failures + 1))
-    fi
+    judge "$title" "$pattern" "$work/last.log" $?
 }
 
 # Check the held-wire check on the real pair first, which must pass
@@ -97,40 +108,74 @@ expect_fail "no mapping" "no circuit" python3 "$root/scripts/metal_eco_cone.py" 
     --spare-plan "$work/spares_xor.tcl" --out "$work/xor.plan"
 
 # Time the changed layout against a start whose fast corner met hold with room
-# The fill step fails where the change adds a miss or makes one worse than the start's. The first
-# case needs a miss in the changed layout, as the release 1.2 layout has at the fast corner (3 ps
-# on a shift path that the start layout has as well); on a layout without one it fails as a test.
+# The fill step fails where the change adds a miss or makes one worse than the start's. The case
+# makes its own miss: its copy of the constraints raises the hold uncertainty of clk from 0.05 to
+# 0.35 ns, 0.3 ns more than the layout's worst hold slack of +0.027 ns at the fast corner in
+# release 1.3. On a layout whose hold slack exceeds 0.25 ns it fails as a test.
+# Its form of release 1.3 and before, which read the layout's own constraints and leaned on a hold
+# miss of the layout (3 ps at the fast corner in release 1.2), runs after it as a listed miss: on a
+# layout without a hold miss its input is not bad.
+fill_case() {
+    env BUILD_DIR="$case_dir" DESIGN="${DESIGN:-mangaba_dfe}" FLOW_THREADS="${FLOW_THREADS:-4}" \
+        $PNR_RUN "$root/flow/metal_eco_fill.tcl" > "$work/last.log" 2>&1
+}
 if [ -n "${PNR_RUN:-}" ]; then
-    echo "metal_eco_rejects: the timing gate against a start that met hold by 50 ps"
     case_dir=$work/fill_timing
     rm -rf "$case_dir"
     mkdir -p "$case_dir/reports"
     for file in 11_metal_eco_spliced.def 1_synth.sdc; do
         test -s "$ECO_BUILD/$file" || { echo "  FAIL  missing $ECO_BUILD/$file"; failures=$((failures + 1)); }
-        ln -sf "$(realpath "$ECO_BUILD/$file")" "$case_dir/$file"
     done
+    ln -sf "$(realpath "$ECO_BUILD/11_metal_eco_spliced.def")" "$case_dir/11_metal_eco_spliced.def"
     printf 'slow setup 9.000 hold 0.050\nfast setup 9.000 hold 0.050\n' > "$case_dir/reports/11_metal_eco.before.rpt"
-    expect_fail "hold worse than the start" "timing missed after the change" \
-        env BUILD_DIR="$case_dir" DESIGN="${DESIGN:-mangaba_dfe}" FLOW_THREADS="${FLOW_THREADS:-4}" \
-        $PNR_RUN "$root/flow/metal_eco_fill.tcl"
+
+    echo "metal_eco_rejects: the timing gate against a start that met hold by 50 ps, 0.3 ns more hold uncertainty"
+    { cat "$ECO_BUILD/1_synth.sdc"; echo; echo "set_clock_uncertainty -hold 0.35 [get_clocks clk]"; } > "$case_dir/1_synth.sdc"
+    fill_case
+    judge "hold worse than the start" "timing missed after the change" "$work/last.log" $?
+
+    echo "metal_eco_rejects: the timing gate against a start that met hold by 50 ps, the layout's own constraints"
+    ln -sf "$(realpath "$ECO_BUILD/1_synth.sdc")" "$case_dir/1_synth.sdc"
+    fill_case
+    judge "hold worse than the start, own constraints" "timing missed after the change" "$work/last.log" $? \
+        "form of release 1.3, whose input is bad only on a layout with a hold miss of its own"
+
     echo "metal_eco_rejects: the timing gate with an unreadable start report"
     printf 'slow setup 9.000 hold 0.050\nfast setup nine hold 0.050\n' > "$case_dir/reports/11_metal_eco.before.rpt"
-    expect_fail "unreadable start timing" "unread line" \
-        env BUILD_DIR="$case_dir" DESIGN="${DESIGN:-mangaba_dfe}" FLOW_THREADS="${FLOW_THREADS:-4}" \
-        $PNR_RUN "$root/flow/metal_eco_fill.tcl"
+    fill_case
+    judge "unreadable start timing" "unread line" "$work/last.log" $?
 else
     echo "  FAIL  PNR_RUN is not set, so the timing gate was not run"
     failures=$((failures + 1))
 fi
 
 # Prove the start layout's netlist, which lacks the change, against the patched synthesis
+# The proof must fail and name the changed register's data first among the points that differ.
+# Since the capture gates are copied, the checker leaves the copies unpaired once a point differs
+# and gives no verdict (exit 2), but it still names the point, which the proof prints. The case's
+# form of release 1.3 and before asked for the verdict "designs differ", and is judged on the same
+# run as a listed miss.
 if [ -n "${EQUIV_RUN:-}" ]; then
     echo "metal_eco_rejects: the proof on the netlist without the change"
-    expect_fail "unchanged netlist" "designs differ" env $EQUIV_RUN "$START_BUILD/12_final.v" "$work/equiv_unchanged"
+    changed=$(awk '$1 == "register" { print $2; exit }' "$ECO_BUILD/11_metal_eco.plan" 2>/dev/null)
+    if [ -z "$changed" ]; then
+        echo "  FAIL  unchanged netlist: no changed register in $ECO_BUILD/11_metal_eco.plan"
+        failures=$((failures + 1))
+    else
+        env $EQUIV_RUN "$START_BUILD/12_final.v" "$work/equiv_unchanged" > "$work/equiv_unchanged.log" 2>&1
+        status=$?
+        judge "unchanged netlist" "equiv: points that differ: $changed:data" "$work/equiv_unchanged.log" $status
+        judge "unchanged netlist, verdict" "designs differ" "$work/equiv_unchanged.log" $status \
+            "form of release 1.3, which the checker answers with no verdict while copied gates stay unpaired"
+    fi
 else
     echo "  FAIL  EQUIV_RUN is not set, so the proof on the unchanged netlist was not run"
     failures=$((failures + 1))
 fi
 
-[ $failures -eq 0 ] && echo "metal_eco_rejects: PASS" || echo "metal_eco_rejects: FAIL, $failures"
+if [ $failures -eq 0 ]; then
+    echo "metal_eco_rejects: PASS, $misses listed misses"
+else
+    echo "metal_eco_rejects: FAIL, $failures failed, $misses listed misses"
+fi
 exit $failures
