@@ -121,6 +121,9 @@ if {[dict size $cluster_cells] == 0} {
 }
 
 # Take the nearest cluster that holds every kind the change needs
+# METAL_ECO_AVOID names clusters whose wiring failed to route in an earlier attempt, since the
+# router alone can tell whether the held wires leave a spare's pins reachable.
+set avoid [expr {[info exists ::env(METAL_ECO_AVOID)] ? $::env(METAL_ECO_AVOID) : {}}]
 set needed [dict create]
 foreach gate $gates {
     dict incr needed [lindex $gate 1]
@@ -140,6 +143,10 @@ dict for {cluster insts} $cluster_cells {
 set chosen ""
 foreach item [lsort -real -index 1 $ranked] {
     lassign $item cluster distance
+    if {[lsearch -exact $avoid $cluster] >= 0} {
+        puts [format "11_metal_eco: cluster %s, %.1f um from the logic, left out: its wiring did not route" $cluster $distance]
+        continue
+    }
     set kinds [expr {[dict exists $free $cluster] ? [dict get $free $cluster] : {}}]
     set short {}
     dict for {kind count} $needed {
@@ -164,6 +171,9 @@ if {$chosen eq ""} {
     puts "11_metal_eco failed: no cluster holds the kinds [dict keys $needed]"
     exit 1
 }
+set channel [open $build_dir/11_metal_eco.cluster w]
+puts $channel $chosen
+close $channel
 
 # Remember every net's pins, to find the nets that the change touches
 proc net_pins {} {
