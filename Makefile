@@ -27,7 +27,7 @@ FLOW_SHARED = $(wildcard flow/settings.tcl flow/common.tcl tools/layout_hooks.tc
 STAMPS := $(BUILD)/stamps
 
 
-.PHONY: crossings signoff-revision signoff-release spares-check
+.PHONY: crossings picture signoff-revision signoff-release spares-check
 .PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
 	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants signoff test tool-commands clean FORCE
 all: gds
@@ -207,6 +207,14 @@ bench:
 
 mutants:
 	time signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_THREADS)
+
+# Draw the final layout's cells and macros, the picture that runs/ keeps of a release
+# The layout tool draws no picture, so OpenROAD reads the final DEF and draws it without a display.
+OPENROAD ?= openroad
+picture: $(BUILD)/12_final.def
+	rm -f $(BUILD)/12_final.png
+	BUILD_DIR=$(BUILD) PICTURE_STAGE=12_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
+	test -s $(BUILD)/12_final.png
 
 # Count the nets across each channel and its mouths on the globally routed layout
 crossings: $(BUILD)/9_grt.odb
