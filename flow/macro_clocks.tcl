@@ -29,7 +29,10 @@ proc is_clock_gate {inst} {
 # Give a clock gate and its copies a scan enable buffer of their own where its net has no room
 # The gate's test enable net comes from the scan enable tree, built to max_fanout loads a net, so
 # the copies would take it over the limit. The new buffer takes the gate's place on that net and
-# drives the gate and its copies; like the tree, it is kept as built. Returns the net to connect.
+# drives the gate and its copies. The buffer is kept as built, like the tree, but its net is left
+# to the repair of the later stages: the copies sit beside their macros' capture flops, across the
+# die, and in release 1.4 that net came to 0.7 pF and a 2.64 ns slew at two test enable pins at
+# sign-off, against 2.507 ns, where the mark had kept the repair off it. Returns the net to connect.
 proc scan_enable_with_room {block gate copy_count max_fanout master_name} {
     set input [[$gate findITerm SCE] getNet]
     if {$input eq "NULL" || [load_count $input] + $copy_count <= $max_fanout} {
@@ -49,7 +52,6 @@ proc scan_enable_with_room {block gate copy_count max_fanout master_name} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
-    $net setDoNotTouch 1
     puts "8_cts: [$gate getName] and its $copy_count copies take the scan enable from $name"
     return $net
 }
