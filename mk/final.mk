@@ -40,6 +40,13 @@ ifeq ($(REVISION),final)
 export BASE_BUILD_DIR := $(BASE_BUILD)
 endif
 FINAL_MAKE = $(MAKE) --no-print-directory REVISION=final BUILD=$(FINAL_BUILD) DESIGN_JSON=$(FINAL_SRC)/design.final.json
+# The base's grid, brought up to date before a final stage
+# Each variable that FINAL_MAKE sets is set back to the base's here: a final target can run inside
+# a FINAL_MAKE (the final revision's sign-off runs final-layout-check-routed, which needs
+# final-gds), and a make passes the variables of its command line down to every make below it.
+# Without this the base's grid was rebuilt as a final revision, from the final sources, after the
+# base's sign-off in the builds of releases 1.3 and 1.4.
+BASE_PDN_MAKE = $(MAKE) --no-print-directory REVISION=base BUILD=$(BASE_BUILD) DESIGN_JSON=design.json pdn
 FINAL_LAYOUT_TARGETS := floorplan scan place stitch dpl cts route fill eco gds equiv
 
 .PHONY: final-signoff final-signoff-release
@@ -50,11 +57,11 @@ final-synth: final-src
 	$(FINAL_MAKE) synth
 
 $(addprefix final-,$(FINAL_LAYOUT_TARGETS)): final-%: final-src
-	$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
+	$(BASE_PDN_MAKE)
 	$(FINAL_MAKE) $*
 
 final-grt: final-src
-	$(MAKE) --no-print-directory BUILD=$(BASE_BUILD) pdn
+	$(BASE_PDN_MAKE)
 	$(FINAL_MAKE) $(FINAL_BUILD)/9_grt.odb
 
 # Hold the final layout to the base's outline, pins, macros and grid, and measure its utilization
