@@ -78,10 +78,11 @@ $(MEB)/12_final.odb $(MEB)/12_final.def $(MEB)/12_final.v $(MEB)/12_final.gds &:
 		| tee $(MEB)/logs/12_final.log
 	test -s $(MEB)/12_final.odb -a -s $(MEB)/12_final.def -a -s $(MEB)/12_final.v -a -s $(MEB)/12_final.gds
 
-# Hold every net but the changed ones to its wiring in the start layout
+# Hold every net but the changed ones to its wiring in the start layout, and the changed ones to
+# their wiring above the ECO's top layer
 metal-eco-held: $(MEB)/12_final.def $(MEB)/11_metal_eco.nets
 	python3 scripts/metal_eco_def.py held --start $(METAL_ECO_FROM)/12_final.def --final $< \
-		--nets $(MEB)/11_metal_eco.nets 2>&1 | tee $(MEB)/logs/metal_eco_held.log
+		--nets $(MEB)/11_metal_eco.nets --top-layer $(METAL_ECO_TOP_LAYER) 2>&1 | tee $(MEB)/logs/metal_eco_held.log
 
 # Prove the changed layout's netlist equal to the guard's synthesis, and that to the guard's RTL
 # The proof reads the guard's synthesis folder, named on a make of its own, since a BUILD given

@@ -91,6 +91,29 @@ def splice(options):
     print("metal-eco-def: PASS")
 
 
+# Layers of the kit's stack, bottom up, and the vias above each metal
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+
+
+# List a net's wiring pieces that lie above the ECO's top layer: wires on a higher metal and vias
+# up from the top layer or higher, each as its layer, points and via
+def upper_pieces(text, top_layer):
+    level = METALS.index(top_layer)
+    metals = set(METALS[level + 1:])
+    vias = tuple(VIAS[level:])
+    pieces = []
+    for piece in re.split(r"\b(?:ROUTED|NEW)\b", text.split("+ ROUTED", 1)[-1] if "+ ROUTED" in text else ""):
+        words = piece.replace(";", " ").split()
+        if not words:
+            continue
+        layer = words[0]
+        via = [word for word in words if word.startswith(vias)]
+        if layer in metals or via:
+            pieces.append(" ".join(words))
+    return sorted(pieces)
+
+
 def held(options):
     changed = set(read_nets(options.nets))
     _, start = read_sections(options.start)
@@ -104,6 +127,8 @@ def held(options):
             if section == "NETS" and name in changed:
                 if name not in after:
                     faults.append(f"changed net {name} missing from {options.final}")
+                elif upper_pieces(after[name], options.top_layer) != upper_pieces(text, options.top_layer):
+                    faults.append(f"changed net {name} differs above {options.top_layer}")
                 continue
             if name not in after:
                 faults.append(f"{section}: {name} missing from {options.final}")
@@ -120,7 +145,7 @@ def held(options):
     for fault in faults[:20]:
         print(f"  FAIL  {fault}")
     if faults:
-        fail(f"{len(faults)} differences outside the changed nets")
+        fail(f"{len(faults)} differences outside the changed nets or above the top layer")
     print("metal-eco-def: PASS")
 
 
@@ -136,6 +161,7 @@ def main():
     held_parser.add_argument("--start", required=True)
     held_parser.add_argument("--final", required=True)
     held_parser.add_argument("--nets", required=True)
+    held_parser.add_argument("--top-layer", default="Metal3", choices=METALS)
     options = parser.parse_args()
     if options.command == "splice":
         splice(options)
