@@ -1392,7 +1392,9 @@ tap banks. The layout builds the clock as follows:
   capture flops, with the same enable and clock, so that every macro port's flops have a gate of
   their own: eight tap bank gates, one buffer bank gate for each buffer bank and one table gate.
   The two tap bank gates and their copies take their test enable from a buffer of their own on
-  the ``scan_en`` tree, which keeps every net of that tree within the fanout limit of 8.
+  the ``scan_en`` tree, which keeps every net of that tree within the fanout limit of 8. That
+  buffer is kept as built, like the tree, but its net, which runs to the copies across the die,
+  is left to the later stages' repair of slew and capacitance.
 - The tree builder then builds the register tree, the gates' branches included, within the
   fanout limit of 8.
 - Each macro clock pin is taken off the tree and clocked by a shadow of the gated branch of one

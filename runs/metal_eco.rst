@@ -37,7 +37,8 @@ special net with the same shapes, routes the changed nets alone on Metal1 to Met
 (``METAL_ECO_TOP_LAYER``) and writes them out. Their wiring is then spliced into the patched DEF.
 The make target fails on any router or antenna violation, a slack that is negative and worse than
 in the start layout, fill that changes, a net other than the changed ones that differs from the
-start DEF, or a proof that does not pass.
+start DEF, a changed net whose wiring above the ECO's top layer differs from the start DEF's (from
+release 1.4 on), or a proof that does not pass.
 
 Release 1.2 run
 ---------------
