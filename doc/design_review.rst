@@ -342,6 +342,58 @@ The release 1.3 build gave two more findings (L1 and L2). Neither changes the RT
      - ``make metal-eco-rejects`` on the release 1.3 build (failed 2 of 9); the same check of
        commit 5674464's successor on that build (passed, 2 listed misses)
 
+Found at release 1.4
+--------------------
+
+The release 1.4 build and trial t15 gave four more findings (M1 to M4). None changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The final revision fails sign-off's electrical check: two test enable pins of the tap
+       banks' capture gates slew 2.640 and 2.596 ns at the slow corner, against 2.507 ns. One
+       buffer drives the port A capture gate and its three copies across the die over 0.77 pF,
+       and the net was dont_touch, so no repair reached it. Release 1.3's base already had such a
+       pin at 95% of the limit.
+     - high
+     - The copies' own scan enable net is left to the later stages' repair (after the build).
+     - sign-off on the release 1.4 build (failed); trial t15 (electrical passed on both
+       revisions); no release yet
+   * - M2
+     - The metal ECO's wiring on the nearest spare cluster leaves one short against a held
+       Metal2 wire over the spare inverter's output pin, and the ECO stops.
+     - high
+     - The ECO wires the change on the next cluster where one does not route, up to three
+       (after the build).
+     - the release 1.4 build (failed); runs eco14 and t15 (routed on cluster ``e29``); no
+       release yet
+   * - M3
+     - The final revision's sign-off rebuilds the base's grid through a make that inherits the
+       final revision's variables, and so resynthesizes the base's build folder from the final
+       sources after the base's sign-off (releases 1.3 and 1.4). No signed-off layout was
+       changed.
+     - medium
+     - The make below sets the base's variables back (after the build).
+     - the release 1.4 build's files and log (Release 1.4, Not done); no release yet
+   * - M4
+     - The metal ECO reroutes each changed net in Metal1 to Metal3 from scratch. On the release
+       1.4 layouts the changed net ``_04912_`` had a Metal4 wire with two Via3 cuts, which the
+       reroute dropped, so sign-off's frozen check fails on Via3 and Metal4; the held-wire check
+       skipped the changed nets and passed.
+     - high
+     - The held-wire check now holds the changed nets to their wiring above the ECO's top layer
+       and fails on this ECO. The ECO itself is not mended: it would have to keep a changed
+       net's old wiring and route only the new branch.
+     - trial t15's ECO sign-off (frozen failed); the held-wire check on the ECOs of t15 and
+       eco14 (failed) and of release 1.3 (passed); open
+
 Review of the final revision
 ----------------------------
 

@@ -514,6 +514,60 @@ reached or not recorded.
      - -
      - -
      - -
+   * - rej14, the metal ECO's bad-input check of commit af1ef5d on release 1.3's ECO build
+     - ``release_1_4.rst``
+     - check passed, 2 listed misses
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - release 1.4, base
+     - ``release_1_4.rst``
+     - sign-off, recorded and release bars, every project check passed
+     - +1.268 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 8.5% (132%)
+     - 0
+     - 985,704
+   * - release 1.4, final revision
+     - ``release_1_4.rst``
+     - sign-off failed: electrical, two test enable pins at 2.640 and 2.596 ns against 2.507
+     - +1.296 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 9.8% (134%)
+     - 0
+     - 1,047,705
+   * - release 1.4, metal ECO
+     - ``release_1_4.rst``
+     - not built: one short on cluster ``e33`` against a held wire
+     - -
+     - -
+     - -
+     - -
+     - 1 (router)
+     - -
+   * - eco14, the ECO's cluster retry on a copy of release 1.4's final revision, 4 threads
+     - ``release_1_4.rst``
+     - ECO GDS on cluster ``e29``; held-wire check, proofs and bad-input check passed
+     - +1.317 (flow)
+     - -
+     - +0.061 (flow)
+     - -
+     - 0 (router)
+     - -
+   * - t15, commit 63084a9 from a copy of release 1.4's build, both revisions from the clock tree, and the ECO
+     - ``release_1_4.rst``
+     - GDS; final revision SIGNOFF PASS with every project check; ECO SIGNOFF FAIL (frozen); base's electrical, slack and clocks groups passed
+     - +0.754, +1.296 and +1.296 (sign-off)
+     - 0
+     - +0.076, +0.071 and +0.071 (sign-off)
+     - -
+     - 0 (router)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
