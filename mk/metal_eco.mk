@@ -55,9 +55,12 @@ $(MEB)/11_metal_eco_patched.def $(MEB)/11_metal_eco.nets $(MEB)/11_metal_eco_rou
 	test -s $(MEB)/11_metal_eco_routed.def
 
 # Put the new wiring into the patched layout
-$(MEB)/11_metal_eco_spliced.def: $(MEB)/11_metal_eco_routed.def scripts/metal_eco_def.py
+# A changed net keeps its start wiring above the ECO's top layer, put back on its new wiring where
+# each cut up from the top layer lands on it; the splice fails where one does not.
+$(MEB)/11_metal_eco_spliced.def: $(MEB)/11_metal_eco_routed.def $(METAL_ECO_FROM)/12_final.def scripts/metal_eco_def.py
 	python3 scripts/metal_eco_def.py splice --patched $(MEB)/11_metal_eco_patched.def --routed $< \
-		--nets $(MEB)/11_metal_eco.nets --out $@ 2>&1 | tee $(MEB)/logs/11_metal_eco_splice.log
+		--nets $(MEB)/11_metal_eco.nets --out $@ --start $(METAL_ECO_FROM)/12_final.def \
+		--top-layer $(METAL_ECO_TOP_LAYER) 2>&1 | tee $(MEB)/logs/11_metal_eco_splice.log
 
 # Fill, check and time the changed layout
 $(MEB)/11_metal_eco.odb $(MEB)/11_metal_eco.def &: $(MEB)/11_metal_eco_spliced.def flow/metal_eco_fill.tcl

@@ -66,10 +66,63 @@ def connections(text):
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
 
 
+# List the points of a net's wiring on one layer: the ends and inner points of its wires, as
+# segments, and the places of the vias that land on it from below
+def layer_segments(text, layer):
+    level = METALS.index(layer)
+    via_below = VIAS[level - 1] if level > 0 else None
+    lower = METALS[level - 1] if level > 0 else None
+    segments = []
+    for piece in re.split(r"\b(?:ROUTED|NEW)\b", text.split("+ ROUTED", 1)[-1] if "+ ROUTED" in text else ""):
+        words = piece.replace(";", " ").split()
+        if not words:
+            continue
+        points = []
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece):
+            last = points[-1] if points else (None, None)
+            points.append((last[0] if x == "*" else int(x), last[1] if y == "*" else int(y)))
+        if words[0] == layer and "RECT" not in words:
+            if len(points) == 1:
+                segments.append((points[0], points[0]))
+            segments.extend(zip(points, points[1:]))
+        elif words[0] == lower and via_below and any(word.startswith(via_below) for word in words) and points:
+            segments.append((points[-1], points[-1]))
+    return segments
+
+
+def on_segments(point, segments):
+    x, y = point
+    for (x1, y1), (x2, y2) in segments:
+        if min(x1, x2) <= x <= max(x1, x2) and min(y1, y2) <= y <= max(y1, y2) and (x1 == x2 or y1 == y2):
+            return True
+    return False
+
+
+# Give a rerouted net back its start wiring above the top layer, where every cut up from the top
+# layer lands on the new wiring of that layer
+def keep_upper(name, start_text, routed_text, top_layer):
+    pieces = upper_pieces(start_text, top_layer)
+    if not pieces:
+        return routed_text
+    segments = layer_segments(routed_text, top_layer)
+    for piece in pieces:
+        words = piece.split()
+        if words[0] != top_layer:
+            continue
+        x, y = re.search(r"\(\s*(-?\d+)\s+(-?\d+)", piece).groups()
+        if not on_segments((int(x), int(y)), segments):
+            fail(f"{name}: its start wiring above {top_layer} has a cut at ({x}, {y}) off its new {top_layer} wiring")
+    body = routed_text.rstrip().rstrip(";").rstrip()
+    added = "".join(f"\n      NEW {piece}" for piece in pieces)
+    print(f"metal-eco-def: {name} keeps its {len(pieces)} wiring pieces above {top_layer}")
+    return f"{body}{added} ;"
+
+
 def splice(options):
     changed = read_nets(options.nets)
     lines, patched = read_sections(options.patched)
     _, routed = read_sections(options.routed)
+    start = read_sections(options.start)[1]["NETS"]["items"] if options.start else {}
     nets = patched["NETS"]["items"]
     for name in changed:
         if name not in nets:
@@ -81,6 +134,8 @@ def splice(options):
             fail(f"{name} has other pins in {options.routed} than in {options.patched}")
         if "+ ROUTED" not in text and len(connections(text)) > 1:
             fail(f"{name} has no wiring in {options.routed}")
+        if name in start:
+            text = keep_upper(name, start[name], text, options.top_layer)
         nets[name] = text
     section = patched["NETS"]
     body = [nets[name] for name in section["order"]]
@@ -157,6 +212,8 @@ def main():
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--nets", required=True)
     splice_parser.add_argument("--out", required=True)
+    splice_parser.add_argument("--start")
+    splice_parser.add_argument("--top-layer", default="Metal3", choices=METALS)
     held_parser = commands.add_parser("held")
     held_parser.add_argument("--start", required=True)
     held_parser.add_argument("--final", required=True)
