@@ -388,11 +388,12 @@ The release 1.4 build and trial t15 gave four more findings (M1 to M4). None cha
        reroute dropped, so sign-off's frozen check fails on Via3 and Metal4; the held-wire check
        skipped the changed nets and passed.
      - high
-     - The held-wire check now holds the changed nets to their wiring above the ECO's top layer
-       and fails on this ECO. The ECO itself is not mended: it would have to keep a changed
-       net's old wiring and route only the new branch.
-     - trial t15's ECO sign-off (frozen failed); the held-wire check on the ECOs of t15 and
-       eco14 (failed) and of release 1.3 (passed); open
+     - The held-wire check now holds the changed nets to their wiring above the ECO's top layer,
+       and the splice puts that wiring back onto each rerouted net where its cuts up from the top
+       layer land on the new wiring, and fails where one does not (after the build).
+     - trial t15's ECO: sign-off's frozen check failed before the mend, and after it the ECO
+       ended in SIGNOFF PASS with every project check; the held-wire check failed on the ECOs of
+       t15 and eco14 before the mend and passed on release 1.3's; no release yet
 
 Review of the final revision
 ----------------------------

@@ -71,8 +71,11 @@ Mends after the build
   change again on the next cluster, up to three (``runs/metal_eco.rst``).
 - Commit 63084a9: the capture gate copies' own scan enable net is no longer dont_touch, so the
   later stages' repair buffers it like any other net; the buffer itself is still kept as built.
-- The base's grid is now brought up to date with the base's own variables when a final target
-  needs it (``mk/final.mk``, found while checking trial t15; see Not done).
+- Commit 2adace1: the base's grid is brought up to date with the base's own variables when a
+  final target needs it (found while checking trial t15; see Not done).
+- Commits 3a21b9b and 9e6a8eb, found in trial t15: the held-wire check holds the ECO's changed
+  nets to their start wiring above the ECO's top layer, and the splice puts that wiring back
+  onto each rerouted net (Trial t15, below).
 
 Trial t15
 ~~~~~~~~~
@@ -100,7 +103,9 @@ make; the base's later stages did not change by it.
      - FAIL (electrical); project checks passed
      - SIGNOFF PASS, 31 passed (record included); every project check passed
      - not run (groups below only)
-     - SIGNOFF FAIL, 30 passed, frozen failed (Via3 and Metal4, below); every project check passed, the bad-input check with its 2 listed misses
+     - first: SIGNOFF FAIL, 30 passed, frozen failed (Via3 and Metal4, below); again from commit
+       9e6a8eb: SIGNOFF PASS, 31 passed (record included); every project check passed in both,
+       the bad-input check with its 2 listed misses
    * - Electrical (sign-off)
      - failed: 2 pins over
      - passed, 19 of 19; worst slow slew ``u_banks.ram[2].u_ram.u_macro/A_BIST_REN`` 0.460 ns
@@ -137,8 +142,13 @@ three nets that gain a spare gate's input, had a Metal4 wire with two Via3 cuts 
 Metal1 to Metal3, so those shapes went. Release 1.3's start layout had no wiring above Metal3 on
 any of the three nets. The project's held-wire check passed, since it left the changed nets out;
 from commit 3a21b9b it holds them to their start wiring above the ECO's top layer, and it then
-fails on the ECOs of t15 and eco14 and passes on release 1.3's. The ECO itself is not mended
-(Not done).
+fails on the ECOs of t15 and eco14 and passes on release 1.3's. From commit 9e6a8eb the splice
+puts a rerouted net's start wiring above the top layer back onto its new wiring, where each cut up
+from the top layer lands on the new wiring of that layer, and fails where one does not. t15's ECO
+was made again with it, from the same routing: ``_04912_`` kept its three pieces above Metal3, the
+fill stage found no router or antenna fault, the held-wire check and both proofs passed, and
+``make final-eco-signoff`` ended in SIGNOFF PASS with 31 checks passed, frozen included
+(13 of 13), and every project check passing (last column of the table).
 
 The ECO's cluster retry was also run on a copy of this build's final revision (run eco14, from
 commit de34c32, at 4 threads): ``e33`` again left the one short, and ``e29``, 87.9 um from the
@@ -260,9 +270,10 @@ Not done
   not touched, and the final revision's grid stage was rebuilt to the same database. A later make
   in such a folder would have synthesized the base again, as trial t15's first step did. The
   recipe now sets the base's variables back; it was not yet run through a whole release.
-- The metal ECO fails sign-off's frozen check on the release 1.4 layouts (trial t15), since
-  its reroute drops a changed net's Metal4 wire. Keeping a changed net's old wiring and routing
-  only its new branch was not tried. Listed in ``signoff/pending``.
+- The metal ECO's wiring above Metal3 is put back after the reroute only where its cuts land
+  on the new wiring; a net whose new route misses one of them fails the splice, and routing only
+  a changed net's new branch, keeping the rest, was not tried (the router rerouted such a net
+  whole when its wiring was left in place, in a scratch run on t15).
 - The base's sign-off setup margin moved from +1.268 to +0.754 ns in t15, on the group buffer's
   read select path; the select net was not changed.
 - The channel overflow, mutants 15 and 16 and the kit's extra DRC rules stay open as before.

@@ -561,7 +561,7 @@ reached or not recorded.
      - -
    * - t15, commit 63084a9 from a copy of release 1.4's build, both revisions from the clock tree, and the ECO
      - ``release_1_4.rst``
-     - GDS; final revision SIGNOFF PASS with every project check; ECO SIGNOFF FAIL (frozen); base's electrical, slack and clocks groups passed
+     - GDS; final revision SIGNOFF PASS with every project check; ECO SIGNOFF FAIL (frozen), and from commit 9e6a8eb SIGNOFF PASS with every project check; base's electrical, slack and clocks groups passed
      - +0.754, +1.296 and +1.296 (sign-off)
      - 0
      - +0.076, +0.071 and +0.071 (sign-off)
