@@ -395,6 +395,43 @@ The release 1.4 build and trial t15 gave four more findings (M1 to M4). None cha
        ended in SIGNOFF PASS with every project check; the held-wire check failed on the ECOs of
        t15 and eco14 before the mend and passed on release 1.3's; no release yet
 
+Found at release 1.5
+--------------------
+
+Trials t15 to t17 and the synthesis log of the release 1.5 build gave two more findings (N1 and
+N2). Neither changes the RTL or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The base's sign-off setup margin falls to +0.754 ns on the group buffer's read select
+       (``u_buffer.last_bank[0]`` to ``u_interp.slot_sample[7]``), where the flow reads +1.251
+       ns. Four of the path's nets slew 0.96 to 1.37 ns, under the cells' limits, so no repair
+       touches them, and the flow times the slow corner on nominal capacitance while sign-off
+       scales it by 1.12.
+     - low
+     - None. A slew target of 1.0 ns in the routed repairs brought the base to +1.129 ns, but
+       the final revision then did not route, so the flow keeps none. The select's gates lie on
+       both sides of the tap banks, and a fix aimed at the select alone was not tried.
+     - Trials t16, t16b and t17 (``runs/slew_target.rst``)
+   * - N2
+     - Synthesis warns that three indexed part-selects can read past the end of their word
+       (``dfe_interpolator`` line 106, ``dfe_trainer_control`` lines 304 and 305). Out of range,
+       simulation gives x and the netlist any value.
+     - low
+     - None. The indices are ``ahead_position`` and ``replay_position``, which the framer and
+       the trainer control count from 0 to 5 and then wrap, and ``level_position``, which wraps
+       at 20, so from reset no index reaches the end of its word. Scan shift can load any
+       value into them, which only test patterns see.
+     - Reading the counters only; no assertion or proof holds the ranges
+
 Review of the final revision
 ----------------------------
 

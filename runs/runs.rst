@@ -568,6 +568,33 @@ reached or not recorded.
      - -
      - 0 (router)
      - -
+   * - t16, a slew target of 1.0 ns in every routed repair, from t15's base clock tree, 4 threads
+     - ``slew_target.rst``
+     - GDS; sign-off's slack group passed
+     - +1.124 (sign-off)
+     - 0
+     - +0.024 (sign-off), -0.026 (flow)
+     - -
+     - 0 (router)
+     - -
+   * - t16b, that target only ahead of the last hold repair, from t15's base clock tree, 4 threads
+     - ``slew_target.rst``
+     - GDS; sign-off's electrical and slack groups passed
+     - +1.129 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - -
+     - 0 (router)
+     - -
+   * - t17, t16b's flow for both revisions from an empty build folder, 8 threads
+     - ``slew_target.rst``
+     - base GDS, sign-off's electrical, slack and clocks groups passed; final revision stopped in detailed routing (18,442 violations after 4 iterations)
+     - +1.129 (base, sign-off), +0.780 (final, global route)
+     - 0
+     - +0.076 (base, sign-off), -0.040 (final, global route)
+     - -
+     - 0 (base router), 18,442 (final, stopped)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
