@@ -398,8 +398,8 @@ The release 1.4 build and trial t15 gave four more findings (M1 to M4). None cha
 Found at release 1.5
 --------------------
 
-Trials t15 to t17 and the synthesis log of the release 1.5 build gave two more findings (N1 and
-N2). Neither changes the RTL or the flow.
+Trials t15 to t19 and the synthesis log of the release 1.5 build gave three more findings (N1 to
+N3). None changes the RTL or the flow.
 
 .. list-table::
    :header-rows: 1
@@ -418,9 +418,11 @@ N2). Neither changes the RTL or the flow.
        scales it by 1.12.
      - low
      - None. A slew target of 1.0 ns in the routed repairs brought the base to +1.129 ns, but
-       the final revision then did not route, so the flow keeps none. The select's gates lie on
-       both sides of the tap banks, and a fix aimed at the select alone was not tried.
-     - Trials t16, t16b and t17 (``runs/slew_target.rst``)
+       the final revision then did not route. A delay target of 8.0 ns on the select's paths
+       alone brought the base to +1.354 ns, but cost the final revision 0.85 ns on another long
+       net. The flow keeps neither, and a copy of the select register on each side of the tap
+       banks was not tried.
+     - Trials t16 to t19 (``runs/slew_target.rst``)
    * - N2
      - Synthesis warns that three indexed part-selects can read past the end of their word
        (``dfe_interpolator`` line 106, ``dfe_trainer_control`` lines 304 and 305). Out of range,
@@ -431,6 +433,14 @@ N2). Neither changes the RTL or the flow.
        at 20, so from reset no index reaches the end of its word. Scan shift can load any
        value into them, which only test patterns see.
      - Reading the counters only; no assertion or proof holds the ranges
+   * - N3
+     - On the final layout of trial t19 the metal ECO routed on its first cluster, and its splice
+       then failed: the new Metal3 wiring of ``_04912_`` missed one of the two Via3 cuts of that
+       net's held Metal4 wire. The ECO tries the next cluster only where patching or routing
+       fails, so it stops.
+     - medium
+     - None yet. On the layouts of trial t15 the ECO splices cleanly on cluster ``e29``.
+     - Trial t19 (``runs/slew_target.rst``)
 
 Review of the final revision
 ----------------------------

@@ -595,6 +595,24 @@ reached or not recorded.
      - -
      - 0 (base router), 18,442 (final, stopped)
      - -
+   * - t18, a delay target of 8.0 ns on the read select's paths in the routed repairs, from t15's base clock tree, 4 threads
+     - ``slew_target.rst``
+     - GDS; sign-off's electrical, slack and clocks groups passed
+     - +1.354 (sign-off)
+     - 0
+     - +0.075 (sign-off)
+     - -
+     - 0 (router)
+     - -
+   * - t19, t18's flow for the final revision and the metal ECO from an empty build folder, 8 threads
+     - ``slew_target.rst``
+     - final revision GDS; ECO stopped at its splice
+     - +0.427 (flow)
+     - 0
+     - +0.060 (flow)
+     - -
+     - 0 (router)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577

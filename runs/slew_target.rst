@@ -1,5 +1,5 @@
-Slew target of the routed repairs
-=================================
+Slew and delay targets of the routed repairs
+============================================
 
 In trial t15 the base's sign-off setup margin fell to +0.754 ns, where the flow's own timer read
 +1.251 ns. The worst path is the group buffer's read select, from ``u_buffer.last_bank[0]`` to
@@ -78,12 +78,61 @@ detailed routing still had 18,442 violations, most of them shorts, after its fou
 iteration (11 minutes), where that build's had 226 after its first and 83 after its second. The
 run was stopped 14 minutes into detailed routing, and the metal ECO was not built.
 
+Delay target on the read select
+-------------------------------
+
+Trial t18 left every slew limit as it was and gave only the paths from the two read select
+registers (``u_buffer.last_bank[0]`` and ``[1]``) a delay target of 8.0 ns, 2 ns under the
+period, by ``set_max_delay -from`` in global routing's repairs and in the repair on the extracted
+routes, which read the constraints afresh, so the target reaches neither the final report nor
+sign-off. It starts from t15's base clock tree database at 4 threads. Global route's setup repair
+found 19 endpoints up to 1.064 ns short of the target and met it with 171 resized cells and 44
+buffers. Trial t19 ran the same flow for the final revision and the metal ECO from an empty build
+folder at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner unless named
+     - Before (t15, release 1.5 build)
+     - t18 and t19
+   * - Base setup and hold at sign-off
+     - +0.754, +0.076 ns
+     - +1.354, +0.075 ns (t18: electrical, slack and clocks passed)
+   * - Base worst path at sign-off
+     - ``last_bank[0]`` to ``u_interp.slot_sample[7]``
+     - ``u_test.mbist_rdata[12]`` to its port, then the buffer bank reads (+1.411 ns)
+   * - Base cells without fill
+     - 53,650
+     - 53,751
+   * - Final revision setup and hold at the final stage (flow)
+     - +1.281, +0.061 ns
+     - +0.427, +0.060 ns (t19)
+   * - Final revision detailed routing
+     - clean
+     - clean after 11 iterations (t19)
+   * - Metal ECO
+     - built on cluster ``e29`` after ``e33`` shorted
+     - stopped at the splice (t19)
+
+The base comes back to release 1.1's margin (+1.363 ns), and no read select path is among its
+ten worst. The final revision loses 0.85 ns instead. Its worst path at the final stage runs from
+``u_framer.slot_start`` to ``u_interp.update_values[3]`` and ends on a net of 237 fF at a slew of
+1.16 ns, which the changed repairs and placement left unbuffered. The metal ECO routed on cluster
+``e33`` at its first attempt, and its splice then failed as it must on the changed layout::
+
+    metal-eco-def: FAIL, _04912_: its start wiring above Metal3 has a cut at (2329875, 841680) off its new Metal3 wiring
+
+The ECO's new Metal3 wiring of ``_04912_`` no longer passes under one of the two Via3 cuts of
+that net's held Metal4 wire. The ECO moves to another cluster only where patching or routing
+fails, not where the splice does, so it stopped there.
+
 Result
 ------
 
-The flow keeps no slew target. The base's margin on the read select is limited by the select's
-placement across the die, not by its buffering alone, and a target that buffers every slow net
-costs the final revision its routing. A fix aimed at the select alone, such as a copy of the
-select register on each side of the tap banks or the read multiplexer placed as one group, was
-not tried. The flow's slow-corner timing on nominal capacitance stays as it is, so its reports
-read 0.3 to 0.5 ns more setup margin than sign-off on long nets.
+The flow keeps neither target. The base's margin on the read select is limited by the select's
+placement across the die and by the flow's timing of long nets, and each target that reaches it
+moves a margin of the same size to another long net or revision. The flow times the slow corner
+on nominal capacitance, so its reports read 0.3 to 0.5 ns more setup margin on long nets than
+sign-off. A fix aimed at the select that leaves the rest of the repair alone, such as a copy of
+the select register on each side of the tap banks, was not tried.
