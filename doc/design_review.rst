@@ -399,7 +399,7 @@ Found at release 1.5
 --------------------
 
 Trials t15 to t19 and the synthesis log of the release 1.5 build gave three more findings (N1 to
-N3). None changes the RTL or the flow.
+N3). None changes the RTL, and only N3 changes the flow.
 
 .. list-table::
    :header-rows: 1
@@ -439,8 +439,10 @@ N3). None changes the RTL or the flow.
        net's held Metal4 wire. The ECO tries the next cluster only where patching or routing
        fails, so it stops.
      - medium
-     - None yet. On the layouts of trial t15 the ECO splices cleanly on cluster ``e29``.
-     - Trial t19 (``runs/slew_target.rst``)
+     - A failed splice now also moves the change to the next cluster (after the release).
+     - Trial t19's ECO made again (``e33`` left out, ``e29`` spliced, held-wire check and both
+       proofs passed); run t20, the same on the release 1.5 build, made the release's ECO layout
+       again with identical DEF, netlist and GDS shapes (``runs/slew_target.rst``)
 
 Review of the final revision
 ----------------------------

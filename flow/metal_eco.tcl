@@ -121,8 +121,8 @@ if {[dict size $cluster_cells] == 0} {
 }
 
 # Take the nearest cluster that holds every kind the change needs
-# METAL_ECO_AVOID names clusters whose wiring failed to route in an earlier attempt, since the
-# router alone can tell whether the held wires leave a spare's pins reachable.
+# METAL_ECO_AVOID names clusters whose wiring failed to route or to splice in an earlier attempt,
+# since only the router and the splice can tell whether the held wires suit a cluster.
 set avoid [expr {[info exists ::env(METAL_ECO_AVOID)] ? $::env(METAL_ECO_AVOID) : {}}]
 set needed [dict create]
 foreach gate $gates {
@@ -144,7 +144,7 @@ set chosen ""
 foreach item [lsort -real -index 1 $ranked] {
     lassign $item cluster distance
     if {[lsearch -exact $avoid $cluster] >= 0} {
-        puts [format "11_metal_eco: cluster %s, %.1f um from the logic, left out: its wiring did not route" $cluster $distance]
+        puts [format "11_metal_eco: cluster %s, %.1f um from the logic, left out: its wiring failed in an earlier attempt" $cluster $distance]
         continue
     }
     set kinds [expr {[dict exists $free $cluster] ? [dict get $free $cluster] : {}}]

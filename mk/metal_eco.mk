@@ -33,34 +33,33 @@ $(MEB)/11_metal_eco.plan: $(METAL_ECO_FROM)/12_final.v $(GUARD_BUILD)/1_synth.v 
 	python3 scripts/metal_eco_cone.py --routed $(METAL_ECO_FROM)/12_final.v --patched $(GUARD_BUILD)/1_synth.v \
 		--liberty $(METAL_ECO_LIBERTY) --spare-plan flow/spares.tcl --out $@ 2>&1 | tee $(MEB)/logs/11_metal_eco_cone.log
 
-# Wire the spares, drop the changed nets' wires, and route the changed nets alone, every other
-# wire held
-# Where the held wires leave a pin of the chosen cluster's spares unreachable, the routing fails;
-# the change is then wired again on the next cluster, up to METAL_ECO_ATTEMPTS clusters. Each
-# attempt's logs follow the one before.
+# Wire the spares, drop the changed nets' wires, route the changed nets alone, every other wire
+# held, and put the new wiring into the patched layout
+# A changed net keeps its start wiring above the ECO's top layer, put back on its new wiring where
+# each cut up from the top layer lands on it. Where the held wires leave a pin of the chosen
+# cluster's spares unreachable, or a cut misses the new wiring, the change is wired again on the
+# next cluster, up to METAL_ECO_ATTEMPTS clusters. Each attempt's logs follow the one before.
 METAL_ECO_ATTEMPTS ?= 3
-$(MEB)/11_metal_eco_patched.def $(MEB)/11_metal_eco.nets $(MEB)/11_metal_eco_routed.def &: $(MEB)/11_metal_eco.plan \
-		$(METAL_ECO_FROM)/12_final.odb $(MEB)/1_synth.sdc flow/metal_eco.tcl flow/metal_eco_route.tcl $(FLOW_SHARED)
-	rm -f $(MEB)/logs/11_metal_eco.log $(MEB)/logs/11_metal_eco_route.log $(MEB)/11_metal_eco_routed.def $(MEB)/11_metal_eco.cluster
+$(MEB)/11_metal_eco_patched.def $(MEB)/11_metal_eco.nets $(MEB)/11_metal_eco_routed.def $(MEB)/11_metal_eco_spliced.def &: \
+		$(MEB)/11_metal_eco.plan $(METAL_ECO_FROM)/12_final.odb $(METAL_ECO_FROM)/12_final.def $(MEB)/1_synth.sdc \
+		flow/metal_eco.tcl flow/metal_eco_route.tcl scripts/metal_eco_def.py $(FLOW_SHARED)
+	rm -f $(MEB)/logs/11_metal_eco.log $(MEB)/logs/11_metal_eco_route.log $(MEB)/logs/11_metal_eco_splice.log \
+		$(MEB)/11_metal_eco_routed.def $(MEB)/11_metal_eco_spliced.def $(MEB)/11_metal_eco.cluster
 	avoid=""
 	for attempt in $$(seq $(METAL_ECO_ATTEMPTS)); do
 	  echo "11_metal_eco: attempt $$attempt, clusters left out: $${avoid:-none}" | tee -a $(MEB)/logs/11_metal_eco.log
 	  time METAL_ECO_AVOID="$$avoid" $(METAL_ECO_RUN) flow/metal_eco.tcl 2>&1 | tee -a $(MEB)/logs/11_metal_eco.log
 	  test -s $(MEB)/11_metal_eco_patched.def -a -s $(MEB)/11_metal_eco.nets -a -s $(MEB)/11_metal_eco.cluster
-	  if time $(METAL_ECO_RUN) flow/metal_eco_route.tcl 2>&1 | tee -a $(MEB)/logs/11_metal_eco_route.log; then
+	  if time $(METAL_ECO_RUN) flow/metal_eco_route.tcl 2>&1 | tee -a $(MEB)/logs/11_metal_eco_route.log \
+	      && python3 scripts/metal_eco_def.py splice --patched $(MEB)/11_metal_eco_patched.def \
+	        --routed $(MEB)/11_metal_eco_routed.def --nets $(MEB)/11_metal_eco.nets --out $(MEB)/11_metal_eco_spliced.def \
+	        --start $(METAL_ECO_FROM)/12_final.def --top-layer $(METAL_ECO_TOP_LAYER) 2>&1 \
+	        | tee -a $(MEB)/logs/11_metal_eco_splice.log; then
 	    break
 	  fi
 	  avoid="$$avoid $$(cat $(MEB)/11_metal_eco.cluster)"
 	done
-	test -s $(MEB)/11_metal_eco_routed.def
-
-# Put the new wiring into the patched layout
-# A changed net keeps its start wiring above the ECO's top layer, put back on its new wiring where
-# each cut up from the top layer lands on it; the splice fails where one does not.
-$(MEB)/11_metal_eco_spliced.def: $(MEB)/11_metal_eco_routed.def $(METAL_ECO_FROM)/12_final.def scripts/metal_eco_def.py
-	python3 scripts/metal_eco_def.py splice --patched $(MEB)/11_metal_eco_patched.def --routed $< \
-		--nets $(MEB)/11_metal_eco.nets --out $@ --start $(METAL_ECO_FROM)/12_final.def \
-		--top-layer $(METAL_ECO_TOP_LAYER) 2>&1 | tee $(MEB)/logs/11_metal_eco_splice.log
+	test -s $(MEB)/11_metal_eco_routed.def -a -s $(MEB)/11_metal_eco_spliced.def
 
 # Fill, check and time the changed layout
 $(MEB)/11_metal_eco.odb $(MEB)/11_metal_eco.def &: $(MEB)/11_metal_eco_spliced.def flow/metal_eco_fill.tcl

@@ -30,11 +30,12 @@ exactly one register whose next state differs, with the new function implying th
 then takes the fewest nets that feed the same module's registers whose product with the old
 function gives the new one, and maps that product onto the fewest gates of one spare cluster,
 small gates (inverter, NAND, NOR) first. The stage wires the nearest cluster that holds those
-kinds. From release 1.4 on, a cluster whose wiring does not route
-clean (a held wire over a spare's pin) is left out and the next one wired, up to three clusters
-(``METAL_ECO_ATTEMPTS``). For routing, a session read from the patched DEF turns every other routed net into a
+kinds. For routing, a session read from the patched DEF turns every other routed net into a
 special net with the same shapes, routes the changed nets alone on Metal1 to Metal3
 (``METAL_ECO_TOP_LAYER``) and writes them out. Their wiring is then spliced into the patched DEF.
+From release 1.4 on, a cluster whose wiring does not route clean (a held wire over a spare's
+pin) is left out and the next one wired, up to three clusters (``METAL_ECO_ATTEMPTS``); after
+release 1.5, so is a cluster whose splice fails (a held cut above Metal3 off the new wiring).
 The make target fails on any router or antenna violation, a slack that is negative and worse than
 in the start layout, fill that changes, a net other than the changed ones that differs from the
 start DEF, a changed net whose wiring above the ECO's top layer differs from the start DEF's (from

@@ -124,8 +124,13 @@ ten worst. The final revision loses 0.85 ns instead. Its worst path at the final
     metal-eco-def: FAIL, _04912_: its start wiring above Metal3 has a cut at (2329875, 841680) off its new Metal3 wiring
 
 The ECO's new Metal3 wiring of ``_04912_`` no longer passes under one of the two Via3 cuts of
-that net's held Metal4 wire. The ECO moves to another cluster only where patching or routing
-fails, not where the splice does, so it stopped there.
+that net's held Metal4 wire. The ECO moved to another cluster only where patching or routing
+failed, not where the splice did, so it stopped there. After the release the splice joins the
+cluster retry. t19's ECO, made again with it, left ``e33`` out after the failed splice, spliced
+on ``e29``, and passed the held-wire check and both proofs. Run t20 made the metal ECO again with
+the same change on a copy of the release 1.5 build: it took ``e29`` after ``e33`` failed to
+route, as the release did, and its spliced DEF, final DEF and netlist are identical to the
+release's, and its GDS differs only in the library and cell dates.
 
 Result
 ------
