@@ -613,6 +613,24 @@ reached or not recorded.
      - -
      - 0 (router)
      - -
+   * - release 1.5, ``make signoff`` from a clean checkout of c82f675, 8 layout threads
+     - ``release_1_5.rst``
+     - GDS of all three; SIGNOFF PASS recorded and at the release bars for each, every project check passed
+     - +0.754, +1.296 and +1.296 (sign-off)
+     - 0
+     - +0.076, +0.071 and +0.071 (sign-off)
+     - 8.5% and 9.8%, worst 132% and 134%
+     - 0 (sign-off)
+     - -
+   * - t20, the metal ECO made again at commit 5b03915 on a copy of the release 1.5 build
+     - ``slew_target.rst``
+     - ECO GDS on cluster ``e29``; DEF and netlist identical to the release's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
