@@ -327,7 +327,7 @@ The release 1.3 build gave two more findings (L1 and L2). Neither changes the RT
      - medium
      - ``mbist_ren`` is buffered beside its pin, as the select inputs are (after the release).
      - ``make views-check`` on the release 1.3 build (failed) and trial t14 (passed within
-       15.7 ps); no release yet
+       15.7 ps); releases 1.4 and 1.5 (passed within 11.5 ps on the final revision)
    * - L2
      - Two of the metal ECO's bad-input cases fail: the fill stage's timing gate gets a start
        report that no longer makes a bad input once the layout's hold is positive, and the proof
@@ -365,15 +365,15 @@ The release 1.4 build and trial t15 gave four more findings (M1 to M4). None cha
      - high
      - The copies' own scan enable net is left to the later stages' repair (after the build).
      - sign-off on the release 1.4 build (failed); trial t15 (electrical passed on both
-       revisions); no release yet
+       revisions); release 1.5 (electrical passed on all three databases)
    * - M2
      - The metal ECO's wiring on the nearest spare cluster leaves one short against a held
        Metal2 wire over the spare inverter's output pin, and the ECO stops.
      - high
      - The ECO wires the change on the next cluster where one does not route, up to three
        (after the build).
-     - the release 1.4 build (failed); runs eco14 and t15 (routed on cluster ``e29``); no
-       release yet
+     - the release 1.4 build (failed); runs eco14 and t15 (routed on cluster ``e29``); release
+       1.5 (``e33`` left out, ``e29`` routed)
    * - M3
      - The final revision's sign-off rebuilds the base's grid through a make that inherits the
        final revision's variables, and so resynthesizes the base's build folder from the final
@@ -381,7 +381,8 @@ The release 1.4 build and trial t15 gave four more findings (M1 to M4). None cha
        changed.
      - medium
      - The make below sets the base's variables back (after the build).
-     - the release 1.4 build's files and log (Release 1.4, Not done); no release yet
+     - the release 1.4 build's files and log (Release 1.4, Not done); release 1.5 (the base's
+       synthesis and grid files kept their times from before its sign-off)
    * - M4
      - The metal ECO reroutes each changed net in Metal1 to Metal3 from scratch. On the release
        1.4 layouts the changed net ``_04912_`` had a Metal4 wire with two Via3 cuts, which the
@@ -393,7 +394,8 @@ The release 1.4 build and trial t15 gave four more findings (M1 to M4). None cha
        layer land on the new wiring, and fails where one does not (after the build).
      - trial t15's ECO: sign-off's frozen check failed before the mend, and after it the ECO
        ended in SIGNOFF PASS with every project check; the held-wire check failed on the ECOs of
-       t15 and eco14 before the mend and passed on release 1.3's; no release yet
+       t15 and eco14 before the mend and passed on release 1.3's; release 1.5 (frozen passed,
+       13 of 13)
 
 Found at release 1.5
 --------------------

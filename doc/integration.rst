@@ -15,10 +15,8 @@ power grid, so you can swap one for another without touching the chip's floorpla
 has the final revision's base layers, so it can follow the final revision after the base layers'
 masks are ordered.
 
-Which release: release 1.4's base revision is signed off. Release 1.4's final revision failed
-sign-off's electrical check at two test enable pins and its metal ECO was not built, so the last
-final revision and ECO that passed sign-off are release 1.3's, which missed the project's views
-check at ``mbist_ren`` (the project README, section Status).
+Which release: release 1.5. Its base revision, final revision and metal ECO are each signed off
+(the project README, section Status).
 
 Which one to tape out:
 
@@ -87,10 +85,9 @@ each select input of the memory test port is buffered beside its pin, so that th
 lump a long net from the pin into the pin's capacitance, and so is each ``scan_in`` pin. The
 read enable ``mbist_ren`` is buffered too from release 1.4 on; release 1.3's final revision and
 ECO missed the check at that pin by 0.9 ps (35.9 ps on hold at the typical corner). In release
-1.4 the models agree with the block within 15.7 ps in the base and 11.5 ps in the final revision
-at every port and corner, after the driving cell's own difference is taken out. Release 1.4 has
-no signed-off final revision or ECO (Which release, above); where you take release 1.3's,
-take their ``mbist_ren`` hold arc at the typical corner as accurate to 36 ps only. Time ``rst_n`` and
+1.5 the models agree with the block within 15.3 ps in the base and 11.5 ps in the final revision
+and the metal ECO at every port and corner, after the driving cell's own difference is taken
+out. Time ``rst_n`` and
 ``presetn`` from the block's SDC rather than from the model, because the model's arcs include
 the clock latency that their budget leaves out.
 
