@@ -631,6 +631,15 @@ reached or not recorded.
      - -
      - -
      - -
+   * - power breakdown of release 1.5's sign-off runs, ``scripts/power_breakdown.py``
+     - ``power_breakdown.rst``
+     - read only; 25.22 mW (final) and 26.96 mW (base) split by unit, class and clock branch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
