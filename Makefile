@@ -29,7 +29,8 @@ STAMPS := $(BUILD)/stamps
 
 .PHONY: crossings picture signoff-revision signoff-release spares-check
 .PHONY: all synth floorplan pdn scan place stitch dpl cts route fill final gds ci-flow equiv early check-floorplan \
-	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants signoff test tool-commands clean FORCE
+	scan-sim xprop clock-skew pin-file pin-reference grid-em checks bench mutants position-proofs signoff test tool-commands \
+	clean FORCE
 all: gds
 
 # Synthesis and layout rules, left out where the layout is given
@@ -207,6 +208,16 @@ bench:
 
 mutants:
 	time signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants -j $(SIGNOFF_THREADS)
+
+# Prove the part-select positions in range from reset, on the base and on the final revision
+position-proofs: final-src
+	mkdir -p $(BUILD)/logs $(FINAL_BUILD)/logs
+	failed=0
+	tests/proofs/prove_positions.sh --sources . --work $(BUILD)/proofs/positions 2>&1 \
+		| tee $(BUILD)/logs/position_proofs.log || failed=1
+	tests/proofs/prove_positions.sh --sources $(FINAL_SRC) --work $(FINAL_BUILD)/proofs/positions 2>&1 \
+		| tee $(FINAL_BUILD)/logs/position_proofs.log || failed=1
+	[ $$failed -eq 0 ]
 
 # Draw the final layout's cells and macros, the picture that runs/ keeps of a release
 # The layout tool draws no picture, so OpenROAD reads the final DEF and draws it without a display.
