@@ -640,6 +640,15 @@ reached or not recorded.
      - -
      - -
      - -
+   * - part-select position proofs, ``make position-proofs`` from a clean checkout of 35cf3e9
+     - ``position_proofs.rst``
+     - RTL proofs of the base and the final revision, six of six flags proved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
