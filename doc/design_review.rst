@@ -401,7 +401,7 @@ Found at release 1.5
 --------------------
 
 Trials t15 to t19 and the synthesis log of the release 1.5 build gave three more findings (N1 to
-N3). None changes the RTL, and only N3 changes the flow.
+N3). None changes the RTL, and only N3 changes the flow. N2 gained a proof after the release.
 
 .. list-table::
    :header-rows: 1
@@ -430,11 +430,14 @@ N3). None changes the RTL, and only N3 changes the flow.
        (``dfe_interpolator`` line 106, ``dfe_trainer_control`` lines 304 and 305). Out of range,
        simulation gives x and the netlist any value.
      - low
-     - None. The indices are ``ahead_position`` and ``replay_position``, which the framer and
-       the trainer control count from 0 to 5 and then wrap, and ``level_position``, which wraps
-       at 20, so from reset no index reaches the end of its word. Scan shift can load any
-       value into them, which only test patterns see.
-     - Reading the counters only; no assertion or proof holds the ranges
+     - None in the RTL. The indices are ``ahead_position`` and ``replay_position``, which the
+       framer and the trainer control count from 0 to 5 and then wrap, and ``level_position``,
+       which wraps at 20. A proof now holds these ranges in every state reachable from reset with
+       scan shift off, in the base and the final revision. Scan shift can still load any value
+       into them, which only test patterns see.
+     - Range proofs of the three positions (``make position-proofs``): all three proved on each
+       revision, and each wrong wrap value found by a counterexample
+       (``runs/position_proofs.rst``)
    * - N3
      - On the final layout of trial t19 the metal ECO routed on its first cluster, and its splice
        then failed: the new Metal3 wiring of ``_04912_`` missed one of the two Via3 cuts of that
