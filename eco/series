@@ -3,3 +3,4 @@ cases.patch
 rtl.patch
 tb.patch
 timing.patch
+power.patch
