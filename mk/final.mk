@@ -105,3 +105,11 @@ final-signoff: final-src
 # Run the final revision's release bars alone
 final-signoff-release: final-src
 	$(FINAL_SIGNOFF_MAKE) signoff-release
+
+# Prove that eco/power.patch changes no output of the units that it gates, each against the same unit
+# built from eco/series without it, and find the difference on each unit's bad input (runs/power_rtl.rst)
+.PHONY: power-proofs
+power-proofs: final-src
+	mkdir -p $(FINAL_BUILD)/logs
+	PROOF_WORK=$(FINAL_BUILD)/proofs/gates tests/proofs/run_gate_proofs.sh --patched $(FINAL_SRC) 2>&1 \
+		| tee $(FINAL_BUILD)/logs/power_proofs.log
