@@ -649,6 +649,16 @@ reached or not recorded.
      - -
      - -
      - -
+   * - final revision with ``eco/power.patch`` (clock gates on the lanes and trainer control),
+       synthesis, bench, coverage, mutants and ``make power-proofs``
+     - ``power_rtl.rst``
+     - synthesis, 44,823 cells and 198 clock gates (+29); about 3.8 mW less estimated, not measured
+     - -1.99
+     - -1,939
+     - -
+     - -
+     - -
+     - 772,083
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
