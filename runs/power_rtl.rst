@@ -7,8 +7,8 @@ It answers items 1 to 3 of ``power_breakdown.rst``, which put 6.67 mW of the fin
 25.22 mW on ``test=track_workload`` into the clock pins of free-running flops in those three units.
 Every gated register holds only on cycles where a free clock would load the value that it already
 holds, so no output, and no register, changes in any cycle. The rest of the ranked list (items 4
-to 37) is left as it is. No layout and no sign-off power run was made; the savings below are
-estimates from the breakdown, and the lead engineer lays out and measures the revision.
+to 37) is left as it is. No layout and no sign-off power run was made for this record; the savings below are
+estimates from the breakdown, and the measured figures are in the run record Power recovery.
 
 Cause
 -----
@@ -181,7 +181,7 @@ parameter in ``proof_gates_lanes_golden.v`` and ``proof_gates_lanes_patched.v``:
 is free, the apply register is modelled as ``u_tracking`` holds it, and the patched wrapper forms
 the three enable flops as ``dfe_equalizer`` does. The first feedback lane is proved with
 ``prove_pdr.sh``; the other feedback lanes' kind and both feedforward kinds with
-``tools/prove_mutant.sh`` (eqcheck from a reset, the patched unit synthesized). Only exit 0
+``tools/prove_mutant.sh`` (the equivalence checker from a reset, the patched unit synthesized). Only exit 0
 proves; an undecided proof or a time-out fails the run.
 
 ``make power-proofs`` on ``build/final/src`` ended in ``gate-proofs: 8 passed, 0 failed``:
@@ -207,17 +207,17 @@ proves; an undecided proof or a time-out fails the run.
      - proved equal, 59 s
    * - ``fb-lane``
      - ``dfe_fb_lane``, ``FIRST_LANE`` 0
-     - eqcheck
+     - checker
      - equal
      - proved equal, 7 s
    * - ``ff-lane-unit8``
      - ``dfe_ff_lane``, ``UNIT_TAP`` 8
-     - eqcheck
+     - checker
      - equal
      - proved equal, 26 s
    * - ``ff-lane-unit2``
      - ``dfe_ff_lane``, ``UNIT_TAP`` 2
-     - eqcheck
+     - checker
      - equal
      - proved equal, 28 s
    * - ``control-no-replay``
@@ -232,7 +232,7 @@ proves; an undecided proof or a time-out fails the run.
      - difference found, 8 s
    * - ``ff-lane-no-product``
      - feedforward lane with ``lanes_product`` dropped from the back enable
-     - eqcheck
+     - checker
      - differ
      - difference found, 3 s
 
@@ -246,7 +246,7 @@ FAILED, the patched unit differs in 3 s`` and exit status 1.
 
 Not proved: the whole ``dfe_equalizer`` at ``FB_TAPS`` 72 (``proof_gates_equalizer.v``, runs only
 when named). ``prove_pdr.sh`` ended UNDECIDED after 1,001 s (12,450 flops in the miter), and
-eqcheck ended INCONCLUSIVE at 848 s with no relation between the registers. The feedforward
+the equivalence checker ended INCONCLUSIVE at 848 s with no relation between the registers. The feedforward
 lane with ``prove_pdr.sh`` ended UNDECIDED at 635 s, and the later feedback lanes' kind at 908 s,
 which is why those take the checker. So the equalizer's own part of the change, the three enable
 flops and their wiring to the twelve lanes, and the model of the apply register, are shown by the
