@@ -117,6 +117,40 @@ proc connect_supplies {} {
     global_connect
 }
 
+# Write a copy of a SPEF file with its capacitance unit scaled
+proc write_scaled_spef {from to scale} {
+    set input [open $from]
+    set output [open $to w]
+    set found 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+            puts $output "*C_UNIT $scale PF"
+            set found 1
+            break
+        }
+        puts $output $line
+    }
+    if {!$found} {
+        error "no capacitance unit of 1 PF in $from"
+    }
+    fcopy $input $output
+    close $input
+    close $output
+}
+
+# Extract the routes and give each corner its own scaled copy
+proc extract_corners {name} {
+    global build_dir rc_rules corner_capacitance_scale
+    file mkdir $build_dir/parasitics
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $build_dir/parasitics/$name.spef
+    dict for {corner scale} $corner_capacitance_scale {
+        write_scaled_spef $build_dir/parasitics/$name.spef $build_dir/parasitics/${name}_$corner.spef $scale
+        read_spef -corner $corner $build_dir/parasitics/${name}_$corner.spef
+    }
+    puts "$name: extracted, capacitance scaled by corner ($corner_capacitance_scale)"
+}
+
 # Run the stage checks, write the reports and fail on a fault
 proc finish_stage {stage {placed 1} {parasitics placement}} {
     global build_dir report_dir
@@ -208,7 +242,7 @@ proc finish_stage {stage {placed 1} {parasitics placement}} {
 
     # Report timing at the slow corner
     if {$parasitics eq "extraction"} {
-        extract_parasitics -ext_model_file $::rc_rules -for_timing
+        extract_corners $stage
     } elseif {$placed} {
         estimate_parasitics -$parasitics
     }

@@ -31,13 +31,18 @@ widen_macro_hold $macro_hold_uncertainty
 set limit_margins [list -slew_margin $route_slew_margin -cap_margin $route_cap_margin]
 hook_repair_on_routes $route_setup_margin $cts_hold_margin [list -ext_model_file $rc_rules] $route_options $limit_margins
 
-# Repair the limits with margins on extracted wires, and route the changes, in two rounds
-# Sign-off's slow corner found two nets up to 8% over their capacitance limit, which
-# these rules put under it. A net that the first round splits is routed only after that repair,
-# and one such net came out 1.1 mm long and 7% over its limit at sign-off, so the second round
-# repairs the wires of that route.
-for {set round 1} {$round <= 2} {incr round} {
-    extract_parasitics -ext_model_file $rc_rules -for_timing
+# Repair setup, hold and the limits with margins on the scaled extraction, and route the changes
+# The repair above reads nominal wires, so it missed setup by up to 0.5 ns on long nets and hold
+# into the SRAMs at the slow corner by 0.13 ns (trial t22). With the limits repaired first, a net
+# that the second round left at 99% of its capacitance limit read 1.5% over it at sign-off (trial
+# b2), so each round repairs the limits last, and a third round repairs them alone on the routes
+# of the second round's changes.
+for {set round 1} {$round <= 3} {incr round} {
+    extract_corners 10_drt_round_$round
+    if {$round < 3} {
+        repair_timing -setup -setup_margin $signoff_setup_margin
+        repair_timing -hold -hold_margin $signoff_hold_margin
+    }
     repair_design {*}$limit_margins
     detailed_route {*}$route_options
 }

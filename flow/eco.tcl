@@ -33,14 +33,14 @@ proc logic_cell_count {} {
 
 # Time the layout before the round on a fresh extraction
 # The round is judged against this, since the new nets have no sign-off parasitics.
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_corners ${eco_stage}_before
 lassign [worst_slacks "before, extracted"] setup_before hold_before
 set cells_before [logic_cell_count]
 
 # Repair on sign-off's parasitics where given
 # Sign-off extracts the layout afresh, and its slack is the one that the round must mend. On its
-# parasitics the limits need no margin, and on the flow's own extraction they keep the route margins,
-# because that reads up to 8% less capacitance than sign-off's.
+# parasitics the limits need no margin, and on the flow's own extraction they keep the route
+# margins, which cover the step between the two extractions.
 if {[info exists ::env(ECO_SPEF_DIR)]} {
     foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
         read_spef -corner $corner $::env(ECO_SPEF_DIR)/$file
@@ -170,7 +170,7 @@ connect_supplies
 
 # Fail where the round left either slack worse than it found it
 # Slacks are compared as reported, to the picosecond.
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_corners ${eco_stage}_after
 lassign [worst_slacks "after, extracted"] setup_after hold_after
 set worse {}
 if {round($setup_after * 1000) < round($setup_before * 1000)} {

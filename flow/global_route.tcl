@@ -61,8 +61,11 @@ global_route -allow_congestion -verbose -congestion_report_file $report_dir/9_gr
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 
-# Repair timing on the routed estimates
+# Repair timing on the routed estimates, and size down where slack is left
 repair_timing -setup -setup_margin $route_setup_margin
+if {$route_recover_power > 0} {
+    repair_timing -recover_power $route_recover_power -setup_margin $route_recover_margin
+}
 repair_timing -hold -hold_margin $cts_hold_margin
 buffer_bare_ports $port_buffer
 

@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Time the layout before the change
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_corners 11_metal_eco_before
 set timing [open $report_dir/11_metal_eco.before.rpt w]
 foreach corner {slow fast} {
     set setup [worst_slack -max -corner $corner]

@@ -56,7 +56,7 @@ foreach line [split [string trim [read $channel]] "\n"] {
     dict set before $corner [list $setup $hold]
 }
 close $channel
-extract_parasitics -ext_model_file $rc_rules -for_timing
+extract_corners 11_metal_eco_after
 set timing [open $report_dir/11_metal_eco.after.rpt w]
 set missed {}
 foreach corner {slow fast} {

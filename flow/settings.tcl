@@ -16,9 +16,19 @@ set buffer_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set table_master  RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_master   RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_masters [list $buffer_master $table_master $bank_master]
+# Time the slow corner on the platform's cell views, which sign-off reads too. The kit's own
+# slow views give each input pin a capacitance range, and on release 1.5's base they read the
+# worst path 0.12 ns slower than sign-off on the same parasitics. The fast views are equal.
+set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner_libs [dict create \
-    slow [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib] \
+    slow [list $platform_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib] \
     fast [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib]]
+# Scale the extracted capacitance of each corner to sign-off's maximum and minimum wires, so that
+# routed repairs and reports read the margins that sign-off reads
+# Sign-off scales its own extraction by 1.12 and 0.88. On the same DEF the flow's extraction
+# reads 2.0% more capacitance in total than sign-off's (release 1.6 base), so the flow's factors
+# are those divided by 1.02.
+set corner_capacitance_scale [dict create slow 1.10 fast 0.86]
 set site_name     CoreSite
 set site_width    0.48
 set row_height    3.78
@@ -118,6 +128,15 @@ set placement_setup_margin 0.0
 
 # Routing
 set route_setup_margin  0.0
+# Give setup slack beyond this margin back for power on the global routes. The routes' estimates
+# read setup 0.4 to 0.6 ns below the extracted and scaled wires, so 1.0 ns here leaves sign-off
+# about 1.4 ns on the paths that recovery touches.
+set route_recover_power 100
+set route_recover_margin 1.0
+# Setup and hold to keep in hand on the routed layout, timed as sign-off times it. The flow's
+# extraction reads setup up to 0.13 ns and hold up to 0.03 ns below sign-off's.
+set signoff_setup_margin 1.0
+set signoff_hold_margin 0.02
 set route_slew_margin   20
 set route_cap_margin    20
 set port_buffer         sg13g2_buf_4
