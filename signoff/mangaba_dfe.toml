@@ -124,7 +124,7 @@ names = ["penable"]
 reason = "the slave starts each transfer from its setup phase (psel) and holds pready low until the core answers, so the access phase adds nothing that penable would tell it"
 
 # Kit decks
-# Leave out the kit's extra DRC rules, as a release run of over 10,000 cells does. On this die one
-# tile of them ran for over 36 minutes without an end, which a whole sign-off run can't carry.
+# Run the kit's extra DRC rules too, which a release of over 10,000 cells would leave out, since
+# chip integration runs them
 [decks]
-extra_rules = false
+extra_rules = true

@@ -128,10 +128,10 @@ names = ["penable"]
 reason = "the slave starts each transfer from its setup phase (psel) and holds pready low until the core answers, so the access phase adds nothing that penable would tell it"
 
 # Kit decks
-# Leave out the kit's extra DRC rules, as a release run of over 10,000 cells does. On this die one
-# tile of them ran for over 36 minutes without an end, which a whole sign-off run can't carry.
+# Run the kit's extra DRC rules too, which a release of over 10,000 cells would leave out, since
+# chip integration runs them
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Outline, pins and pin order of the signed-off base revision
 [frozen]
@@ -143,3 +143,8 @@ reason = "the final revision is placed on the base's floorplan and grid database
 [[goal]]
 figure = "bench_tracking_mse_ratio"
 max = 0.8
+
+# Workload power, 10% under release 1.5's 25.22 mW
+[[goal]]
+figure = "power_mw"
+max = 22.70
