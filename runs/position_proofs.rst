@@ -25,9 +25,11 @@ holds a position past the last legal one.
      - ``level_word``, 63 bits, 3-bit levels
      - 20 (bits 60 to 62)
 
-In the final revision the three lines keep their numbers and text. Its patches add the
+Up to release 1.5 the final revision's three lines kept their numbers and text. Its patches add the
 ``slot_accept`` output to the framer, change the interpolator's port list and its logic after line
-373, and leave the trainer control and the framer's counters as they are.
+373, and leave the framer's counters as they are. The power patch of release 1.6 moves the two
+trainer control lines to 346 and 347 with their text unchanged, and ``make position-proofs``
+still proves all three flags on the patched copy.
 
 Model
 -----
