@@ -659,3 +659,105 @@ timing of the guard ahead of the apply register, and the unchanged latency and t
      - low
      - The specification gives the added length (10,624 symbols) and keeps the budget.
      - The bench's own run time, when the ECO's runs are added
+
+Review of the power patch
+-------------------------
+
+The clock gates of ``eco/power.patch`` were reviewed given the patch, the specification and the
+run record Power breakdown of release 1.5, by working cases cycle by cycle through the patched
+copy and the series without the patch (P1 to P6). ``make final-bench`` on the patched copy
+passed (design 14 of 14, bench 16 of 16, ``bench_tracking_mse_ratio`` 0.2563). Two probe copies
+were run through the same bench with one term dropped from ``dfe_equalizer.v`` itself. Without
+``lanes_product`` in ``lanes_back`` six runs failed (``track_saturate`` at output 21, for
+instance), and without ``lanes_apply`` in ``lanes_front`` every run passed (P2). The review found
+sound a slot starting on the cycle after the previous one ends and one ten cycles later, ``run``
+falling mid-slot and rising at a start, a core reset mid-slot (the enable flops and the gated
+registers reset together, and with the front gate shut in the first cycle after the release a
+free clock would load the reset values), the apply register loading at the end of cycle -1 with
+the front gate shut, an accepted slot without ``slot_valid`` included, a trainer ``start`` during
+a replay, a table address request in a slot start cycle, ``start`` and ``slot_start`` together at
+the slot gate, the asynchronous reset of gated registers with their gate shut, scan shift with
+``scan_en`` high (every new gate opens through its test enable), ``scan_mode`` (which no new logic
+reads), the glitch safety of every new gate (each enable is launched at a rising edge of ``clk``
+or of a gated branch of it, while the latch is shut), and the short enables of the lanes, the
+slot gate, the header gate and the table address gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``u_sequence_gate`` and ``u_step_gate`` take unregistered enables from deep cones. In a
+       slot start where a header takes effect, ``fetch_event`` comes through ``first_index``
+       (two 24-bit adds), ``first_distance`` and the state logic, and the step gate takes
+       ``collect_event`` and ``ready_event`` (24-bit compares with ``symbol_index``) and
+       ``train_go`` (the ``pass_number`` compare and ``pass_allow``). These paths now end at a
+       gate's enable, whose clock pin comes ahead of the leaf flops by the branch's buffers. The
+       same cone ends at ``ready_index``, the worst endpoint of the patched synthesis (-1.989 ns
+       with ideal clocks), and the layout estimate leaves 0.03 ns. No timing after clock tree
+       synthesis has been run, so this is a risk and not a seen failure.
+     - medium
+     - Open. Time both gates' enables after clock tree synthesis. If either is short, form the
+       enable one cycle early from registered terms, or leave the sequence record and the step
+       registers on ``clk`` with their hold multiplexers as before.
+     - None
+   * - P2
+     - Nothing checks ``lanes_apply`` in ``dfe_equalizer.v``. With the term dropped there, the
+       bench passed 16 of 16 with the same figures, and the proof's bad input
+       ``fb-lane-no-apply`` drops it from the wrapper's copy only. Without the term, a stop
+       between slots with ``apply_enable`` at 1 leaves every lane's ``nudge_write`` at 1 until
+       cycle 0 of the next slot, so the patch's claim that no register changes fails there while no output does.
+       The enable logic of the equalizer as built rests on reading, since the whole equalizer is
+       not proved.
+     - medium
+     - Open. Put the three enable flops and ``lanes_front`` and ``lanes_back`` in a small module
+       that both the equalizer and the proof wrappers instantiate, and take the bad inputs from
+       the RTL copy as the trainer control's is taken. Otherwise add a bench assertion that
+       each lane's nudge stage matches the apply register whenever the front gate is shut.
+     - None
+   * - P3
+     - The lane wrappers do not drive the lanes as ``dfe_equalizer`` does. They take
+       ``read_select`` and ``write_select`` as independent free inputs, while the equalizer's
+       ``write_select`` is its ``read_select`` one cycle late. The proofs of equality stay sound
+       because the wrapper is the more general case. But ``fb-lane-no-apply`` differs only
+       through a tap write with no read in the cycle before, which the equalizer never makes, so
+       it does not show that the term matters in the design (P2). The feedback wrappers also fix
+       ``TAP_COUNT`` at 9, so a part lane (``FB_TAPS`` of 96 gives one of 6 taps) is not proved.
+       Both revisions use 72, which has none.
+     - low
+     - Open. State both differences in the run record, and derive the selects from one slot
+       counter in the wrappers if the proof still closes.
+     - None
+   * - P4
+     - ``lanes_apply`` follows ``slot_accept | ~run``, so the front gate of every lane opens on
+       every cycle while ``run`` is low (from reset to the first start, after a stop and after
+       BIST entry). The read stages then run free while the block is stopped, although
+       ``apply_enable`` changes only on the first stopped cycle. The workload estimate does not
+       show this, because ``run`` stays high in it.
+     - low
+     - Open. Load ``lanes_apply`` from ``slot_accept`` and the first cycle of ``run`` low (``run``
+       of the cycle before and not ``run``), which keeps every register as a free clock loads it.
+     - None
+   * - P5
+     - Scan capture differs from the series without the patch. The 1,348 flops that captured on
+       every capture pulse now capture only when their gate's enable, formed from scanned
+       state, is set. Shift is unchanged. Fault coverage, stitching and the scan shift
+       simulation have not been run on the patched netlist.
+     - low
+     - Open. Run the stitching, the scan shift simulation and the fault coverage check on the
+       patched netlist and record the coverage beside the release's.
+     - None
+   * - P6
+     - The specification's section Clocking lists every gated group but names neither the 24
+       lane gates, the five trainer control gates nor the three enable flops. The patch's
+       comments cite the breakdown by file name instead of by title and section.
+     - low
+     - Open. Add the lanes' front and back gates and the trainer control's gates to Clocking,
+       and cite the run record Power breakdown of release 1.5, section What the function does
+       not need.
+     - None, the documents only
