@@ -449,6 +449,59 @@ N3). None changes the RTL, and only N3 changes the flow. N2 gained a proof after
        proofs passed); run t20, the same on the release 1.5 build, made the release's ECO layout
        again with identical DEF, netlist and GDS shapes (``runs/slew_target.rst``)
 
+Found for release 1.6
+---------------------
+
+Reading release 1.5 for power and for hand-off gave four more findings (O1 to O4). Only O1
+changes the final revision's RTL, through the patch reviewed below (P1 to P6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The final revision drew 25.22 mW on ``test=track_workload``, 6.7 mW of it in the clock
+       pins of free-running flops in the lanes and the trainer control, whose outputs change on
+       15.5%, 17.2% and 0.64% of cycles.
+     - medium
+     - ``eco/power.patch`` puts 1,348 of those flops behind 29 clock gates. The layout gives
+       setup slack over 1.0 ns back for power on global routes. The final revision draws
+       21.48 mW (goal at most 22.70 mW) and the base 27.03 mW (release 1.5: 26.96 mW).
+     - ``make final-signoff`` with the goal on ``power_mw``, ``make power-proofs``, the locked
+       testbench and its mutants (run records Clock gating of the final revision's lanes and
+       trainer control, and Power recovery)
+   * - O2
+     - The kit's extra DRC rules had never run on any database, since a release of over 10,000
+       cells leaves them out, and a chip integrator runs them.
+     - medium
+     - All three sign-off configurations run them. No database has a marker.
+     - The drc check of ``make final-signoff`` (47.4 minutes) and ``make final-eco-signoff``
+       (55.2 minutes), and the base's first run (48.8 minutes) (run record Full DRC deck)
+   * - O3
+     - The flow timed the slow corner on nominal wires and on the kit's own slow views, so on
+       long nets it read 0.3 to 0.5 ns more setup margin than sign-off, which any recovery
+       would have spent.
+     - medium
+     - The flow reads the platform's slow views and scales its extraction to sign-off's wires,
+       and repairs setup and hold on them after routing. It now reads 0.05 to 0.15 ns less
+       than sign-off on the ten worst endpoints of each revision. The base's read select signs
+       off at +1.137 ns, so no register copy was needed. The flow's timer still reads some
+       multiplier arcs slower than sign-off's on the same parasitics, so the 0.1 ns agreement
+       is met on the final revision's worst path and missed on the base's by 0.051 ns.
+     - Trials t21 and b1 to b3 (run record Flow timing brought to sign-off's slow corner)
+   * - O4
+     - The integration notes gave release 1.3's power figures, and the README did not say how
+       to stop a release run safely.
+     - low
+     - The notes give this release's figures by database, and the README tells you to stop a
+       run by its process group.
+     - None, the documents only
+
 Review of the final revision
 ----------------------------
 
@@ -702,10 +755,10 @@ slot gate, the header gate and the table address gate.
        with ideal clocks), and the layout estimate leaves 0.03 ns. No timing after clock tree
        synthesis has been run, so this is a risk and not a seen failure.
      - medium
-     - Open. Time both gates' enables after clock tree synthesis. If either is short, form the
-       enable one cycle early from registered terms, or leave the sequence record and the step
-       registers on ``clk`` with their hold multiplexers as before.
-     - None
+     - None needed. On the routed final revision sign-off times both enables against the
+       gates' own clock pins: ``u_step_gate`` at +1.383 ns and ``u_sequence_gate`` at
+       +2.604 ns at the slow corner, against a worst path of +1.000 ns.
+     - ``make final-signoff``, slack check (run record Power recovery)
    * - P2
      - Nothing checks ``lanes_apply`` in ``dfe_equalizer.v``. With the term dropped there, the
        bench passed 16 of 16 with the same figures, and the proof's bad input
@@ -749,15 +802,15 @@ slot gate, the header gate and the table address gate.
        state, is set. Shift is unchanged. Fault coverage, stitching and the scan shift
        simulation have not been run on the patched netlist.
      - low
-     - Open. Run the stitching, the scan shift simulation and the fault coverage check on the
-       patched netlist and record the coverage beside the release's.
-     - None
+     - Partly. Stitching and the scan shift simulation ran on the patched netlist and passed.
+       The project has no fault coverage check, so the capture coverage of the gated flops was
+       not measured.
+     - ``make final-signoff``, scan shift simulation and the routed layout check
    * - P6
      - The specification's section Clocking lists every gated group but names neither the 24
        lane gates, the five trainer control gates nor the three enable flops. The patch's
        comments cite the breakdown by file name instead of by title and section.
      - low
-     - Open. Add the lanes' front and back gates and the trainer control's gates to Clocking,
-       and cite the run record Power breakdown of release 1.5, section What the function does
-       not need.
+     - Clocking in the specification now lists the 29 gates and the three enable flops, and
+       the patch's comments cite the run record Power breakdown of release 1.5.
      - None, the documents only

@@ -1381,6 +1381,17 @@ test enable on ``scan_en``): one per live tap (``32 + FB_TAPS`` gates), the samp
 lines, the trainer lanes, the capture registers and the register file. A tap that an update
 writes is clocked only in that cycle, so no hold multiplexer is needed on the tap bits.
 
+The final revision adds 29 gates of the same kind for registers that hold on most cycles. Each
+equalizer lane has a front gate (``u_front_gate``) for its read stage, ``tap_current`` and the
+nudge registers, and a back gate (``u_back_gate``) for its product and sum stages. The front gate
+opens on a read select of the lane, in the cycle after a read and after an apply, and the back
+gate in the two cycles after a read. The equalizer forms these enables in three flops
+(``lanes_read``, ``lanes_product`` and ``lanes_apply``). The trainer control has five: the slot
+gate (``u_slot_gate``, on ``start`` or a slot start) for the run state, the pass stepping and the
+replay and level positions, and the sequence, header, table address and step gates for the
+registers that load on those events. A gated register holds only in cycles where a free clock
+would load the value that it already holds, so no output changes.
+
 Each macro port's read data is captured by flops held in a strip in front of the macro's pins,
 and every macro clock pin must come within 0.300 ns (3% of the period) of each of its capture
 flops at the slow corner, on the routed layout. The RTL has one capture gate for each buffer bank
@@ -1476,6 +1487,18 @@ a first global placement, which balances the ``clk`` chains at about 850 flops e
 are outside the chains and are tested through the memory test port. ``scan_en`` is also the test
 enable of every clock gate, so the gated registers shift. A project script simulates a shift
 through every chain at 25 MHz.
+
+Power
+-----
+
+At the typical corner the base draws 27.03 mW on its workload (``test=workload``) and the final
+revision 21.48 mW on its own (``test=track_workload``), as laid out for release 1.6 (run record
+Power recovery). Of the final revision's figure, 6.25 mW is the
+clock network, 10.15 mW the flops, 3.53 mW other logic and 1.55 mW the macros. Release 1.5 drew
+25.22 mW on the final revision's workload. The clock gates of the final revision took 3.7 mW of
+that away, mostly clock pin power of lane and trainer control flops that hold (3.0 mW in
+sequential power). The layout gives setup slack beyond 1.0 ns back for power on global routes,
+which recovered about 0.1 mW of repair buffer power.
 
 Floorplan
 ---------

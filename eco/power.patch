@@ -5,7 +5,7 @@ diff -ruN a/rtl/dfe_equalizer.v b/rtl/dfe_equalizer.v
      wire [8:0] read_select = {slot_cycle[8:1], slot_valid};
      wire [8:0] write_select = slot_cycle[9:1];
  
-+    // enable the lanes' clocks around each slot (power_breakdown.rst, items 1 and 2)
++    // enable the lanes' clocks around each slot (run record Power breakdown of release 1.5, items 1 and 2)
 +    // With no read in this cycle or the one before, each lane's read stage holds zeros, and its nudge
 +    // stage the value that the apply register gave at its last load, so the front clock also runs in
 +    // the cycle after each load of the apply register, whose gate opens as u_tracking.u_apply_gate's.
@@ -67,7 +67,7 @@ diff -ruN a/rtl/dfe_fb_lane.v b/rtl/dfe_fb_lane.v
      wire [9:0] regressor_level = {{3{~regressor_selected[2]}}, regressor_selected[1:0], 5'b10000};
  
 +    // clock the read stage and the product and sum stages only around a slot
-+    // (power_breakdown.rst, items 1 and 2: free-running lane flops whose Q changes on 15.5 and 17.2% of cycles)
++    // (run record Power breakdown of release 1.5, items 1 and 2: free-running lane flops whose Q changes on 15.5 and 17.2% of cycles)
 +    wire front_clk;
 +    wire back_clk;
 +
@@ -138,7 +138,7 @@ diff -ruN a/rtl/dfe_ff_lane.v b/rtl/dfe_ff_lane.v
      reg          [9:0] regressor_selected;
  
 +    // clock the read stage and the product and sum stages only around a slot
-+    // (power_breakdown.rst, items 1 and 2: free-running lane flops whose Q changes on 15.5 and 17.2% of cycles)
++    // (run record Power breakdown of release 1.5, items 1 and 2: free-running lane flops whose Q changes on 15.5 and 17.2% of cycles)
 +    wire front_clk;
 +    wire back_clk;
 +
@@ -209,7 +209,7 @@ diff -ruN a/rtl/dfe_lane_taps.v b/rtl/dfe_lane_taps.v
  
 -    always @(posedge clk or negedge rst_n) begin
 +    // The lane's front clock runs on the slot's reads and the cycle after, and after each apply load
-+    // (power_breakdown.rst, items 1 and 2); the value held between them is the one a free clock would load.
++    // (run record Power breakdown of release 1.5, items 1 and 2); the value held between them is the one a free clock would load.
 +    always @(posedge front_clk or negedge rst_n) begin
          if (!rst_n) begin
              tap_current <= 18'd0;
@@ -231,7 +231,7 @@ diff -ruN a/rtl/dfe_trainer_control.v b/rtl/dfe_trainer_control.v
      wire fetch_event = (next_state == STATE_WAIT || collect_event) && state == STATE_FETCH;
  
 +    // clock the registers that change only on start or a slot start behind one gate
-+    // (power_breakdown.rst, item 3: free-running trainer control flops whose Q changes on 0.64% of cycles)
++    // (run record Power breakdown of release 1.5, item 3: free-running trainer control flops whose Q changes on 0.64% of cycles)
 +    wire slot_clk;
 +
 +    dfe_clock_gate u_slot_gate (
@@ -319,7 +319,7 @@ diff -ruN a/rtl/dfe_trainer_control.v b/rtl/dfe_trainer_control.v
 -            sequence_count <= header_count;
 -            ready_index <= first_index + {10'd0, header_count} + 24'd23;
 -        end
-+    // record the sequence when its header takes effect, behind its own gate (power_breakdown.rst, item 3)
++    // record the sequence when its header takes effect, behind its own gate (run record Power breakdown of release 1.5, item 3)
 +    wire sequence_clk;
 +
 +    dfe_clock_gate u_sequence_gate (
@@ -349,7 +349,7 @@ diff -ruN a/rtl/dfe_trainer_control.v b/rtl/dfe_trainer_control.v
 -        if (table_pending[2] && table_is_header[2]) begin
 -            header <= table_data[31:0];
 -        end
-+    // load the table address and the header behind their own gates (power_breakdown.rst, item 3)
++    // load the table address and the header behind their own gates (run record Power breakdown of release 1.5, item 3)
 +    wire table_address_clk;
 +    wire header_clk;
 +
@@ -391,7 +391,7 @@ diff -ruN a/rtl/dfe_trainer_control.v b/rtl/dfe_trainer_control.v
      end
  
 -    always @(posedge clk) begin
-+    // step the replay and level addresses and the history level behind one gate (power_breakdown.rst, item 3)
++    // step the replay and level addresses and the history level behind one gate (run record Power breakdown of release 1.5, item 3)
 +    wire step_clk;
 +
 +    dfe_clock_gate u_step_gate (
@@ -412,7 +412,7 @@ diff -ruN a/rtl/dfe_trainer_control.v b/rtl/dfe_trainer_control.v
  
 -    // step through the passes of a run
 -    always @(posedge clk or negedge rst_n) begin
-+    // step through the passes of a run, on the slot gate's clock (power_breakdown.rst, item 3)
++    // step through the passes of a run, on the slot gate's clock (run record Power breakdown of release 1.5, item 3)
 +    always @(posedge slot_clk or negedge rst_n) begin
          if (!rst_n) begin
              prime_left <= 4'd0;
