@@ -128,13 +128,16 @@ and a via array at every crossing.
 
 The specification's limit of 3% static drop per rail covers the block and the chip grid
 together, because the two drops add. The block's own drop, from its TopMetal1 pins to the cells
-and macros, is at most 0.11% (1.3 mV) in the base revision at the workload's power (release 1.3).
-Give the chip grid at most 2.85% of the budget to the block's pins. Every grid via stays within
-the technology LEF's DC current density limit in release 1.3, with the worst at 77.9% (base) and
-85.9% (final revision) of it, on the rails inside the north tap banks' capture strips. In the base
-of release 1.1 the via stacks on the VDD rail at y = 816.48 um carried 134% of the limit, because
-the clock tree put 62 buffers on that rail; don't tape out that base. In release 1.3 that rail
-carries at most 40.1%.
+and macros, is at most 0.08% (1.0 mV) in the final revision at the workload's power, and 0.11% in
+the base of release 1.3. Give the chip grid at most 2.85% of the budget to the block's pins. Every
+grid via stays within the technology LEF's DC current density limit, with the worst at 67.9% of
+it in the final revision and its metal ECO, on a VSS rail at (1,385.08, 487.62) um in the south
+tap banks' capture strips. In the base of release 1.1 the via stacks on the VDD rail at
+y = 816.48 um carried 134% of the limit, because the clock tree put 62 buffers on that rail;
+don't tape out that base.
+
+The figures below are from the release 1.6 builds (run record Power recovery). The final revision
+and its metal ECO carry the clock gates of the power patch.
 
 .. list-table::
    :header-rows: 1
@@ -144,17 +147,18 @@ carries at most 40.1%.
      - Own static drop
      - Run
    * - Base
-     - 27.1 mW (6.4 mW clock network, 2.4 mW macros)
-     - 0.11%
-     - release 1.3
+     - 27.03 mW on ``test=workload`` (6.44 mW clock network, 2.37 mW macros)
+     - not measured in these builds (0.11% in release 1.3)
+     - trial b3
    * - Final, tracking on
-     - 25.0 mW on its own workload case (``test=track_workload``)
-     - 0.09%
-     - release 1.3
+     - 21.48 mW on its own workload case (``test=track_workload``), 6.25 mW clock network,
+       1.55 mW macros; 25.22 mW before the power patch (release 1.5)
+     - 0.08%
+     - ``make final-signoff``
    * - Metal ECO, tracking on
-     - 25.0 mW on the same case, 0.2 uW more than the final revision
-     - 0.09%
-     - release 1.3
+     - 21.48 mW on the same case
+     - 0.08%
+     - ``make final-eco-signoff``
 
 Tracking opens every live-tap clock gate once per output slot, so the final revision's clock
 power in the east part rises while tracking is on. The two workload figures come from different

@@ -659,6 +659,60 @@ reached or not recorded.
      - -
      - -
      - 772,083
+   * - t21, platform slow views and extraction scaled by 1.12 and 0.88, both revisions
+     - ``flow_timing.rst``
+     - GDS; sign-off's slack, electrical and clocks groups passed
+     - +1.058 and +1.346 (sign-off)
+     - 0
+     - +0.033 (sign-off, base)
+     - 8.8%, worst 128% (base)
+     - -
+     - -
+   * - b1, t21 with scaled routed repairs of setup and hold and power recovery on global routes, both revisions
+     - ``flow_timing.rst``
+     - GDS; slack, electrical, clocks and power passed; 27.03 and 25.21 mW
+     - +1.117 and +1.075 (sign-off)
+     - 0
+     - +0.089 and +0.076 (sign-off)
+     - -
+     - 0, full deck (sign-off, base)
+     - -
+   * - b2, scaling 1.10 and 0.86, both revisions
+     - ``flow_timing.rst``
+     - GDS; the base missed one capacitance limit by 1.5%
+     - +1.092 and +1.019 (sign-off)
+     - 0
+     - +0.089 and +0.076 (sign-off)
+     - -
+     - -
+     - -
+   * - b3, limits repaired last in three routed rounds; final revision with ``eco/power.patch``
+     - ``flow_timing.rst``, ``power_recovery.rst``
+     - GDS; slack, electrical, clocks and power passed; 27.03 and 21.48 mW
+     - +1.094 and +1.000 (sign-off)
+     - 0
+     - +0.089 and +0.090 (sign-off)
+     - 8.8%, 128% and 8.4%, 127%
+     - -
+     - -
+   * - tcts, b3's base with clock tree buffers ``buf_4`` and ``buf_8`` only
+     - ``power_recovery.rst``
+     - GDS; sign-off power 26.88 mW; rejected
+     - +0.534 (flow)
+     - 0
+     - +0.063 (flow)
+     - 8.6%, worst 131%
+     - -
+     - -
+   * - ``make final-signoff`` and ``make final-eco-signoff`` of b3's final revision at 8 threads, full DRC deck
+     - ``power_recovery.rst``, ``full_drc.rst``
+     - every check passed but record; ECO's bad-input check failed one case
+     - +1.000 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 8.4%, worst 127%
+     - 0, full deck (sign-off)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
