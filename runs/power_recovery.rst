@@ -108,6 +108,23 @@ Release 1.5's figures are from its record and from the power breakdown of its si
      - 5.09
      - 4.87
 
+.. image:: layout_power_final.png
+   :width: 600
+
+The recovered final revision's layout (``make picture`` on its build). The floorplan and macro
+places are the base's, as the frozen check requires.
+
+The final revision's sign-off ended:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2847 s
+    PASS  goals        4 of 4 items passed, 0 s
+    FAIL  record       15 of 19 items passed, 0 s
+            fail power_mw: 21.483, recorded as 25.216 (within 0.504)
+            fail setup_slack_ns: 1.0002, recorded as 1.2963 (within 0.2)
+    SIGNOFF FAIL mangaba_dfe_final (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
 Every other check of ``make final-signoff`` passed, and so did the project checks (scan
 simulation, four-state reset, clock balance, pin file, grid current, spares, views and their
 check, the routed layout against the base's). The sign-off verdict was FAIL on the record check
