@@ -128,10 +128,10 @@ and a via array at every crossing.
 
 The specification's limit of 3% static drop per rail covers the block and the chip grid
 together, because the two drops add. The block's own drop, from its TopMetal1 pins to the cells
-and macros, is at most 0.08% (1.0 mV) in the final revision at the workload's power, and 0.11% in
-the base of release 1.3. Give the chip grid at most 2.85% of the budget to the block's pins. Every
-grid via stays within the technology LEF's DC current density limit, with the worst at 67.9% of
-it in the final revision and its metal ECO, on a VSS rail at (1,385.08, 487.62) um in the south
+and macros, is at most 0.08% (1.0 mV) in the final revision and 0.11% in the base at the workload's
+power. Give the chip grid at most 2.85% of the budget to the block's pins. Every
+grid via stays within the technology LEF's DC current density limit, with the worst at 89.5% of
+it in the base and 67.9% in the final revision and its metal ECO, the latter on a VSS rail at (1,385.08, 487.62) um in the south
 tap banks' capture strips. In the base of release 1.1 the via stacks on the VDD rail at
 y = 816.48 um carried 134% of the limit, because the clock tree put 62 buffers on that rail;
 don't tape out that base.
@@ -148,8 +148,8 @@ and its metal ECO carry the clock gates of the power patch.
      - Run
    * - Base
      - 27.03 mW on ``test=workload`` (6.44 mW clock network, 2.37 mW macros)
-     - not measured in these builds (0.11% in release 1.3)
-     - trial b3
+     - 0.11%
+     - ``make signoff-revision``
    * - Final, tracking on
      - 21.48 mW on its own workload case (``test=track_workload``), 6.25 mW clock network,
        1.55 mW macros; 25.22 mW before the power patch (release 1.5)

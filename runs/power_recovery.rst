@@ -196,6 +196,14 @@ Base
      - not recorded
      - 5.84
 
+``make signoff-revision`` on the base, rebuilt at 8 threads with the same figures as b3, passed
+every sign-off check but the record check, with the full DRC deck in 51.4 minutes, a static drop
+of 0.11% and the worst grid via at 89.5% of the DC limit. One project check failed: the clock
+balance misses on 3 of 13 macro clock pins, ``u_banks.ram[3]`` A_CLK and B_CLK at -0.418 and
+-0.410 ns (flop minus macro) and ``u_buffer.bank[1]`` A_CLK at -0.305 ns, against 0.300 ns. Release
+1.5's base passed it (-0.134 to +0.075 ns). The cause was not found in this session, and the row
+``clock-skew`` in ``signoff/pending`` lists it.
+
 The base gained 0.34 ns of setup margin from the flow's scaled repairs (run record Flow timing
 brought to sign-off's slow corner) and pays 0.07 mW for it, within the 1% that the base may rise.
 
