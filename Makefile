@@ -74,7 +74,7 @@ $(eval $(call layout_stage,scan_stitch,6_stitch,5_gpl.odb))
 $(eval $(call layout_stage,detail_place,7_dpl,6_stitch.odb,flow/spares.tcl))
 $(eval $(call layout_stage,cts,8_cts,7_dpl.odb,flow/macro_clocks.tcl))
 $(eval $(call layout_stage,global_route,9_grt,8_cts.odb))
-$(eval $(call layout_stage,detail_route,10_drt,9_grt.odb))
+$(eval $(call layout_stage,detail_route,10_drt,9_grt.odb,flow/macro_clocks.tcl))
 $(eval $(call layout_stage,fill,11_fill,10_drt.odb))
 
 # Timing ECO round on the filled layout, run only on request

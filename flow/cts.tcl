@@ -11,68 +11,8 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set block [ord::get_db_block]
 
-# Count the loads of a net
-proc load_count {net} {
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
-        }
-    }
-    return $count
-}
-
-# Keep the clock cells that stand in a capture strip inside it
-# Each strip in front of a macro's pins is a region for the flops that capture its read data, and
-# the legalizer keeps every other cell out of a region. So the clock cells that the tree builder
-# sets down among those flops, the capture gates' copies and the macros' own clock buffers were
-# pushed onto the first rows past the strip's far edge, and the supply rail between those rows
-# carried the most current of the grid (run record Clock cells in the capture strips). Once the
-# tree is built, a clock cell, or a clock gate, within halo_pin_side of a strip joins the strip's
-# region, so that it is legalized among the flops it clocks. Not before: the tree builder moves
-# each gate to its flops, and a gate held in a strip that it only passed stays there. Returns
-# the number of cells that joined.
-proc hold_clock_cells_in_strips {block} {
-    global halo_pin_side
-    set dbu [$block getDbUnitsPerMicron]
-    set reach [expr {round($halo_pin_side * $dbu)}]
-    set strips {}
-    foreach region [$block getRegions] {
-        if {[string match capture_* [$region getName]]} {
-            foreach box [$region getBoundaries] {
-                lappend strips [list $region [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-            }
-        }
-    }
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        set output [$inst findITerm X]
-        if {$output eq "NULL"} {
-            set output [$inst findITerm GCLK]
-        }
-        set gate [string match sg13g2_*lgcp* [[$inst getMaster] getName]]
-        if {!$gate && ($output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK")} {
-            continue
-        }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        foreach strip $strips {
-            lassign $strip region x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                $region addInst $inst
-                incr joined
-                break
-            }
-        }
-    }
-    puts "8_cts: $joined clock cells held in the capture strips"
-    return $joined
-}
+# The procedures on macro clocks, the strips and load counts
+source [file join [file dirname [info script]] macro_clocks.tcl]
 
 # Take the macro clock pins off the clock nets
 # The tree builder clocks the SRAMs ahead of the flops that capture their read data, which
@@ -99,7 +39,6 @@ puts "8_cts: [dict size $macro_clock_pins] macros taken off the clock nets"
 
 # Give shared capture gates a copy for each macro's capture flops
 if {$macro_clock_shadows} {
-    source [file join [file dirname [info script]] macro_clocks.tcl]
     if {[copy_capture_gates $block $scan_enable_max_fanout [lindex $scan_enable_buffers 0]] > 0} {
         connect_supplies
         detailed_placement -max_displacement $max_displacement

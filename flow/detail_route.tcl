@@ -37,9 +37,24 @@ hook_repair_on_routes $route_setup_margin $cts_hold_margin [list -ext_model_file
 # that the second round left at 99% of its capacitance limit read 1.5% over it at sign-off (trial
 # b2), so each round repairs the limits last, and a third round repairs them alone on the routes
 # of the second round's changes.
+# In the first two rounds the macro clocks are first trimmed again on the extracted wires. The
+# trim of the clock tree stage reads placement estimates, and on the base of trial t23 the ports
+# of u_banks.ram[3] came 0.10 ns late there and 0.39 to 0.42 ns late on the routed layout, behind
+# a shadow sg13g2_buf_2 that drives the capture gate copies of two banks over long wires (run
+# record Macro clock trims on the routed layout).
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] macro_clocks.tcl]
 for {set round 1} {$round <= 3} {incr round} {
     extract_corners 10_drt_round_$round
     if {$round < 3} {
+        set ::macro_clock_resized 0
+        if {$macro_clock_shadows} {
+            trim_macro_clocks $block $shadow_branch_buffer $shadow_trim_limit $cts_max_fanout 1 {} \
+                routed$round $cts_buffers $shadow_long_level
+        }
+        if {$::macro_clock_resized > 0} {
+            detailed_placement -max_displacement $max_displacement
+        }
         repair_timing -setup -setup_margin $signoff_setup_margin
         repair_timing -hold -hold_margin $signoff_hold_margin
     }

@@ -169,6 +169,10 @@ set shadow_branch_buffer sg13g2_buf_2
 # A shadowed port whose clock comes more than this before or after its capture flops' mean, on the
 # placement estimates, gets a buffer or moves up a level (ns); the routed check allows 0.300
 set shadow_trim_limit   0.1
+# A shadow level that takes more than this on the extracted routes drives long wires, and the
+# trim after routing sizes it up instead of taking it out (run record Macro clock trims on the
+# routed layout)
+set shadow_long_level   0.4
 # Tap registers come in gated groups of 18 that span about 200 um, and a cluster of 100 um
 # splits each group over five to seven leaves. Larger clusters than 150 um leave long leaf
 # wires, whose skew on global routes then costs more hold buffers than the tree saves.
