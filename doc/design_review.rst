@@ -452,7 +452,8 @@ N3). None changes the RTL, and only N3 changes the flow. N2 gained a proof after
 Found for release 1.6
 ---------------------
 
-Reading release 1.5 for power and for hand-off gave four more findings (O1 to O4). Only O1
+Reading release 1.5 for power and for hand-off gave four more findings (O1 to O4), and the
+release 1.6 flow a fifth (O5). Only O1
 changes the final revision's RTL, through the patch reviewed below (P1 to P6).
 
 .. list-table::
@@ -501,6 +502,18 @@ changes the final revision's RTL, through the patch reviewed below (P1 to P6).
      - The notes give this release's figures by database, and the README tells you to stop a
        run by its process group.
      - None, the documents only
+   * - O5
+     - The base of the release 1.6 flow missed the clock balance on 3 of 13 macro clock pins
+       (worst -0.418 ns against 0.300). A shadow ``sg13g2_buf_2`` drives the capture gate
+       copies of two banks over long wires, and the clock tree stage's placement estimates
+       read it 0.3 ns too fast.
+     - medium
+     - The first two routed repair rounds trim the macro clocks again on extracted wires. A late
+       port's shadow buffer moves up past one level where that level's timed delay brings it
+       nearer, and a level over 0.4 ns is sized up. The base balances within -0.127 to
+       +0.149 ns and the final revision within -0.250 to +0.096 ns.
+     - ``make clock-skew`` on trials t24d and t24e (run record Macro clock trims on the routed
+       layout)
 
 Review of the final revision
 ----------------------------

@@ -201,8 +201,9 @@ every sign-off check but the record check, with the full DRC deck in 51.4 minute
 of 0.11% and the worst grid via at 89.5% of the DC limit. One project check failed: the clock
 balance misses on 3 of 13 macro clock pins, ``u_banks.ram[3]`` A_CLK and B_CLK at -0.418 and
 -0.410 ns (flop minus macro) and ``u_buffer.bank[1]`` A_CLK at -0.305 ns, against 0.300 ns. Release
-1.5's base passed it (-0.134 to +0.075 ns). The cause was not found in this session, and the row
-``clock-skew`` in ``signoff/pending`` lists it.
+1.5's base passed it (-0.134 to +0.075 ns). The cause, a shadow buffer that drives long wires and
+that the clock tree stage's placement estimates read too fast, and its fix by trims after routing
+are in the run record Macro clock trims on the routed layout.
 
 The base gained 0.34 ns of setup margin from the flow's scaled repairs (run record Flow timing
 brought to sign-off's slow corner) and pays 0.07 mW for it, within the 1% that the base may rise.

@@ -713,6 +713,33 @@ reached or not recorded.
      - 8.4%, worst 127%
      - 0, full deck (sign-off)
      - -
+   * - t23, base of commit a4720c9 rebuilt, macro ports timed on each stage's wires
+     - ``macro_clock_trim.rst``
+     - detailed route; ``u_banks.ram[3]`` within 0.10 ns on placement estimates, 0.40 ns late extracted
+     - +1.010
+     - 0
+     - +0.064
+     - -
+     - 0 (router)
+     - -
+   * - t24a to t24d, macro clocks trimmed again after routing, four forms, both revisions
+     - ``macro_clock_trim.rst``
+     - GDS; no pin access (t24a), then one or two balance misses; t24d's final revision passed
+     - +1.008 (final, t24d)
+     - 0
+     - +0.025 (final, t24d)
+     - -
+     - 0 (router)
+     - -
+   * - t24e, t24d with a slow shadow level sized up, base
+     - ``macro_clock_trim.rst``
+     - GDS; clock balance passed (-0.127 to +0.149 ns)
+     - +1.030
+     - 0
+     - +0.066
+     - -
+     - 0 (router)
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
