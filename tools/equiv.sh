@@ -129,8 +129,10 @@ prove "$work/rtl" "$synth_netlist equals the RTL"
 
 # Prove the placed netlist against the synthesized one, register by register. The placed
 # netlist alone gives the checker no relation to the RTL's registers, so the two proofs are chained.
-# The clock tree stage copies the tap banks' capture gates, one for each macro's capture flops, so
-# a paired register may take a copy of its clock gate (cloned_gates: allow, named on the pass line).
+# The clock tree stage copies the tap banks' capture gates, one for each macro's capture flops.
+# The clock gates are read as their flops' enables (clock_gates: as_enables, named on the pass
+# line), so a copy needs no partner. Read as cells, a copy pairs only in a proof that passes, and
+# a netlist that differs then ends undecided, with registers that differ in name paired in its list.
 if [ "$(realpath "$netlist")" = "$(realpath "$synth_netlist")" ]; then
     exit 0
 fi
@@ -144,7 +146,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: $lib_list
 registers: paired
-cloned_gates: allow
+clock_gates: as_enables
 clock: [clk, pclk]
 control_rule: off
 constants: {scan_en: 0}
