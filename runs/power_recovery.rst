@@ -147,8 +147,10 @@ the equivalence checker to prove the final revision's routed netlist against the
 synthesis and to name the changed register (``u_equalizer.u_tracking.entry_newer[6]``) among the
 points that differ. On this build the checker ended undecided, with the copied capture gates
 unpaired, and named ``u_framer.fill_count`` and ``u_trainer.u_control.pass_number`` bits instead.
-In release 1.5 it named the changed register. The cause of the change was not found, and the
-row ``metal-eco-rejects`` in ``signoff/pending`` lists it.
+In release 1.5 it named the changed register. The cause was found later: with the copies unpaired
+the checker's list of points that differ changes from run to run on the same inputs. Whether the
+power patch makes a wrong list more likely was not tried (run record Proof of the netlist without
+the metal ECO's change).
 
 What is left
 ------------

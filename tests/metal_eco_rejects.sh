@@ -151,10 +151,9 @@ fi
 
 # Prove the start layout's netlist, which lacks the change, against the patched synthesis
 # The proof must fail and name the changed register's data first among the points that differ.
-# Since the capture gates are copied, the checker leaves the copies unpaired once a point differs
-# and gives no verdict (exit 2), but it still names the point, which the proof prints. The case's
-# form of release 1.3 and before asked for the verdict "designs differ", and is judged on the same
-# run as a listed miss.
+# The form of release 1.3 and before asks for the verdict "designs differ" on the same run. It was
+# a listed miss while the layout proof read the copied capture gates as cells, because the checker
+# then left the copies unpaired and gave no verdict. With the gates read as enables it passes again.
 if [ -n "${EQUIV_RUN:-}" ]; then
     echo "metal_eco_rejects: the proof on the netlist without the change"
     changed=$(awk '$1 == "register" { print $2; exit }' "$ECO_BUILD/11_metal_eco.plan" 2>/dev/null)
@@ -165,8 +164,7 @@ if [ -n "${EQUIV_RUN:-}" ]; then
         env $EQUIV_RUN "$START_BUILD/12_final.v" "$work/equiv_unchanged" > "$work/equiv_unchanged.log" 2>&1
         status=$?
         judge "unchanged netlist" "equiv: points that differ: $changed:data" "$work/equiv_unchanged.log" $status
-        judge "unchanged netlist, verdict" "designs differ" "$work/equiv_unchanged.log" $status \
-            "form of release 1.3, which the checker answers with no verdict while copied gates stay unpaired"
+        judge "unchanged netlist, verdict" "designs differ" "$work/equiv_unchanged.log" $status
     fi
 else
     echo "  FAIL  EQUIV_RUN is not set, so the proof on the unchanged netlist was not run"
