@@ -740,6 +740,15 @@ reached or not recorded.
      - -
      - 0 (router)
      - -
+   * - proof of the netlist without the metal ECO's change, clock gates read as enables, copy of the release 1.6 build
+     - ``metal_eco_unchanged_proof.rst``
+     - metal ECO's bad-input check passed, 1 listed miss; the changed register named in 10 of 10 proofs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
