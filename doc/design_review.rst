@@ -511,7 +511,7 @@ changes the final revision's RTL, through the patch reviewed below (P1 to P6).
      - The first two routed repair rounds trim the macro clocks again on extracted wires. A late
        port's shadow buffer moves up past one level where that level's timed delay brings it
        nearer, and a level over 0.4 ns is sized up. The base balances within -0.127 to
-       +0.149 ns and the final revision within -0.250 to +0.096 ns.
+       +0.149 ns and the final revision within -0.250 to +0.129 ns.
      - ``make clock-skew`` on trials t24d and t24e (run record Macro clock trims on the routed
        layout)
 

@@ -79,7 +79,7 @@ Four forms were tried on t23's routed base (t24a to t24e) before the fifth was k
        two moves took ``ram[2]`` B_CLK to +0.328 ns in the final revision; one miss each
    * - t24d
      - as t24c, where the level's timed delay brings the port nearer its flops
-     - the final revision passed (-0.250 to +0.096 ns); the base kept ``ram[3]`` 0.33 and 0.31 ns
+     - the final revision passed (-0.250 to +0.129 ns); the base kept ``ram[3]`` 0.33 and 0.31 ns
        late behind the 0.76 ns level, which no move could take out
    * - t24e
      - as t24d, and a shadow level over ``shadow_long_level`` (0.4 ns) is sized one step up among
@@ -119,7 +119,7 @@ was not checked again here.
      - worst -0.418, 3 of 13 missed
      - -0.127 to +0.149, 0 missed
      - -0.185 to +0.096, 0 missed
-     - -0.250 to +0.096, 0 missed
+     - -0.250 to +0.129, 0 missed
    * - Changes after routing
      - none
      - 2 shadows moved up, 1 sized up, 1 removed
