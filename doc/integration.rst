@@ -15,8 +15,9 @@ power grid, so you can swap one for another without touching the chip's floorpla
 has the final revision's base layers, so it can follow the final revision after the base layers'
 masks are ordered.
 
-Which release: release 1.5. Its base revision, final revision and metal ECO are each signed off
-(the project README, section Status).
+Which release: release 1.6. Its base revision and final revision are signed off. Its metal ECO
+passed both of its sign-off runs, but one case of the ECO's own bad-input check was open, so the
+last release whose metal ECO is signed off is 1.5 (the project README, section Status).
 
 Which one to tape out:
 
@@ -130,13 +131,13 @@ The specification's limit of 3% static drop per rail covers the block and the ch
 together, because the two drops add. The block's own drop, from its TopMetal1 pins to the cells
 and macros, is at most 0.08% (1.0 mV) in the final revision and 0.11% in the base at the workload's
 power. Give the chip grid at most 2.85% of the budget to the block's pins. Every
-grid via stays within the technology LEF's DC current density limit, with the worst at 89.5% of
-it in the base and 67.9% in the final revision and its metal ECO, the latter on a VSS rail at (1,385.08, 487.62) um in the south
+grid via stays within the technology LEF's DC current density limit, with the worst at 90.5% of
+it in the base and 68.1% in the final revision and its metal ECO, the latter on a VSS rail at (1,383.94, 487.62) um in the south
 tap banks' capture strips. In the base of release 1.1 the via stacks on the VDD rail at
 y = 816.48 um carried 134% of the limit, because the clock tree put 62 buffers on that rail;
 don't tape out that base.
 
-The figures below are from the release 1.6 builds (run record Power recovery). The final revision
+The figures below are from release 1.6 (run record Release 1.6). The final revision
 and its metal ECO carry the clock gates of the power patch.
 
 .. list-table::
@@ -147,16 +148,16 @@ and its metal ECO carry the clock gates of the power patch.
      - Own static drop
      - Run
    * - Base
-     - 27.03 mW on ``test=workload`` (6.44 mW clock network, 2.37 mW macros)
+     - 27.02 mW on ``test=workload`` (6.44 mW clock network, 2.37 mW macros)
      - 0.11%
      - ``make signoff-revision``
    * - Final, tracking on
-     - 21.48 mW on its own workload case (``test=track_workload``), 6.25 mW clock network,
+     - 21.49 mW on its own workload case (``test=track_workload``), 6.25 mW clock network,
        1.55 mW macros; 25.22 mW before the power patch (release 1.5)
      - 0.08%
      - ``make final-signoff``
    * - Metal ECO, tracking on
-     - 21.48 mW on the same case
+     - 21.49 mW on the same case
      - 0.08%
      - ``make final-eco-signoff``
 

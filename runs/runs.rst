@@ -740,6 +740,15 @@ reached or not recorded.
      - -
      - 0 (router)
      - -
+   * - release 1.6, ``make signoff`` with recording and release bars from a clean checkout of a4e1e0f, full DRC deck
+     - ``release_1_6.rst``
+     - SIGNOFF PASS recorded and at the release bars, all three; metal ECO's bad-input check open; 27.02, 21.49 and 21.49 mW
+     - +1.132, +1.093 and +1.093 (sign-off)
+     - 0
+     - +0.089, +0.092 and +0.092 (sign-off)
+     - 8.8%, 128% and 8.4%, 127%
+     - 0, full deck (sign-off)
+     - -
    * - proof of the netlist without the metal ECO's change, clock gates read as enables, copy of the release 1.6 build
      - ``metal_eco_unchanged_proof.rst``
      - metal ECO's bad-input check passed, 1 listed miss; the changed register named in 10 of 10 proofs

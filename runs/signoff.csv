@@ -1,50 +1,50 @@
 name,figure,value
 mangaba_dfe,bench_cycles_per_symbol,9
-mangaba_dfe,cell_area_um2,985749
+mangaba_dfe,cell_area_um2,982289
 mangaba_dfe,core_area_um2,3.29692e+06
 mangaba_dfe,die_area_um2,3.38166e+06
 mangaba_dfe,excepted_endpoints,9156
 mangaba_dfe,exceptions,18
-mangaba_dfe,hold_slack_ns,0.075931
+mangaba_dfe,hold_slack_ns,0.089017
 mangaba_dfe,max_delays_ns,50
 mangaba_dfe,period_ns,10
-mangaba_dfe,power_mw,26.9623
-mangaba_dfe,setup_slack_ns,0.75431
+mangaba_dfe,power_mw,27.0241
+mangaba_dfe,setup_slack_ns,1.13196
 mangaba_dfe,synth_cells,40743
 mangaba_dfe,timed_endpoints,46006
-mangaba_dfe,wire_length_um,4.752e+06
+mangaba_dfe,wire_length_um,4.76701e+06
 mangaba_dfe_final,bench_cycles_per_symbol,9
 mangaba_dfe_final,bench_tracking_mse_off,56.4131
 mangaba_dfe_final,bench_tracking_mse_on,14.457
 mangaba_dfe_final,bench_tracking_mse_ratio,0.2563
-mangaba_dfe_final,cell_area_um2,1.04777e+06
+mangaba_dfe_final,cell_area_um2,1.04159e+06
 mangaba_dfe_final,core_area_um2,3.29692e+06
 mangaba_dfe_final,die_area_um2,3.38166e+06
-mangaba_dfe_final,excepted_endpoints,9764
+mangaba_dfe_final,excepted_endpoints,9774
 mangaba_dfe_final,exceptions,18
-mangaba_dfe_final,hold_slack_ns,0.071248
+mangaba_dfe_final,hold_slack_ns,0.091805
 mangaba_dfe_final,max_delays_ns,50
 mangaba_dfe_final,period_ns,10
-mangaba_dfe_final,power_mw,25.2165
-mangaba_dfe_final,setup_slack_ns,1.29632
-mangaba_dfe_final,synth_cells,44987
-mangaba_dfe_final,timed_endpoints,47834
-mangaba_dfe_final,wire_length_um,5.09233e+06
+mangaba_dfe_final,power_mw,21.4859
+mangaba_dfe_final,setup_slack_ns,1.09345
+mangaba_dfe_final,synth_cells,44930
+mangaba_dfe_final,timed_endpoints,47912
+mangaba_dfe_final,wire_length_um,4.87151e+06
 mangaba_dfe_final_eco,bench_cycles_per_symbol,9
 mangaba_dfe_final_eco,bench_impulse_guard_ratio,0.2833
 mangaba_dfe_final_eco,bench_tracking_mse_off,56.4131
 mangaba_dfe_final_eco,bench_tracking_mse_on,14.457
 mangaba_dfe_final_eco,bench_tracking_mse_ratio,0.2563
-mangaba_dfe_final_eco,cell_area_um2,1.04777e+06
+mangaba_dfe_final_eco,cell_area_um2,1.04159e+06
 mangaba_dfe_final_eco,core_area_um2,3.29692e+06
 mangaba_dfe_final_eco,die_area_um2,3.38166e+06
-mangaba_dfe_final_eco,excepted_endpoints,9764
+mangaba_dfe_final_eco,excepted_endpoints,9774
 mangaba_dfe_final_eco,exceptions,18
-mangaba_dfe_final_eco,hold_slack_ns,0.071248
+mangaba_dfe_final_eco,hold_slack_ns,0.091805
 mangaba_dfe_final_eco,max_delays_ns,50
 mangaba_dfe_final_eco,period_ns,10
-mangaba_dfe_final_eco,power_mw,25.2168
-mangaba_dfe_final_eco,setup_slack_ns,1.29632
-mangaba_dfe_final_eco,synth_cells,44725
-mangaba_dfe_final_eco,timed_endpoints,47834
-mangaba_dfe_final_eco,wire_length_um,5.09272e+06
+mangaba_dfe_final_eco,power_mw,21.486
+mangaba_dfe_final_eco,setup_slack_ns,1.09345
+mangaba_dfe_final_eco,synth_cells,44879
+mangaba_dfe_final_eco,timed_endpoints,47912
+mangaba_dfe_final_eco,wire_length_um,4.87184e+06
