@@ -173,8 +173,8 @@ inside the block, built from its north pin. The timing models give the insertion
 clock, so that the chip can balance the block's port registers with its own.
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a synchronizer in
-their own domain. Each reset can be applied alone, and the document Mangaba-DFE interface states
-what each does to the other domain.
+their own domain. Hold ``presetn`` low for at least one ``pclk`` period. Each reset can be
+applied alone, and the document Mangaba-DFE interface states what each does to the other domain.
 
 Timing
 ------

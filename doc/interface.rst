@@ -290,8 +290,8 @@ A transfer ends with ``pslverr`` high, ``prdata`` 0 and no effect in these cases
   the final revision),
 * a table data access (``TABLE_DATA_LO``, ``TABLE_DATA_HI``) while ``CTRL.run`` is 1 or BIST is
   active,
-* a ``CTRL`` write that sets ``run`` while ``CTRL.table_valid`` reads 0, and any ``CTRL`` write
-  while BIST is active,
+* a ``CTRL`` write with bit 0 at 1 while ``CTRL.table_valid`` reads 0, also when ``run`` is
+  already 1, and any ``CTRL`` write while BIST is active,
 * the core is in reset, or was in reset when the request arrived (see the resets).
 
 Writes to read-only registers and fields are ignored without error. Reads of write-only bits
@@ -341,8 +341,9 @@ Register map
      - ``TRACK_STEP``
      - RW
      - 0
-     - bits 3:0. Base revision: reserved, any value is taken and reads back, no effect. Final
-       revision: tracking step ``s``, 0 for tracking off, legal 0 and 6 to 10
+     - bits 3:0. Base revision: reserved, any value is taken without error, and bits 3:0 read
+       back, no effect. Final revision: tracking step ``s``, 0 for tracking off, legal 0 and 6
+       to 10
    * - 0x018
      - ``TABLE_ADDR``
      - RW
@@ -353,7 +354,10 @@ Register map
      - RW
      -
      - write: holds bits 31:0 of the next table word. Read: reads the table word at
-       ``TABLE_ADDR``, returns its bits 31:0 and holds bits 63:32
+       ``TABLE_ADDR``, returns its bits 31:0 and holds bits 63:32. Both table data registers
+       share one 64-bit holding register. A ``TABLE_DATA_LO`` read loads the whole word read, so
+       a read between a ``TABLE_DATA_LO`` write and its ``TABLE_DATA_HI`` write replaces the held
+       low half
    * - 0x020
      - ``TABLE_DATA_HI``
      - RW
@@ -366,9 +370,11 @@ Register map
      - 0
      - bits 15:0 sequences trained, bits 31:16 sequences lost, since the datapath start
 
-``TABLE_ADDR`` increments from 511 to 0. ``STATUS.filled`` is set with the first output after the
-start and cleared at the start. ``SEQ_COUNT`` is cleared at the start and wraps. A sticky status
-bit that is set by an event in the same cycle as its W1C write stays set.
+``TABLE_ADDR`` increments from 511 to 0. ``STATUS.filled`` is set in the slot that decides
+symbol 0, 14 cycles before its output (also when a stop drops that output), and cleared at the
+start. ``SEQ_COUNT`` is cleared at the start and wraps. A start leaves ``sync_error`` and
+``spacing_error`` as they are. A sticky status bit that is set by an event in the same cycle as
+its W1C write stays set.
 
 ``SEG_LENGTH`` and ``TRAIN_STEP``, and ``TRACK_STEP`` in the final revision, can be written at
 any time. The datapath takes them into use only while ``run`` is 0, so a write while running reads
@@ -402,13 +408,15 @@ The test port drives the BIST pins of the nine macros (13 macro ports). It is ti
    ``mbist_wmask`` and the enables. A write needs ``mbist_men`` and ``mbist_wen``, a read
    ``mbist_men`` and ``mbist_ren``. The read data of an access driven in cycle ``c`` is on
    ``mbist_rdata`` in cycle ``c + 4`` and stays until the next read's data replaces it. Accesses
-   can follow each other in every cycle.
+   can follow each other in every cycle. A read with ``mbist_select`` 13 to 15 reads nothing, and
+   ``mbist_rdata`` keeps its value.
 #. Lower ``mbist_en`` with the enables low. The block disables BIST with every macro enable low
    in the cycle before and after, and ``bist_active`` falls within 8 cycles.
 
 After BIST the table holds whatever the test left, and ``table_invalid`` reads 1. Software must
 reload the table, set ``table_valid`` and then ``run``, which restarts the datapath with every
-estimate invalid and the fill counter at 0. Enables while ``mbist_en`` is low are ignored.
+estimate invalid and the fill counter at 0. Enables while ``mbist_en`` is low are ignored. If
+``mbist_en`` is high when a core reset ends, BIST is entered as if it had just risen.
 
 Resets
 ------
@@ -426,9 +434,9 @@ clock domain. ``scan_mode`` bypasses both synchronizers.
    * - ``rst_n`` alone
      - Every core flop returns to its reset value: ``CTRL`` 0 (datapath stopped), ``STATUS``,
        ``SEG_LENGTH``, ``TRAIN_STEP``, ``TRACK_STEP``, ``TABLE_ADDR`` and ``SEQ_COUNT`` at their
-       reset values, ``out_valid`` low, BIST disabled. The memories keep their contents, so
-       the table can be marked valid again without a reload. The read data and error holding
-       registers of the crossing have no reset.
+       reset values, ``out_valid`` low, BIST disabled. After a core reset, reload the table
+       before you set ``table_valid``. The read data and error holding registers of the
+       crossing have no reset.
      - Keeps running. From the cycle the reset is seen (at most 2 ``pclk`` cycles), every
        transfer ends at once with ``pslverr`` and sends no request, until the core is out of
        reset for 6 ``clk`` cycles and that has crossed (2 more ``pclk`` cycles). The core reset is
@@ -449,8 +457,9 @@ During ``presetn`` the APB slave completes no transfer (``pready`` stays low). D
 the APB slave answers every transfer at once with an error: ``pready`` and ``pslverr`` rise
 after one wait state of the access phase.
 
-A transfer whose setup phase comes in the first cycle after a reset is released either ends with
-``pslverr`` and no effect, or is performed completely. It is never performed wrongly or twice.
+Hold ``presetn`` low for at least one ``pclk`` period. A transfer whose setup phase comes in the
+first cycle after a reset is released either ends with ``pslverr`` and no effect, or is performed
+completely. It is never performed wrongly or twice.
 
 Collisions and order
 --------------------
@@ -507,7 +516,8 @@ Where two requests can meet on one address or resource, the outcome is fixed as 
        symbols is unchanged, and the dropped symbol is missing from the stream.
    * - ``in_seg_sync`` at an unexpected position
      - The framer restarts the segment there and sets ``STATUS.sync_error``. Training of the
-       rest of the group stops until the next group start (sequences are counted as lost).
+       rest of the group stops until the next group start (only the sequence that was waiting or
+       being collected is counted as lost).
    * - W1C of a status bit and its event in one cycle
      - The bit stays set.
 

@@ -4,9 +4,10 @@ Mangaba-DFE specification
 Mangaba-DFE equalizes the 8-VSB symbol stream of an ATSC mobile/handheld receiver. Symbols enter
 on the west edge, wait 24 segments in the group buffer while the burst trainer fits a set of taps
 to each training sequence, and leave on the east edge as soft symbols and decisions from an
-equalizer with 32 feedforward and ``FB_TAPS`` feedback taps. Between two trained sequences the
-live taps move in sixteen equal steps from one estimate to the next. The block runs on ``clk`` at
-100 MHz and takes one symbol every 9 cycles. Its registers sit behind an APB slave on ``pclk``.
+equalizer with 32 feedforward and ``FB_TAPS`` feedback taps. Between two trained sequences of a
+group that start in segments 16 apart, the live taps move in sixteen equal steps from one
+estimate to the next. The block runs on ``clk`` at 100 MHz and takes one symbol every 9 cycles.
+Its registers sit behind an APB slave on ``pclk``.
 
 This document covers two revisions. The base revision is described throughout. The final
 revision adds decision-directed tracking, in which every live tap takes a small nudge after each
@@ -942,6 +943,9 @@ entry meets these limits, with ``L = seg_length``:
   ``8 * L`` symbols after the sequence's segment start, where the bracket that ends at this
   sequence is decided.
 * The sequence, plus 23 symbols, ends before the next group starts.
+* Only a sequence whose next sequence in the group starts in the segment exactly ``16 * L``
+  symbols after its own opens a bracket. Other sequences are trained and counted, but their
+  estimates are used only where they end such a bracket.
 
 Updates happen only when ``count > FB_TAPS``. Some maximum counts at ``f = 0``:
 
@@ -1335,13 +1339,15 @@ bit changes.
 
 ``G`` comes from the model (run record Impulse guard), which compared guards of 4 to 8 on the
 drift case, the impulse case and five inputs without impulses at steps 6 to 8. ``G`` is the
-smallest guard at which every input without impulses stays within 1% of its mean squared slicer
-error without the guard. At 6 the worst change is +0.54% (the first two
+smallest guard at which every input without impulses of this study stays within 1% of its mean
+squared slicer error without the guard. At 6 the worst change is +0.54% (the first two
 groups of ``in_service`` at step 8, where 2 errors reach the guard) and the drift case's figure
 is unchanged, because no error of ``track_drift_on`` reaches 32. At 5 the same in-service input
 rose by 3.5% at step 7 and 2.7% at step 8. On ``track_impulse`` the guard at 6 lowers the mean
 squared slicer error of the outputs outside the feedforward reach of a burst to 0.2833 of the
-figure without it (0.513 at 8), and over every output of the case to 0.8902.
+figure without it (0.513 at 8), and over every output of the case to 0.8902. These are figures
+of the study's inputs and of ``track_impulse``. On other inputs the guard need not lower the
+slicer error, and where residual echo gives errors of 64 or more it can raise it.
 
 Start, stop and resets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1356,11 +1362,12 @@ Datapath start and stop
 -----------------------
 
 The datapath starts in the cycle ``start`` (``run`` rises). In that cycle every unit returns to its
-start state: framer unlocked with no group and index 0, fill count 0, sticky datapath state
-cleared, trainer idle with its counters at 0, estimate records invalid, no bracket active,
-estimate set pointer 0, live taps at their start values, sample line 0, decision history
-code 0 and, in the final revision, no tracking error pending. The trainer writes the WORK rows in the first two slots. The core reset puts every unit
-in the same state, with ``run`` low.
+start state: framer unlocked with no group and index 0, fill count 0, the fill flag (``filled``)
+and the misplaced-sync flag of the group (``group_broken``) cleared, trainer idle with its
+counters at 0, estimate records invalid, no bracket active, estimate set pointer 0, live taps at
+their start values, sample line 0, decision history code 0 and, in the final revision, no
+tracking error pending. The trainer writes the WORK rows in the first two slots. The core reset
+puts every unit in the same state, with ``run`` low.
 
 While ``run`` is low no symbol is accepted and ``out_valid`` is low. Clearing ``run`` stops the
 datapath at once. A slot in progress is abandoned and its output is not given, unless ``run``
@@ -1452,8 +1459,8 @@ path may cross.
 
 Each of the last two rows is bounded in the constraints by ``set_max_delay`` of one core period
 (10 ns), with the reason above: the qualifier reaches the far side through two flops, at least
-20 ns after the data has settled, so a path of 10 ns or less is always sampled stable. No false
-path is set on a crossing.
+20 ns after the data has settled, so a path of 10 ns or less is always sampled stable. Each
+crossing also has its hold check removed, because the clocks are asynchronous.
 
 Resets
 ------
