@@ -687,6 +687,10 @@ dfe_interpolator
      - 1, 1
      - out
      - to the trainer
+   * - ``reads_planned``
+     - 1
+     - out
+     - to the test port: reserved-slot reads are planned or in progress (see the test port)
    * - ``interp_read``, ``interp_read_address``
      - 1, 8
      - out
@@ -788,7 +792,8 @@ dfe_test_port
    * - ``functional_busy``
      - 1
      - in
-     - OR of the ``busy`` outputs of the buffer, table and tap banks
+     - OR of the ``busy`` outputs of the buffer, table and tap banks and the interpolator's
+       ``reads_planned``
    * - ``bist_en``
      - 1
      - out
@@ -824,8 +829,9 @@ therefore the one driven in cycle ``b + 6``, and in cycle 6 when the flag is low
 
 Each unit's ``busy`` covers a request from the cycle in which it is asked for until its macro
 enable has fallen and, for a read, until the capture cycle. A read requested in cycle ``r`` keeps
-it high to ``r + 2`` and a write to ``r + 1``. The requests that can still come after entry end as
-follows:
+it high to ``r + 2`` and a write to ``r + 1``. The interpolator plans the reads of a reserved slot
+in its cycle 0 and asks for them up to cycle 8, so ``reads_planned`` is high from cycle 0 of such
+a slot to its cycle 8. The requests that can still come after entry end as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1015,8 +1021,10 @@ back to back where allowed. In order, a run makes:
 #. two step passes (interpolator), the first starting no earlier than slot ``t + 3`` when the
    estimate pass takes the slots ``t`` and ``t + 1``. For the rows 0 to 8 and then 9 to 17,
    each pass reads the new estimate's row and the other estimate set's row on port A (two reads
-   per row) and writes their difference into the step set of the other estimate. The step is
-   written as 0 when the other estimate's record is not valid.
+   per row). When the new estimate closes a bracket, each pass writes their difference into the
+   step set of the other estimate. It closes one when the other estimate's record is valid, has
+   the same group, and has ``S`` exactly ``16 * seg_length`` below the new estimate's. Otherwise
+   the passes write nothing, so the step of a bracket that is still adding is never replaced.
 
 When the second step pass takes the slots ``u`` and ``u + 1``, the new estimate, its window and
 its valid bit take effect in slot ``u + 3``, and the first training pass of the next run starts no
@@ -1057,12 +1065,15 @@ Output segments and reserved slots
 
 The interpolator receives the read-ahead word in cycle 6, passes its sample to the equalizer in
 the next slot, and keeps the two flags of the symbols ``n`` to ``n + 19`` in a line, so it knows
-the segment starts 18 slots ahead. A
-decided symbol ``n >= 0`` whose stored flag says segment start opens an output segment, unless
-the symbol before it opened one (a one-symbol segment after a misplaced sync is ignored). Call
-this slot the segment's slot 0 and the next one its slot 1, and the slot before it the prefetch
-slot. These three slots are reserved. ``pass_allow`` is high in slot ``t`` when none of ``t``,
-``t + 1`` and ``t + 2`` is reserved.
+the segment starts 18 slots ahead. A decided symbol ``n >= 0`` whose stored flag says segment
+start opens an output segment when it is a group start, or when the last output segment opened
+at least ``seg_length`` symbols earlier. It never opens one when the symbol before it did. So a
+segment start that a misplaced sync places closer to the last one is ignored, and reserved slots
+come at most once in ``seg_length`` symbols apart from group starts, as the count limit of the
+known-symbol table assumes. The output flags still follow every stored segment start. Call this
+slot the segment's slot 0 and the next one its slot 1, and the slot before it the prefetch slot.
+These three slots are reserved. ``pass_allow`` is high in slot ``t`` when none of ``t``, ``t + 1``
+and ``t + 2`` is reserved.
 
 Estimate records and brackets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

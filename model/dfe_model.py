@@ -132,6 +132,8 @@ class DfeModel:
 
         # interpolator
         self.opened = {}
+        self.open_upto = -1
+        self.last_open = -(1 << 30)
         self.actions = {}
         self.bracket_active = False
         self.adds_left = 0
@@ -148,13 +150,20 @@ class DfeModel:
         return seg_start, seg_start and group == 1
 
     def is_open(self, index):
+        """A stored segment start opens an output segment a full segment after the last one, or
+        at a group start, and never right after another."""
         if index < 0:
             return False
-        if index in self.opened:
-            return self.opened[index]
-        result = self.stored_flags(index)[0] and not self.is_open(index - 1)
-        self.opened[index] = result
-        return result
+        while self.open_upto < index:
+            at = self.open_upto + 1
+            seg_start, group_start = self.stored_flags(at)
+            opens = (seg_start and self.last_open != at - 1
+                     and (group_start or at - self.last_open >= self.seg_length))
+            if opens:
+                self.last_open = at
+            self.opened[at] = opens
+            self.open_upto = at
+        return self.opened[index]
 
     def reserved(self, decided):
         return self.is_open(decided + 1) or self.is_open(decided) or self.is_open(decided - 1)
@@ -354,15 +363,15 @@ class DfeModel:
     def step_pass(self, slot, half):
         target = self.finished_set
         other = 1 - target
-        valid = self.records[other].valid
-        if half == 0:
-            step = self.est_ff[target] - self.est_ff[other] if valid else np.zeros(32, dtype=np.int64)
-            self.step_ff[other] = step
-            step = self.est_fb[target][:self.half0_fb] - self.est_fb[other][:self.half0_fb]
-            self.step_fb[other][:self.half0_fb] = step if valid else 0
-        else:
-            step = self.est_fb[target][self.half0_fb:] - self.est_fb[other][self.half0_fb:]
-            self.step_fb[other][self.half0_fb:] = step if valid else 0
+        partner = self.records[other]
+        closes = (partner.valid and partner.group == self.finished.group
+                  and self.finished.start == (partner.start + 16 * self.seg_length) & INDEX_MASK)
+        if closes and half == 0:
+            self.step_ff[other] = self.est_ff[target] - self.est_ff[other]
+            self.step_fb[other][:self.half0_fb] = self.est_fb[target][:self.half0_fb] - self.est_fb[other][:self.half0_fb]
+        elif closes:
+            self.step_fb[other][self.half0_fb:] = self.est_fb[target][self.half0_fb:] - self.est_fb[other][self.half0_fb:]
+        if half == 1:
             self.record_effects.append((slot + 3, target, self.finished))
             self.record_history.append((slot + 3, self.finished.start))
             self.estimate_set = 1 - target

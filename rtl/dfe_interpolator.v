@@ -28,6 +28,7 @@ module dfe_interpolator #(
 
     output reg          pass_allow,
     output wire         step_busy,
+    output wire         reads_planned,
 
     output wire         interp_read,
     output wire   [7:0] interp_read_address,
@@ -108,10 +109,31 @@ module dfe_interpolator #(
 
     assign slot_valid = slot_start & sample_ready;
 
+    // open a segment only a full segment after the last one, or at a group start
+    // A misplaced sync would otherwise reserve three more slots, which the table's count limit
+    // does not budget for.
+    reg [19:0] line_open;
+    reg [10:0] open_distance;
+    wire       distance_reached = open_distance >= seg_length;
+    wire       arriving_opens = arriving_seg & ~line_open[0] & (arriving_group | distance_reached);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_distance <= 11'h7FF;
+        end else if (start) begin
+            open_distance <= 11'h7FF;
+        end else if (ahead_arrives) begin
+            if (arriving_opens) begin
+                open_distance <= 11'd1;
+            end else if (open_distance != 11'h7FF) begin
+                open_distance <= open_distance + 11'd1;
+            end
+        end
+    end
+
     // keep the stored flags of the symbols n - 1 to n + 18
     reg [18:0] line_seg;
     reg [18:0] line_group;
-    reg [19:0] line_open;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -128,7 +150,7 @@ module dfe_interpolator #(
             if (ahead_arrives) begin
                 line_seg <= {line_seg[17:0], arriving_seg};
                 line_group <= {line_group[17:0], arriving_group};
-                line_open <= {line_open[18:0], arriving_seg & ~line_open[0]};
+                line_open <= {line_open[18:0], arriving_opens};
             end
             pass_allow <= ~|line_open[19:15];
         end
@@ -314,6 +336,12 @@ module dfe_interpolator #(
     wire       early_read = (slot_start & early_now)
                           | (early_reads & (slot_cycle >= 4'd1) & (slot_cycle <= 4'd5));
     wire       late_read = late_reads & (slot_cycle >= 4'd6) & (slot_cycle <= 4'd8);
+    // count the reserved-slot reads as busy from the slot start
+    // The reads are asked for up to 8 cycles after the slot start, and BIST entry must wait for them.
+    assign reads_planned = (slot_start & (early_now | late_now))
+                         | (early_reads & (slot_cycle <= 4'd5))
+                         | (late_reads & (slot_cycle <= 4'd8));
+
     wire [7:0] reserved_address = slot_start ? early_row :
                                   early_read ? early_address + {4'd0, slot_cycle} :
                                   late_address + {4'd0, slot_cycle} - 8'd6;
@@ -427,9 +455,13 @@ module dfe_interpolator #(
     end
 
     // run the step passes after each estimate
+    // The step is written only when the new estimate closes a bracket. Any other write could
+    // replace the step of a bracket that is still adding.
     wire         step_read;
     wire   [7:0] step_read_address;
-    wire         other_valid = record_valid[~pending_set];
+    wire         closes_bracket = record_valid[~pending_set]
+                                & (record_group[~pending_set] == pending_group)
+                                & (pending_start == record_start[~pending_set] + bracket_span);
 
     dfe_interpolator_step u_step (
         .clk                (clk),
@@ -440,7 +472,7 @@ module dfe_interpolator #(
         .pass_allow         (pass_allow),
         .estimate_done      (estimate_done),
         .estimate_set       (estimate_set),
-        .other_valid        (other_valid),
+        .closes_bracket     (closes_bracket),
         .step_read          (step_read),
         .step_read_address  (step_read_address),
         .step_write         (interp_write),

@@ -9,7 +9,7 @@ module dfe_interpolator_step (
     input  wire         pass_allow,
     input  wire         estimate_done,
     input  wire         estimate_set,
-    input  wire         other_valid,
+    input  wire         closes_bracket,
 
     output wire         step_read,
     output wire   [7:0] step_read_address,
@@ -145,7 +145,7 @@ module dfe_interpolator_step (
 
     dfe_clock_gate u_write_gate (
         .clk       (clk),
-        .enable    (other_arrives),
+        .enable    (other_arrives & closes_bracket),
         .scan_en   (scan_en),
         .gated_clk (write_clk)
     );
@@ -167,7 +167,7 @@ module dfe_interpolator_step (
 
     always @(posedge write_clk) begin
         for (column = 0; column < 8; column = column + 1) begin
-            step_write_data[16 * column +: 16] <= other_valid ? {difference[column][14], difference[column]} : 16'd0;
+            step_write_data[16 * column +: 16] <= {difference[column][14], difference[column]};
         end
         step_write_address <= (target_set ? 8'd96 : 8'd128) + {3'd0, data_row[2]};
     end
@@ -178,7 +178,7 @@ module dfe_interpolator_step (
         end else if (start) begin
             step_write <= 1'b0;
         end else begin
-            step_write <= other_arrives;
+            step_write <= other_arrives & closes_bracket;
         end
     end
 

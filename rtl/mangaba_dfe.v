@@ -117,6 +117,7 @@ module mangaba_dfe #(
     wire [127:0] bank_data;
     wire [127:0] bank_b_data;
     wire         banks_busy;
+    wire         reads_planned;
 
     // Trainer and interpolator
     wire         pass_allow;
@@ -353,6 +354,7 @@ module mangaba_dfe #(
         .estimate_count       (estimate_count),
         .pass_allow           (pass_allow),
         .step_busy            (step_busy),
+        .reads_planned        (reads_planned),
         .interp_read          (interp_read),
         .interp_read_address  (interp_read_address),
         .interp_write         (interp_write),
@@ -459,7 +461,7 @@ module mangaba_dfe #(
         .table_data      (table_data),
         .bank_a_data     (bank_data),
         .bank_b_data     (bank_b_data),
-        .functional_busy (buffer_busy | table_busy | banks_busy),
+        .functional_busy (buffer_busy | table_busy | banks_busy | reads_planned),
         .bist_active     (bist_active),
         .bist_entry      (bist_entry)
     );
