@@ -66,6 +66,21 @@ CASE_LIST = [
          sequences=[(1, 0, 120), (17, 0, 120), (33, 0, 120)],
          channel={-3: 0.2, 0: 1.0, 5: 0.3}, noise=1.0, spacing="random",
          errors={("missing_sync", 2, 20): None, ("misplaced_sync", 3, 27, 10): None}, seed=15),
+    Case("step_in_use",
+         "Four sequences a group at segment spacings of 16, 8 and 8, so that the fourth estimate "
+         "comes while the bracket of the first two is still adding, over four groups through an "
+         "echo channel.",
+         seg_length=64, groups=[40, 40, 40, 40], preroll=0, train_step=8,
+         sequences=[(2, 10, 100), (18, 10, 100), (26, 10, 100), (34, 10, 100)],
+         channel={-2: 0.2, 0: 1.0, 3: 0.35, 9: -0.15}, noise=1.0, spacing="fixed", seed=18),
+    Case("sync_burst",
+         "Three misplaced syncs in the last segments of the second group, at the largest legal "
+         "count, followed by two groups without errors whose brackets all load.",
+         seg_length=41, groups=[40, 40, 40, 40], preroll=0, train_step=11,
+         sequences=[(1, 0, 84), (17, 0, 84)],
+         channel={-1: 0.15, 0: 1.0, 4: 0.3}, noise=1.0, spacing="fixed",
+         errors={("misplaced_sync", 1, 37, 3): None, ("misplaced_sync", 1, 37, 10): None,
+                 ("misplaced_sync", 1, 37, 17): None}, seed=19),
     Case("first_group",
          "The first group after the start: the datapath starts in mid-segment with no group, "
          "and the first sequence begins 8 symbols into its group.",

@@ -120,6 +120,28 @@ def test_limits():
             worst = min(margins) if worst is None else min(worst, min(margins))
     check("largest legal counts end in time (worst margin %d slots)" % worst, worst >= 0)
 
+    # check the same with outputs running, from the second group on
+    worst = None
+    for seg_length in (13, 37, 41, 48, 100, 832):
+        for first in sorted({0, seg_length // 3, seg_length - 1}):
+            count = gen_cases.legal_count(seg_length, first)
+            case = gen_cases.Case("limit", "", seg_length=seg_length, groups=[40, 40, 40],
+                                  sequences=[(1, first, count), (17, first, count)], seed=3)
+            rng = gen_cases.random.Random(1)
+            table, known = gen_cases.make_table(case, rng)
+            codes, seg_flags, group_flags, _ = gen_cases.make_stream(case, rng, known)
+            samples = gen_cases.apply_channel(case, codes, rng)
+            stream = list(zip(samples, seg_flags, group_flags, [9] * len(samples)))
+            _, status, model = dfe_model.run(stream, seg_length, 96, 11, table)
+            margins = [start + 8 * seg_length - 1 - effect for effect, start in model.record_history
+                       if start + 8 * seg_length - 1 >= 24 * seg_length]
+            print("  seg_length %4d, first %4d, count %4d, outputs running: trained %d, margin %s"
+                  % (seg_length, first, count, status["trained"], margins))
+            if status["trained"] != 6 or not margins:
+                margins = [-1]
+            worst = min(margins) if worst is None else min(worst, min(margins))
+    check("with outputs running too (worst margin %d slots)" % worst, worst >= 0)
+
 
 def main():
     test_unity()

@@ -627,7 +627,7 @@ module mangaba_dfe_tb;
         end
     endtask
 
-    // lost: group ends, lost sequences and the first group after the start
+    // lost: group ends, lost sequences, the first group after the start and brackets next to them
     task automatic test_lost();
         run_case("group_end_lost");
         run_case("first_group");
@@ -641,6 +641,10 @@ module mangaba_dfe_tb;
         if (case_expected[case_outputs - 1][12:10] == 3'd0)
             fail($sformatf("lost: case %s ends on decision code 0, so the restart cannot show a stale history", case_name));
         run_case("directed/early_load");
+
+        // Estimates that close no bracket, and misplaced syncs before a group without errors
+        run_case("step_in_use");
+        run_case("sync_burst");
     endtask
 
     // core_reset: rst_n alone in mid-traffic, then a restart against the model
@@ -1463,11 +1467,129 @@ module mangaba_dfe_tb;
         check_bist_status(1'b0, "bist_entry: left");
     endtask
 
+    // BIST entry next to a prefetch slot, whose tap-bank reads come up to 8 cycles after its start
+    localparam int PROBE_FIRST  = 6;
+    localparam int PROBE_WORD   = 256;
+    localparam int PREFETCH_END = 16;
+
+    function automatic logic [63:0] probe_word(input int segment, input int offset, input int probe_cycle);
+        return {16'hB157, 16'(segment), 16'(offset + 8), 16'(probe_cycle)};
+    endfunction
+
+    task automatic bist_entry_at_prefetch(input int adds, input int offset);
+        int segment;
+        int prefetch;
+        int first_symbol;
+        int entry;
+        int slot_begin;
+        int first_performed;
+        string action;
+        bit performed [PROBE_FIRST:BIST_FIRST];
+        logic [63:0] word;
+
+        // Find the prefetch slot of the bracket's load, or of its add number adds
+        load_case("directed/bist_brackets");
+        segment = int'(case_table[0][7:0]) + adds;
+        prefetch = 24 * case_seg_length + segment * case_seg_length - 1;
+        if (case_input[prefetch + 1][10] !== 1'b1 || case_input[prefetch][19:12] != SLOT_CYCLES)
+            fail($sformatf("bist_entry: symbol %0d of case %s does not end a segment at 9 cycles a symbol", prefetch, case_name));
+
+        // Clear the probe words so that a write that was ignored reads back as 0
+        apb_write(ADDR_TABLE_ADDR, PROBE_WORD + PROBE_FIRST);
+        for (int probe_cycle = PROBE_FIRST; probe_cycle <= BIST_FIRST; probe_cycle++) begin
+            apb_write(ADDR_TABLE_DATA_LO, 32'd0);
+            apb_write(ADDR_TABLE_DATA_HI, 32'd0);
+        end
+        setup_case(1'b1);
+
+        // Drive the prefetch slot's in_valid offset cycles after mbist_en rises
+        first_symbol = (offset > 0) ? prefetch - 1 : prefetch;
+        entry = ((offset > 0) ? SLOT_CYCLES : 0) - offset;
+        slot_begin = offset + 2;
+        drive_symbols(0, first_symbol);
+        bist_reads.delete();
+        bist_hold_valid = 1'b0;
+
+        // Write one probe word in each cycle from 6 to 22, each a word of its own in the table
+        for (int step = 0; step <= entry + BIST_FIRST; step++) begin
+            if (step == entry) begin
+                compare_stop_cycle = cycle + PIPELINE_CYCLES;
+                compare_stopping = 1'b1;
+                mbist_en = 1'b1;
+            end
+            if (step == entry + 2)
+                datapath_run = 1'b0;
+            if (step == 0 || step == SLOT_CYCLES) begin
+                in_valid = 1'b1;
+                in_symbol = case_input[first_symbol + step / SLOT_CYCLES][9:0];
+                in_seg_sync = case_input[first_symbol + step / SLOT_CYCLES][10];
+                in_group_start = case_input[first_symbol + step / SLOT_CYCLES][11];
+            end
+            if (step >= entry + PROBE_FIRST) begin
+                mbist_select = 4'd4;
+                mbist_addr = 10'(PROBE_WORD + step - entry);
+                mbist_wdata = probe_word(segment, offset, step - entry);
+                mbist_wmask = '1;
+                mbist_men = 1'b1;
+                mbist_wen = 1'b1;
+            end
+            clk_step();
+            in_valid = 1'b0;
+            in_seg_sync = 1'b0;
+            in_group_start = 1'b0;
+            mbist_men = 1'b0;
+            mbist_wen = 1'b0;
+        end
+        if (accepted_count != prefetch + 1)
+            fail($sformatf("bist_entry: %0d symbols taken, %0d expected up to the prefetch slot", accepted_count, prefetch + 1));
+
+        // Read the probe words back to find the first access performed
+        first_performed = -1;
+        for (int probe_cycle = PROBE_FIRST; probe_cycle <= BIST_FIRST; probe_cycle++) begin
+            mbist_select = 4'd4;
+            mbist_addr = 10'(PROBE_WORD + probe_cycle);
+            mbist_men = 1'b1;
+            mbist_ren = 1'b1;
+            clk_step();
+            mbist_men = 1'b0;
+            mbist_ren = 1'b0;
+            repeat (BIST_READ_DELAY - 1) clk_step();
+            word = mbist_rdata;
+            performed[probe_cycle] = (word === probe_word(segment, offset, probe_cycle));
+            if (!performed[probe_cycle] && word !== 64'd0)
+                fail($sformatf("bist_entry: probe word of cycle %0d reads 0x%016h", probe_cycle, word));
+            if (performed[probe_cycle] && first_performed < 0)
+                first_performed = probe_cycle;
+            if (!performed[probe_cycle] && first_performed >= 0)
+                fail($sformatf("bist_entry: access in cycle %0d ignored after the one in cycle %0d was performed",
+                               probe_cycle, first_performed));
+        end
+        action = "add";
+        if (adds == 0)
+            action = "load";
+        $display("tb: BIST entered with the prefetch slot of output segment %0d (%s) starting in cycle %0d, first access performed in cycle %0d",
+                 segment, action, slot_begin, first_performed);
+
+        // Expect BIST only after the slot's tap-bank reads, and in time for cycle 22
+        if (!performed[BIST_FIRST])
+            fail($sformatf("bist_entry: access in cycle %0d not performed", BIST_FIRST));
+        else if (first_performed < slot_begin + PREFETCH_END)
+            fail($sformatf("bist_entry: access in cycle %0d performed, before the tap-bank reads of the prefetch slot that starts in cycle %0d are over (first allowed %0d)",
+                           first_performed, slot_begin, slot_begin + PREFETCH_END));
+        bist_leave();
+        check_bist_status(1'b0, "bist_entry: left after a prefetch slot");
+    endtask
+
     task automatic test_bist_entry();
         // The symbol counts put a trainer pass in the last slot of each entry, where BIST opens latest
         for (int entry = 0; entry < SLOT_CYCLES; entry++)
             bist_entry_in_slot(24 * 64 + 47 + 7 * entry, entry);
         $display("tb: %0d BIST reads checked", bist_reads_checked);
+
+        // The prefetch slot of a load and of an add, with its in_valid in cycles -1 to 1
+        for (int adds = 0; adds < 2; adds++)
+            for (int offset = -1; offset <= 1; offset++)
+                bist_entry_at_prefetch(adds, offset);
     endtask
 
     // settings: registers written while running, illegal values, spacing and sync errors
@@ -1634,7 +1756,7 @@ module mangaba_dfe_tb;
             "short":          watchdog_cycles = 200000;
             "seg6":           watchdog_cycles = 60000;
             "seg1024":        watchdog_cycles = 400000;
-            "lost":           watchdog_cycles = 400000;
+            "lost":           watchdog_cycles = 600000;
             "core_reset":     watchdog_cycles = 250000;
             "apb_reset":      watchdog_cycles = 200000;
             "apb_core_reset": watchdog_cycles = 200000;

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 05:30:34.439664419 +0000
-+++ b/design.json	2026-12-21 05:31:35.028985310 +0000
+--- a/design.json	2026-12-23 07:24:34.513735340 +0000
++++ b/design.json	2026-12-23 07:24:34.590371677 +0000
 @@ -47,7 +47,7 @@
      "timescale": "1ns/1ps",
      "plusargs": ["+test=track_workload", "+test=base_cases", "+test=track_slots", "+test=track_gaps",
@@ -11,8 +11,8 @@ diff -ruN a/design.json b/design.json
    },
    "spec": "doc/specification.rst",
 diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
---- a/tb/dfe_tracking_tb.sv	2026-12-21 05:30:34.443689091 +0000
-+++ b/tb/dfe_tracking_tb.sv	2026-12-21 06:36:05.193203738 +0000
+--- a/tb/dfe_tracking_tb.sv	2026-12-23 07:24:34.516305392 +0000
++++ b/tb/dfe_tracking_tb.sv	2026-12-23 07:24:34.591196370 +0000
 @@ -36,6 +36,12 @@
      localparam int TRACK_STEP_MAX = 10;
      localparam real TRACKING_MSE_RATIO_MAX = 0.8;
@@ -70,7 +70,7 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
                  error_square_sum += longint'(slot_error * slot_error);
                  error_count_outputs++;
                  last_error[1] = last_error[0];
-@@ -1141,6 +1154,183 @@
+@@ -1142,6 +1155,183 @@
          end
      endtask
  
@@ -254,7 +254,7 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
      // Register reset values
      task automatic check_reset_values(input string what);
          apb_expect(ADDR_ID, ID_VALUE, what);
-@@ -2138,6 +2328,8 @@
+@@ -2257,6 +2447,8 @@
      function automatic void list_sequences();
          case (test_name)
              "base_directed": sequences = '{"core_reset", "apb_reset", "apb_core_reset", "table", "bist", "bist_entry", "settings"};
@@ -263,7 +263,7 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
              default:         sequences = '{test_name};
          endcase
      endfunction
-@@ -2163,7 +2355,15 @@
+@@ -2282,7 +2474,15 @@
                  run_case(case_name);
              end
              "track_pending":  test_track_pending();
@@ -280,8 +280,8 @@ diff -ruN a/tb/dfe_tracking_tb.sv b/tb/dfe_tracking_tb.sv
              "track_workload": test_track_workload();
              "core_reset":     test_core_reset();
              "apb_reset":      test_apb_reset();
-@@ -2202,6 +2402,7 @@
-             "base_cases":     return 800000 + 10 * in_service_symbols;
+@@ -2321,6 +2521,7 @@
+             "base_cases":     return 1000000 + 10 * in_service_symbols;
              "track_register": return 200000;
              "track_drift":    return 200000;
 +            "track_impulse":  return 150000;

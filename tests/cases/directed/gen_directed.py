@@ -26,6 +26,13 @@ CASE_LIST = [
                    seg_length=64, groups=[48, 24], preroll=0, train_step=7,
                    sequences=[(2, 0, 128), (18, 0, 128), (42, 0, 128)],
                    channel={-3: 0.15, 0: 1.0, 4: 0.25}, noise=1.0, spacing="random", seed=22),
+    # Traffic for BIST entry next to a prefetch slot: the bracket loads at output segment 1 and
+    # adds in segments 2 to 17, and every slot is 9 cycles long
+    gen_cases.Case("directed/bist_brackets",
+                   "Brackets active at segment length 40, one symbol per 9 cycles.",
+                   seg_length=40, groups=[32], preroll=0, train_step=11,
+                   sequences=[(1, 0, 80), (17, 0, 80)],
+                   channel={-2: 0.1, 0: 1.0, 3: 0.3}, noise=1.0, spacing="fixed", seed=23),
 ]
 
 
