@@ -236,59 +236,109 @@ foreach inst $repeaters {
     }
 }
 puts "scan enable: [llength $repeaters] placement buffers taken out, [llength $pins] loads"
-set loads {}
-foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $enable_net
-    set box [[$iterm getInst] getBBox]
-    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set level 0
-set tree_cells {}
-set core_area [expr {double([$core dx]) * [$core dy]}]
-while {[llength $loads] > $scan_enable_max_fanout} {
-    set band [expr {max(2 * $row_height * $dbu, sqrt($core_area * $scan_enable_max_fanout / [llength $loads]))}]
-    set ordered [group_loads $loads $band]
-    set next {}
-    for {set first 0} {$first < [llength $ordered]} {incr first $scan_enable_max_fanout} {
-        set group [lrange $ordered $first [expr {$first + $scan_enable_max_fanout - 1}]]
-        set name "scan_enable_${level}_[llength $next]"
-        set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
-        set buffer [odb::dbInst_create $block $master $name]
-        lappend tree_cells $name
-        set net [odb::dbNet_create $block "${name}_net"]
-        [$buffer findITerm X] connect $net
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-            lassign $load iterm x y
-            $iterm disconnect
-            $iterm connect $net
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set x [expr {$sum_x / [llength $group]}]
-        set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
-        lappend next [list [$buffer findITerm A] $x $y]
-    }
-    puts "scan enable level $level: [llength $next] buffers for [llength $loads] loads"
-    set loads $next
-    incr level
-}
-foreach load $loads {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $enable_net
-}
-connect_supplies
 
-# Keep the tree as built, because timing repair would otherwise chain it through rebuffers
-foreach name $tree_cells {
-    set_dont_touch [get_cells $name]
-    set_dont_touch [get_nets ${name}_net]
+# Build a tree of buffers that drives the loads from root_net, eight loads a buffer
+# Each level groups the loads along upright columns and puts a buffer at the middle of each group.
+# The tree is kept as built, because timing repair would otherwise chain it through rebuffers.
+proc build_tree {root_net pins prefix max_fanout masters} {
+    global block core dbu row_height
+    set db [ord::get_db]
+    set loads {}
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $root_net
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set level 0
+    set tree_cells {}
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    while {[llength $loads] > $max_fanout} {
+        set band [expr {max(2 * $row_height * $dbu, sqrt($core_area * $max_fanout / [llength $loads]))}]
+        set ordered [group_loads $loads $band]
+        set next {}
+        for {set first 0} {$first < [llength $ordered]} {incr first $max_fanout} {
+            set group [lrange $ordered $first [expr {$first + $max_fanout - 1}]]
+            set name "${prefix}_${level}_[llength $next]"
+            set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+            set buffer [odb::dbInst_create $block $master $name]
+            lappend tree_cells $name
+            set net [odb::dbNet_create $block "${name}_net"]
+            [$buffer findITerm X] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load iterm x y
+                $iterm disconnect
+                $iterm connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            lappend next [list [$buffer findITerm A] $x $y]
+        }
+        puts "$prefix level $level: [llength $next] buffers for [llength $loads] loads"
+        set loads $next
+        incr level
+    }
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    connect_supplies
+    foreach name $tree_cells {
+        set_dont_touch [get_cells $name]
+        set_dont_touch [get_nets ${name}_net]
+    }
 }
+build_tree $enable_net $pins scan_enable $scan_enable_max_fanout $scan_enable_buffers
+
+# Build the core reset tree the same way from the reset synchronizer's scan multiplexer
+# Repair had chained the reset through up to 45 buffers from the synchronizer in the east part to
+# the trainer in the west, and the recovery check at the far flops became the worst path.
+proc buffer_loads {net repeaters} {
+    upvar $repeaters found
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [[$inst findITerm X] getNet] ne "NULL"} {
+            lappend found $inst
+            set loads [concat $loads [buffer_loads [[$inst findITerm X] getNet] found]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+set reset_root {}
+foreach iterm [[$block findNet $core_reset_stable] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        lappend reset_root [[$inst findITerm X] getNet]
+    }
+}
+if {[llength $reset_root] != 1} {
+    error "core reset: [llength $reset_root] scan multiplexers read $core_reset_stable, 1 expected"
+}
+set reset_root [lindex $reset_root 0]
+set repeaters {}
+set pins [buffer_loads $reset_root repeaters]
+foreach inst $repeaters {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {[llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "core reset: [llength $repeaters] placement buffers taken out, [llength $pins] loads"
+build_tree $reset_root $pins core_reset $reset_max_fanout $reset_buffers
 
 # Buffer the other high-fanout nets
 estimate_parasitics -placement

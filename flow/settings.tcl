@@ -98,6 +98,9 @@ set scan_output_buffer  sg13g2_buf_2
 set scan_enable_max_fanout 8
 set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set scan_enable_max_depth 8
+set core_reset_stable   u_core_reset.stable
+set reset_max_fanout    8
+set reset_buffers       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Ports that a mode holds constant by case analysis. The timer checks no limit on a net held
 # constant, so the stage reports free them for the slew, capacitance and fanout report.
 set mode_ports          {scan_en scan_mode}
