@@ -966,10 +966,12 @@ Updates happen only when ``count > FB_TAPS``. Some maximum counts at ``f = 0``:
 1024            2703
 =============== ===============
 
-The model check (``make -C model test``) runs the largest legal count at segment lengths 12 to
-1,024 and three first-symbol positions each, and every estimate takes effect at least 25 slots
-before its bracket is decided. At segment lengths below 37 no sequence can be long enough
-to update a tap with
+The model check (``make -C model test``) runs the largest legal count at six segment lengths
+from 12 to 1,024 and three first-symbol positions each. A sequence trained before the first
+output takes effect at least 25 slots before its bracket is decided. From the second group on,
+with outputs running, the reserved slots leave less, and the least that the model finds is 6
+slots (``make -C model slack``, every segment length from 12 to 1,024, run record Interpolator
+repair). At segment lengths below 37 no sequence can be long enough to update a tap with
 ``FB_TAPS`` 72, and at 6 the table must be empty (a first header with count 0), so such lengths
 run with held taps. A table that breaks these limits cannot hang the block, but
 its estimates and the time they become valid are not specified.

@@ -6,6 +6,11 @@ PYTHON ?= python3
 cases:
 	$(PYTHON) gen_cases.py
 
+# Find each estimate's least slack before its bracket decision, at every segment length
+slack:
+	$(PYTHON) estimate_slack.py --jobs 4
+.PHONY: slack
+
 # Check the model and the generator
 test:
 	$(PYTHON) test_model.py
