@@ -1,18 +1,18 @@
 name,figure,value
 mangaba_dfe,bench_cycles_per_symbol,9
-mangaba_dfe,cell_area_um2,982289
+mangaba_dfe,cell_area_um2,1.00123e+06
 mangaba_dfe,core_area_um2,3.29692e+06
 mangaba_dfe,die_area_um2,3.38166e+06
-mangaba_dfe,excepted_endpoints,9156
+mangaba_dfe,excepted_endpoints,9178
 mangaba_dfe,exceptions,18
-mangaba_dfe,hold_slack_ns,0.089017
+mangaba_dfe,hold_slack_ns,0.072996
 mangaba_dfe,max_delays_ns,50
 mangaba_dfe,period_ns,10
-mangaba_dfe,power_mw,27.0241
-mangaba_dfe,setup_slack_ns,1.13196
-mangaba_dfe,synth_cells,40743
-mangaba_dfe,timed_endpoints,46006
-mangaba_dfe,wire_length_um,4.76701e+06
+mangaba_dfe,power_mw,27.2066
+mangaba_dfe,setup_slack_ns,1.36016
+mangaba_dfe,synth_cells,40910
+mangaba_dfe,timed_endpoints,46072
+mangaba_dfe,wire_length_um,4.8398e+06
 mangaba_dfe_final,bench_cycles_per_symbol,9
 mangaba_dfe_final,bench_tracking_mse_off,56.4131
 mangaba_dfe_final,bench_tracking_mse_on,14.457

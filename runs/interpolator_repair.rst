@@ -1,0 +1,140 @@
+Interpolator repair
+===================
+
+Three faults of the tap interpolator were found in all three databases of release 1.6, and each
+was repaired in the specification, the reference model and the base RTL (commit 62fb5f9). The
+final revision and the metal ECO are patches on the base sources, so they carry the same repair.
+
+Faults and causes
+-----------------
+
+Step overwritten. Every estimate's step passes wrote the other estimate set's step rows. With a
+legal table whose later sequences are 8 segments apart (sequences at segments 2, 18, 26 and 34,
+``SEG_LENGTH`` 64), the estimate of the fourth sequence replaced the step of the bracket from the
+first to the second while that bracket still had adds to make, so its sixteenth add missed the
+next estimate. In the base, whose adds do not saturate, such a step could wrap a tap. The step
+passes now write only when the new estimate closes a bracket: the other record valid, in the same
+group and 16 segments earlier. No write can then land on a step set in use. The next estimate
+that writes the same step set closes a bracket whose first sequence comes at least 8 segments
+after the bracket's end, so it starts at least 40 segments after the bracket's first and takes
+effect after the bracket's last add.
+
+Misplaced syncs. Each stored segment start opened an output segment with three reserved slots,
+the misplaced ones included, while the table's count limit allows for one output segment in
+``seg_length`` symbols. Three misplaced syncs in segment 37 of a group (``SEG_LENGTH`` 41, count
+84) reached the output inside the next group's second training run, and its estimate took effect
+6 slots after its bracket was decided, so the bracket never loaded. A stored segment start now
+opens an output segment only a full segment after the last one, or at a group start. The output
+flags still follow every stored start.
+
+BIST entry. The interpolator plans a reserved slot's tap-bank reads in the slot's cycle 0 and asks
+for them up to cycle 8, but the tap banks' busy flag covers a read only from the cycle it is asked
+for. With the ``in_valid`` of a prefetch slot in cycle -1, 0 or 1 of the entry, BIST_EN rose
+before those reads. The planned reads now count as busy from the slot start (``reads_planned``).
+
+Tests
+-----
+
+The tests were written from the specification and the issue's inputs. ``step_in_use`` and
+``sync_burst`` are generated cases that play in the base run ``lost`` and in the final
+testbench's ``base_cases``. A new check in ``bist_entry`` (``base_directed`` in the final
+testbench) enters BIST with the ``in_valid`` of a load's and an add's prefetch slot in cycles -1
+to 1, writes a table word over the test port in every cycle from 6 to 22 and reads them back. The
+first write that lands must come no earlier than 16 cycles after the slot starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench (``signoff run --only bench``)
+     - RTL of 589876b
+     - Repaired RTL
+   * - Base
+     - 14 of 16 items passed
+     - 16 of 16 passed
+   * - Final revision
+     - 14 of 16 passed
+     - 16 of 16 passed
+   * - Metal ECO
+     - 14 of 16 passed
+     - 16 of 16 passed
+
+Before the repair each bench failed the same way. ``step_in_use`` gave 2,653 mismatching outputs
+(the first at output 1,027, soft 42 for 41), ``sync_burst`` 701, and the BIST check stopped at the
+tap banks' assertion ``no_request_in_bist``. With assertions off, the check's own test failed 6
+of 6 entries, the first write landing in cycle 6 where cycle 17 to 19 was the first allowed.
+After the repair the first write lands in cycle ``s + 16`` exactly. On the pre-repair model the
+generator also refuses ``sync_burst``, its estimate margin being -6 slots. Every case that existed
+before regenerates byte for byte from the repaired model, the final revision's ``track_*`` cases
+included.
+
+The final and metal ECO benches took 54 and 56 s of simulation on a loaded machine, over the
+40 s that the design description gives each run list. The pre-repair final bench took 57.6 s in
+the same conditions.
+
+Estimate slack
+--------------
+
+The model check (``make -C model test``) now also runs the largest legal counts with outputs
+running, over three groups of 40 segments with sequences at segments 1 and 17. The least slack of
+an estimate before its bracket is decided is then 6 slots (``SEG_LENGTH`` 41 with ``f`` 0, and
+17 other cases), against at least 25 for a sequence trained before the first output. ``make -C
+model slack`` runs the same at every segment length from 12 to 1,024 and three first-symbol
+positions each.
+
+The same script fails as it should on a bad input: ``--count-extra 10`` takes every count 10
+symbols over the limit, and at segment lengths 40 to 42 it ended in ``ESTIMATE SLACK FAIL`` at
+-23 slots.
+
+Layout and sign-off
+-------------------
+
+Every database was laid out anew from its synthesis with the repaired RTL and the flow of commit
+5eaff1e, which builds the core reset tree after global placement (run record Core reset tree), at
+8 layout threads. Each was signed off by ``make signoff-revision`` (the final revision and the
+ECO by their own targets) with ``SIGNOFF_RECORD=--record``, in the working tree at commit 241bfaf
+and later, so none of these is a release run from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (release 1.6)
+     - Base, repaired
+   * - Sign-off verdict and project checks
+     - SIGNOFF PASS, every check passed
+     - SIGNOFF PASS (29 passed), every project check passed
+   * - Worst setup and hold slack, sign-off (ns)
+     - +1.132 and +0.089
+     - +1.360 and +0.073
+   * - Worst setup slack, flow (ns)
+     - +1.002
+     - +1.329
+   * - Power on ``test=workload`` (mW)
+     - 27.02
+     - 27.21
+   * - Clock, sequential, combinational, macro (mW)
+     - 6.441, 13.809, 4.400, 2.374
+     - 6.287, 13.954, 4.593, 2.372
+   * - ``clk`` skew, clock balance at the macros (ns)
+     - 0.394, -0.127 to +0.149
+     - 0.344, -0.083 to +0.095
+   * - Worst grid via, static drop
+     - 90.5% of the DC limit, 0.11%
+     - 67.5% (Via3 and Via4, VSS at 1685.08, 858.06), 0.08%
+   * - Synthesis cells, placed cells, wire length
+     - 40,743, 53,928, 4.77 m
+     - 40,910, 55,468, 4.84 m
+   * - DRC with the full deck, time
+     - 0 markers, 50.0 min
+     - 0 markers, 61.4 min
+   * - Mutants caught, all and control logic
+     - 27 of 30, 19 of 20
+     - 27 of 30 (90%), 18 of 20 and 1 proved equivalent (90%)
+
+The draw over all modules leaves the survivors of release 1.6 (15, 16 and 22). The draw over
+control logic, made on the repaired RTL, leaves 105 (the framer's group count, proved unobservable
+in run record Mutants) and a new one, 110: the trainer's ``bank_write`` set for one cycle at the
+datapath start, which writes a stale row to the trainer's last target. By reading, that row is a
+working or estimate row, and each is written again before any use after the start (the working
+rows in the first two slots, an estimate set before its record becomes valid). No test and no
+proof shows this, so mutant 110 is listed as open in ``signoff/pending``.
