@@ -15,9 +15,11 @@ power grid, so you can swap one for another without touching the chip's floorpla
 has the final revision's base layers, so it can follow the final revision after the base layers'
 masks are ordered.
 
-Which release: release 1.6. Its base revision and final revision are signed off. Its metal ECO
-passed both of its sign-off runs, but one case of the ECO's own bad-input check was open, so the
-last release whose metal ECO is signed off is 1.5 (the project README, section Status).
+Which release: release 1.6 holds the last signed-off final revision, and release 1.5 the last
+signed-off metal ECO. Every database of those releases has three faults of the tap interpolator,
+which the current RTL repairs (the project README, section Interpolator repair). The repaired
+base revision is signed off, but not yet at the release bars. The repaired final revision and
+metal ECO are not yet laid out, so tape out neither of them from release 1.6 before they are.
 
 Which one to tape out:
 

@@ -138,3 +138,12 @@ datapath start, which writes a stale row to the trainer's last target. By readin
 working or estimate row, and each is written again before any use after the start (the working
 rows in the first two slots, an estimate set before its record becomes valid). No test and no
 proof shows this, so mutant 110 is listed as open in ``signoff/pending``.
+
+The final revision's new layout was still in detailed routing when this record was written: after
+about four hours its seventeenth iteration held 243 to 337 violations, nearly all Metal5 shorts.
+Its layout before the reset tree (commit 62fb5f9, stopped for the flow change) had routed at the
+same pace, 8,703 violations at the seventh iteration against 7,332 now. The final revision and
+the metal ECO are therefore neither laid out nor signed off with the repair.
+
+``.ci/run`` from a clean clone of commit 91fce16 with an empty home folder: 9 passed, 0 failed,
+574 s.

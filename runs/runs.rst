@@ -758,6 +758,24 @@ reached or not recorded.
      - -
      - -
      - -
+   * - base with the repaired RTL and the chained reset of the release 1.6 flow, routed
+     - ``reset_tree.rst``
+     - sign-off slack and electrical passed, recovery at the far trainer flops worst
+     - +0.189 (flow), +0.248 (sign-off)
+     - -
+     - +0.059 (flow), +0.072 (sign-off)
+     - -
+     - 0
+     - -
+   * - base with the repaired RTL and the core reset tree, recorded sign-off (91fce16)
+     - ``interpolator_repair.rst``
+     - SIGNOFF PASS and every project check; 27.21 mW
+     - +1.329 (flow), +1.360 (sign-off)
+     - -
+     - +0.057 (flow), +0.073 (sign-off)
+     - -
+     - 0, full deck (sign-off)
+     - 1,001,231
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
