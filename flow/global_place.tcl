@@ -37,6 +37,37 @@ if {$east_place_density ne ""} {
 set front [expr {round($halo_pin_side * $dbu)}]
 set depth [expr {round(($halo_pin_side + $capture_strip) * $dbu)}]
 
+# Hold the middle of each channel between two macro rows to a lower density, where it is set
+# The box runs between the capture strips of the macros above and below, over the x range that
+# both macros span, so that it overlaps no strip's own blockage.
+if {$channel_place_density ne ""} {
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+    foreach lower $macros {
+        set low [$lower getBBox]
+        foreach upper $macros {
+            set up [$upper getBBox]
+            set x0 [expr {max([$low xMin], [$up xMin])}]
+            set x1 [expr {min([$low xMax], [$up xMax], $east_x0)}]
+            set y0 [expr {[$low yMax] + $depth}]
+            set y1 [expr {[$up yMin] - $depth}]
+            if {$x1 - $x0 < 100 * $dbu || $y1 - $y0 < 20 * $dbu || $y1 - $y0 > 300 * $dbu} {
+                continue
+            }
+            set between 0
+            foreach other $macros {
+                set box [$other getBBox]
+                if {[$box yMin] >= [$low yMax] && [$box yMax] <= [$up yMin] && [$box xMax] > $x0 && [$box xMin] < $x1} {
+                    set between 1
+                }
+            }
+            if {!$between} {
+                lappend partial_blockages [add_partial_blockage $x0 $y0 $x1 $y1 $channel_place_density]
+                puts "channel between [$lower getName] and [$upper getName] held to $channel_place_density"
+            }
+        }
+    }
+}
+
 # Rows beside an upright pin edge stop at the wider halo, so that strip starts there
 set side_front [expr {round(max($halo_pin_side, $halo_other_sides) * $dbu)}]
 set side_depth [expr {$side_front + round($capture_strip_side * $dbu)}]

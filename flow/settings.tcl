@@ -111,13 +111,21 @@ set place_seed          1
 set place_routability   1
 set east_density        0.45
 set east_place_density  0.55
+set capture_density     0.60
+# The middle of each channel between two macro rows, held to this density where it is set
+set channel_place_density ""
 # The final revision's update adders land in the equalizer lanes of the east part, which the base
 # holds low to leave them room. Let the east part take them, or the placer pushes trainer, framer
-# and interpolator logic out into the north channel, which then fails detailed routing.
+# and interpolator logic out into the channels, which then fail detailed routing. The placer's
+# target density binds only loosely in the channels: with the interpolator repair they came to
+# about three quarters of their free area, global routing overflowed by 32,934 tracks and
+# detailed routing had not closed after four hours. Held to 45%, with the east part at up to 66%,
+# the channels give up about 115,000 of their 409,000 um2 of cells (run record Interpolator
+# repair).
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
-    set east_place_density 0.62
+    set east_place_density 0.66
+    set channel_place_density 0.45
 }
-set capture_density     0.60
 # Inputs buffered beside their pins, and the size of each edge's region for the buffers
 # mbist_ren's net from its pin came to 178 fF in release 1.3's final revision, and the timing model
 # that lumps it into the pin missed the views check by 0.9 ps (run record Release 1.3)
