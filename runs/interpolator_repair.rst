@@ -88,11 +88,13 @@ symbols over the limit, and at segment lengths 40 to 42 it ended in ``ESTIMATE S
 Layout and sign-off
 -------------------
 
-Every database was laid out anew from its synthesis with the repaired RTL and the flow of commit
-5eaff1e, which builds the core reset tree after global placement (run record Core reset tree), at
-8 layout threads. Each was signed off by ``make signoff-revision`` (the final revision and the
-ECO by their own targets) with ``SIGNOFF_RECORD=--record``, in the working tree at commit 241bfaf
-and later, so none of these is a release run from a clean checkout.
+Every database was laid out anew from its synthesis with the repaired RTL at 8 layout threads:
+the base with the flow of commit 5eaff1e, which builds the core reset tree after global placement
+(run record Core reset tree), and the final revision and its metal ECO with that of commit
+ad3d7e8, which adds the channel density below. Each was signed off by ``make signoff-revision``
+(the final revision and the ECO by their own targets) with ``SIGNOFF_RECORD=--record``, in the
+working tree at commit 241bfaf (base) and ad3d7e8 (final revision and ECO), so none of these is a
+release run from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -139,11 +141,145 @@ working or estimate row, and each is written again before any use after the star
 rows in the first two slots, an estimate set before its record becomes valid). No test and no
 proof shows this, so mutant 110 is listed as open in ``signoff/pending``.
 
-The final revision's new layout was still in detailed routing when this record was written: after
-about four hours its seventeenth iteration held 243 to 337 violations, nearly all Metal5 shorts.
-Its layout before the reset tree (commit 62fb5f9, stopped for the flow change) had routed at the
-same pace, 8,703 violations at the seventh iteration against 7,332 now. The final revision and
-the metal ECO are therefore neither laid out nor signed off with the repair.
+Final revision: channel density
+-------------------------------
+
+The final revision's first layout with the repair (``make final-gds`` at commit 6408db3) did not
+route. Its global route ended with 32,934 tracks of overflow, against the base's 25,151, and -0.179
+ns of setup (a test port read-back path). Its detailed route had not closed after about four
+hours: at the seventeenth iteration it held 243 to 337 violations, nearly all Metal5 shorts, and
+the stage then stopped at extraction on 28 shorts left at the macro edges (y = 510 to 513, 782 to
+786 and 948 to 951 um, x = 1,170 to 1,750 um). Its layout before the reset tree (commit 62fb5f9)
+had routed at the same pace.
+
+The first global route's congestion report, split by region, showed the cause. The base's
+overflow lies mostly in the north channel (25,679 tracks, south 8,784); the final revision's was
+spread over both (north 22,763, south 20,125), with framer and trainer control logic in the
+south channel. The two channels held 409,000 um2 of cells, about three quarters of their free
+area, where the placer's target is 60%: its target density binds only loosely there.
+
+.. image:: overflow_repair_final_before.png
+   :width: 100%
+
+.. image:: overflow_repair_final_after.png
+   :width: 100%
+
+The congestion of the final revision's first global route before (above) and after the change
+(yellow up to 115% of capacity, orange up to 130%, red above), drawn by ``scripts/layout_map.py``.
+
+Trials to global route, each from the final revision's synthesis at 8 threads with one setting
+changed by a settings file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow at global route (tracks)
+     - Setup there (ns)
+     - Detailed route
+   * - As committed at 6408db3 (east part 62%)
+     - 32,934
+     - -0.179
+     - not closed after about 4 h
+   * - East part 66%
+     - 33,207
+     - +0.513
+     - not run
+   * - East part 70%
+     - 30,707
+     - -0.016
+     - stopped at 14,975 violations after 27 min (iteration 5)
+   * - Channels 50%, east part 62%
+     - 20,316
+     - +0.521
+     - not run
+   * - Channels 45%, east part 66%
+     - 14,206
+     - +0.867
+     - no violation, about 5 min
+
+The flow (commit ad3d7e8) adds ``channel_place_density``: a partial blockage during global
+placement over the middle of each channel between two macro rows, between the capture strips of
+the macros above and below. It is set to 45% for the final revision only, with the east part
+raised from 62% to 66%. The channels then hold about 292,000 um2 of cells. ``make final-gds`` at
+that commit gave the trial's global route byte for byte and routed with no violation (flow setup
++0.993 ns, hold +0.057 ns after detailed routing, +0.944 ns at the final stage). The base's
+settings are unchanged: its stages 4 to 9 run again with the new flow from its grid gave a global
+route DEF identical to the one that was signed off.
+
+Final revision and metal ECO
+----------------------------
+
+``make final-metal-eco`` made the metal ECO from the new final layout on its first spare
+cluster (e29): 8 changed nets, 3 of them new, every other DEF statement identical, the held-wire
+check and both equivalence proofs passed, flow setup +0.944 ns and hold +0.057 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final revision (release 1.6)
+     - Final revision, repaired
+     - Metal ECO, repaired
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS (30 passed)
+     - not yet ended
+   * - Project checks
+     - every one passed
+     - all passed but two: clock balance and spare cells (below)
+     - -
+   * - Worst setup and hold slack, sign-off (ns)
+     - +1.093 and +0.092
+     - +1.047 and +0.081
+     - -
+   * - Power on ``test=track_workload`` (mW)
+     - 21.49
+     - 21.39
+     - -
+   * - ``clk`` skew, clock balance at the macros (ns)
+     - 0.292, -0.250 to +0.129
+     - 0.438, -0.129 to +0.327 (one miss)
+     - -
+   * - Worst grid via, static drop
+     - 68.1% of the DC limit, 0.08%
+     - 71.1% (Via1 and Via2, VDD at 1334.92, 808.92), 0.08%
+     - -
+   * - Synthesis cells, placed cells, wire length
+     - 44,930, 58,281, 4.87 m
+     - 44,750, 58,382, 5.01 m
+     - -
+   * - DRC with the full deck, time
+     - 0 markers, 57.6 min
+     - 0 markers, 85.7 min
+     - -
+   * - Mutants caught, all and control logic
+     - 90% and 95%
+     - 90% and 95%
+     - -
+
+.. image:: layout_repair_final.png
+   :width: 600
+
+The repaired final revision's layout (``flow/picture.tcl`` on its ``12_final.def``).
+
+Two of the final revision's project checks failed, so by the specification's measure it is not
+yet signed off:
+
+- Clock balance (``make clock-skew``): the B port of ``u_banks.ram[3]`` is clocked at 3.123 ns
+  and its 32 capture flops 0.304 to 0.327 ns later, against 0.300. Every other macro port is
+  within -0.129 to +0.111 ns. The routed trims of the macro clocks moved this port's shadow
+  buffer up a level in each of the first two rounds, reading the port 0.160 and then 0.262 ns
+  after its flops, while the check on the final extraction reads it 0.304 to 0.327 ns before
+  them. Why the trim and the check disagree in sign on this port was not found.
+- Spare cells (``make spares-check``): 6 of the 550 spare cells, in the west clusters w01, w03,
+  w04 and w06, lie 54.1 to 74.1 um from their cluster's centre, against 50 um. They were placed
+  there in detailed placement and are fixed from then on. The channel density moves logic into
+  the west strip (199,000 um2 of cells there against 178,000 before), which leaves fewer free
+  sites around those centres.
+
+Neither has been mended: each needs a new final layout, and with it a new metal ECO and both
+sign-offs again.
 
 ``.ci/run`` from a clean clone of commit 91fce16 with an empty home folder: 9 passed, 0 failed,
 574 s.

@@ -776,6 +776,42 @@ reached or not recorded.
      - -
      - 0, full deck (sign-off)
      - 1,001,231
+   * - final revision with the repaired RTL and the reset tree (6408db3), 8 threads
+     - ``interpolator_repair.rst``
+     - detailed routing, not closed after about 4 h, stopped at extraction on 28 shorts
+     - -0.179 (global route)
+     - -
+     - -
+     - 32,934 tracks
+     - 28 shorts
+     - -
+   * - final revision trials: east part 66% and 70%, channels 50%, channels 45% with east 66%
+     - ``interpolator_repair.rst``
+     - global route; detailed route for 70% (stopped) and 45% with 66% (clean in 5 min)
+     - +0.513, -0.016, +0.521, +0.867 (global route)
+     - -
+     - -
+     - 33,207, 30,707, 20,316, 14,206 tracks
+     - -
+     - -
+   * - final revision, channels 45% and east 66% (ad3d7e8), recorded sign-off
+     - ``interpolator_repair.rst``
+     - SIGNOFF PASS; clock balance and spare cell checks failed; 21.39 mW
+     - +0.944 (flow), +1.047 (sign-off)
+     - -
+     - +0.057 (flow), +0.081 (sign-off)
+     - 14,206 tracks
+     - 0, full deck (sign-off)
+     - 1,049,748
+   * - metal ECO of that final revision, recorded sign-off
+     - ``interpolator_repair.rst``
+     - recorded sign-off started, not yet ended
+     - +0.944 (flow), - (sign-off)
+     - -
+     - +0.057 (flow), - (sign-off)
+     - -
+     - -
+     - -
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
