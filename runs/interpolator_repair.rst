@@ -224,39 +224,40 @@ check and both equivalence proofs passed, flow setup +0.944 ns and hold +0.057 n
    * - Sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS (30 passed)
-     - not yet ended
+     - SIGNOFF PASS (30 passed)
    * - Project checks
      - every one passed
      - all passed but two: clock balance and spare cells (below)
-     - -
+     - all passed but the clock balance, the same port as the final revision's; held wires,
+       both proofs, slack and bad inputs passed
    * - Worst setup and hold slack, sign-off (ns)
      - +1.093 and +0.092
      - +1.047 and +0.081
-     - -
+     - +1.047 and +0.081
    * - Power on ``test=track_workload`` (mW)
      - 21.49
      - 21.39
-     - -
+     - 21.39 (impulse guard ratio 0.2833)
    * - ``clk`` skew, clock balance at the macros (ns)
      - 0.292, -0.250 to +0.129
      - 0.438, -0.129 to +0.327 (one miss)
-     - -
+     - as the final revision
    * - Worst grid via, static drop
      - 68.1% of the DC limit, 0.08%
      - 71.1% (Via1 and Via2, VDD at 1334.92, 808.92), 0.08%
-     - -
+     - as the final revision
    * - Synthesis cells, placed cells, wire length
      - 44,930, 58,281, 4.87 m
      - 44,750, 58,382, 5.01 m
-     - -
+     - 44,847 (the guard's synthesis), 58,382, 5.01 m
    * - DRC with the full deck, time
      - 0 markers, 57.6 min
      - 0 markers, 85.7 min
-     - -
+     - 0 markers, 69.4 min
    * - Mutants caught, all and control logic
      - 90% and 95%
      - 90% and 95%
-     - -
+     - 90% and 95%
 
 .. image:: layout_repair_final.png
    :width: 600
@@ -278,8 +279,10 @@ yet signed off:
   the west strip (199,000 um2 of cells there against 178,000 before), which leaves fewer free
   sites around those centres.
 
-Neither has been mended: each needs a new final layout, and with it a new metal ECO and both
-sign-offs again.
+The metal ECO keeps the final revision's clock tree and cells, so its clock balance check fails
+on the same port with the same figures; the spare cell check is not among the ECO's checks.
+Neither miss has been mended: each needs a new final layout, and with it a new metal ECO and
+both sign-offs again.
 
 ``.ci/run`` from a clean clone of commit 91fce16 with an empty home folder: 9 passed, 0 failed,
 574 s.

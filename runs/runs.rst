@@ -805,13 +805,13 @@ reached or not recorded.
      - 1,049,748
    * - metal ECO of that final revision, recorded sign-off
      - ``interpolator_repair.rst``
-     - recorded sign-off started, not yet ended
-     - +0.944 (flow), - (sign-off)
+     - SIGNOFF PASS; clock balance check failed, every other ECO check passed; 21.39 mW
+     - +0.944 (flow), +1.047 (sign-off)
      - -
-     - +0.057 (flow), - (sign-off)
+     - +0.057 (flow), +0.081 (sign-off)
      - -
-     - -
-     - -
+     - 0, full deck (sign-off)
+     - 1,049,748
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
