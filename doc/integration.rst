@@ -21,8 +21,8 @@ which the current RTL repairs (the project README, section Interpolator repair).
 base revision is signed off, but not yet at the release bars. The repaired final revision and
 metal ECO are laid out and pass sign-off, but the final revision misses two of the project's own
 checks (a macro port's clock balance and the place of six spare cells) and the metal ECO the
-first of them, so neither is signed off yet. Tape out neither the final revision nor the metal ECO from release 1.6, and neither of the
-repaired ones before they are signed off.
+first of them, so neither is signed off yet. Tape out neither the final revision nor the metal
+ECO from release 1.6, and neither of the repaired ones before they are signed off.
 
 Which one to tape out:
 
