@@ -122,9 +122,13 @@ set channel_place_density ""
 # detailed routing had not closed after four hours. Held to 45%, with the east part at up to 66%,
 # the channels give up about 115,000 of their 409,000 um2 of cells (run record Interpolator
 # repair).
+# Spare cells go over placed logic where the free sites nearest their cluster lie further than
+# this, in um, or never where it is empty (spare cells in flow/spares.tcl)
+set spare_reach ""
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "final"} {
     set east_place_density 0.66
     set channel_place_density 0.45
+    set spare_reach 20.0
 }
 # Inputs buffered beside their pins, and the size of each edge's region for the buffers
 # mbist_ren's net from its pin came to 178 fF in release 1.3's final revision, and the timing model

@@ -164,19 +164,26 @@ foreach row [$block getRows] {
     dict lappend row_segments [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
 }
 set row_ys [lsort -integer [dict keys $row_segments]]
+# Fixed cells, such as the taps, are also kept apart for spares that go over logic
 set occupied [dict create]
+set spare_occupied [dict create]
+set spares_over_logic 0
 foreach inst [$block getInsts] {
     if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+        if {[$inst isFixed]} {
+            dict lappend spare_occupied [$box yMin] [list [$box xMin] [$box xMax]]
+        }
     }
 }
 
 # Find the free sites nearest x in the row at y for a cell width, in dbu, as {x orient}
 # A place in a keep-out box is refused, and an empty list means that the row has none.
-proc free_place {y x width} {
-    global row_segments occupied keep_out dbu row_height
-    set taken [expr {[dict exists $occupied $y] ? [lsort -integer -index 0 [dict get $occupied $y]] : {}}]
+proc free_place {y x width {taken_map occupied}} {
+    global row_segments keep_out dbu row_height
+    upvar #0 $taken_map map
+    set taken [expr {[dict exists $map $y] ? [lsort -integer -index 0 [dict get $map $y]] : {}}]
     set best {}
     set best_distance {}
     foreach segment [dict get $row_segments $y] {
@@ -210,8 +217,13 @@ proc free_place {y x width} {
 
 # Put a spare on the free sites nearest a place in um, in the rows within six of it, and fix it
 # Spares go only where no cell stands, so the placement that repair starts from is unchanged.
+# Where spare_reach is set and those sites lie further than spare_reach um from the place, the
+# spare goes on the sites nearest the place that no other spare takes, over the logic that
+# global placement put there, which the legalizer then moves aside. In a strip as full as the
+# final revision's west strip the free sites lay up to 74 um from the cluster's centre, against
+# the 50 um that the spare cell check allows (run record Interpolator repair).
 proc put_cell {inst x y} {
-    global row_ys occupied dbu
+    global row_ys occupied spare_occupied dbu spare_reach spares_over_logic
     set width [[$inst getMaster] getWidth]
     set x_dbu [expr {round($x * $dbu)}]
     set nearest 0
@@ -233,6 +245,21 @@ proc put_cell {inst x y} {
             set best_distance $distance
         }
     }
+    if {$spare_reach ne "" && ($best eq "" || $best_distance > $spare_reach * $dbu)} {
+        incr spares_over_logic
+        set best {}
+        foreach row_y [lrange $row_ys [expr {max(0, $nearest - 6)}] [expr {$nearest + 6}]] {
+            set place [free_place $row_y $x_dbu $width spare_occupied]
+            if {$place eq ""} {
+                continue
+            }
+            set distance [expr {abs([lindex $place 0] - $x_dbu) + abs($row_y - $y * $dbu)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best [concat $place $row_y]
+                set best_distance $distance
+            }
+        }
+    }
     if {$best eq ""} {
         error "no free sites for [$inst getName] within six rows of $x $y um"
     }
@@ -241,6 +268,7 @@ proc put_cell {inst x y} {
     $inst setLocation $place_x $place_y
     $inst setPlacementStatus FIRM
     dict lappend occupied $place_y [list $place_x [expr {$place_x + $width}]]
+    dict lappend spare_occupied $place_y [list $place_x [expr {$place_x + $width}]]
     return [expr {($place_x + $width) / double($dbu)}]
 }
 
@@ -288,5 +316,5 @@ connect_supplies
 # Keep repair, resizing and buffering off the spares and their tie nets
 set_dont_touch [get_cells $cells]
 set_dont_touch [get_nets $nets]
-puts [format "spares: %d clusters (%s), %d cells, %.0f um2" [expr {[llength $nets] / 2}] \
-    [join [lmap {region count} $counts {format "%s %d" $region $count}] ", "] [llength $cells] $area]
+puts [format "spares: %d clusters (%s), %d cells, %.0f um2, %d over logic" [expr {[llength $nets] / 2}] \
+    [join [lmap {region count} $counts {format "%s %d" $region $count}] ", "] [llength $cells] $area $spares_over_logic]
