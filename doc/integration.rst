@@ -15,14 +15,9 @@ power grid, so you can swap one for another without touching the chip's floorpla
 has the final revision's base layers, so it can follow the final revision after the base layers'
 masks are ordered.
 
-Which release: release 1.6 holds the last signed-off final revision, and release 1.5 the last
-signed-off metal ECO. Every database of those releases has three faults of the tap interpolator,
-which the current RTL repairs (the project README, section Interpolator repair). The repaired
-base revision is signed off, but not yet at the release bars. The repaired final revision and
-metal ECO are laid out and pass sign-off, but the final revision misses two of the project's own
-checks (a macro port's clock balance and the place of six spare cells) and the metal ECO the
-first of them, so neither is signed off yet. Tape out neither the final revision nor the metal
-ECO from release 1.6, and neither of the repaired ones before they are signed off.
+Which release: release 1.7 holds all three databases with the repair of the tap interpolator's
+three faults (the project README, sections Interpolator repair and Release 1.7), each signed off.
+Every database of the earlier releases has those faults, so tape out none of them.
 
 Which one to tape out:
 

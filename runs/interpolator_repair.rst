@@ -286,3 +286,57 @@ both sign-offs again.
 
 ``.ci/run`` from a clean clone of commit 91fce16 with an empty home folder: 9 passed, 0 failed,
 574 s.
+
+Final revision: spare cells
+---------------------------
+
+The spare cells are placed before any repair, each on the free sites nearest its place in the
+rows within six of it, over no other cell. In the final revision's west strip, which the channel
+density filled, the nearest free sites of six cells lay 54 to 74 um from their cluster's centre.
+The flow (commit fbc2ead) adds ``spare_reach``, set to 20 um for the final revision only: a spare
+whose nearest free site lies further than that goes on the sites nearest its place that no other
+spare and no fixed cell takes, over the logic that global placement put there, and the legalizer
+moves that logic aside. 18 of the 550 spares went so. The base leaves the setting empty; its
+detailed placement and final DEF, built again with this flow, are identical to the ones before.
+
+``make final-gds`` at that commit, run in the working folder and again in the clean checkout of
+release 1.7 (run record Release 1.7), gave the same final DEF both times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final revision, commit ad3d7e8
+     - Final revision, commit fbc2ead
+   * - Router violations, antenna faults
+     - 0 and 0
+     - 0 and 0
+   * - Flow setup after detailed routing and at the final stage, hold (ns)
+     - +0.993, +0.944, +0.057
+     - +1.001, +0.995, +0.058
+   * - Spare cell check (``make spares-check``)
+     - failed: 6 cells up to 74.1 um from their centre
+     - passed: widest spread 42.0 um
+   * - Clock balance check (``make clock-skew``)
+     - failed: ``u_banks.ram[3]`` B_CLK, -0.129 to +0.327 ns over all ports
+     - passed: -0.124 to +0.016 ns over all 13 ports
+   * - Routed trims of the macro clocks
+     - a move in each of rounds 1 and 2 on ``u_banks.ram[3]`` B_CLK
+     - none: both ports over the 0.1 ns trim limit (``u_banks.ram[1]`` A_CLK 0.111 ns and
+       ``u_banks.ram[3]`` B_CLK 0.105 ns late) were left, the level above each taking 0.246
+       and 0.266 ns
+
+The clock balance check passes because this layout's tree needed no routed trim, not because the
+trim was mended. A routed trim moves a late port's shadow buffer up one level wherever that
+leaves the port nearer its flops, so a port read 0.26 ns late may end up to 0.26 ns early, and
+the third round of repair and routing that follows is not read again by a trim. That is the
+likely way the earlier layout's port came to 0.3 ns early after two moves that read it late;
+no run has confirmed it, and the trim is unchanged.
+
+``make final-metal-eco`` made the metal ECO again on cluster e29, with 8 changed nets, 3 of them
+new; the held-wire check and both equivalence proofs passed, and its flow setup and hold are the
+final revision's, +0.995 ns and +0.058 ns.
+
+Release 1.7, made from commit fbc2ead in a clean checkout, signs off all three databases: each
+ended in SIGNOFF PASS, recorded and at the release bars, and every project check passed (run
+record Release 1.7).

@@ -812,6 +812,42 @@ reached or not recorded.
      - -
      - 0, full deck (sign-off)
      - 1,049,748
+   * - final revision, spares over logic beyond 20 um (fbc2ead)
+     - ``interpolator_repair.rst``
+     - GDS; spare cell and clock balance checks passed
+     - +1.001 (detailed route), +0.995 (final stage)
+     - -
+     - +0.058
+     - 13,923 tracks
+     - 0
+     - -
+   * - release 1.7 (fbc2ead), clean checkout, base
+     - ``release_1_7.rst``
+     - SIGNOFF PASS recorded and at the release bars, every project check; 27.21 mW
+     - +1.329 (flow), +1.360 (sign-off)
+     - -
+     - +0.057 (flow), +0.073 (sign-off)
+     - 25,151 tracks
+     - 0, full deck (sign-off)
+     - 1,001,231
+   * - release 1.7, final revision
+     - ``release_1_7.rst``
+     - SIGNOFF PASS recorded and at the release bars, every project check; 21.28 mW
+     - +0.995 (flow), +1.099 (sign-off)
+     - -
+     - +0.058 (flow), +0.086 (sign-off)
+     - 13,923 tracks
+     - 0, full deck (sign-off)
+     - 1,047,352
+   * - release 1.7, metal ECO
+     - ``release_1_7.rst``
+     - SIGNOFF PASS recorded and at the release bars, every project check; 21.28 mW
+     - +0.995 (flow), +1.099 (sign-off)
+     - -
+     - +0.058 (flow), +0.086 (sign-off)
+     - -
+     - 0, full deck (sign-off)
+     - 1,047,352
 
 The first layout at 96 taps had no record of its own. Its netlist was synthesized from the
 working tree before ``FB_TAPS`` changed to 72. It showed the flow's first clock tree (2,577
