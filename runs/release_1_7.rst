@@ -29,6 +29,8 @@ check ran and passed in both of the base's runs. Every project check of each rev
 none was counted as open.
 
 The figures that the recording runs wrote into ``runs/signoff.csv`` are committed as written.
+``.ci/run`` from a clean clone of the commit that records this release, with an empty home
+folder: 9 passed, 0 failed, 360 s.
 The final revision's final DEF from this checkout is identical to the one built in the working
 folder at the same commit.
 
