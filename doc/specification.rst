@@ -1745,9 +1745,13 @@ from ``tests/cases``. The testbench owns the final list of runs.
      - ``short_preecho``
      - brackets that load and step the taps, held updates, pre-echo (second review 1), R1, R9
    * - ``test=lost``
-     - ``group_end_lost``, ``first_group``, and the directed ``group_in_run`` and ``early_load``
+     - ``group_end_lost``, ``first_group``, the directed ``group_in_run`` and ``early_load``,
+       ``step_in_use``, ``sync_burst``, and the directed ``lost_after_run``
      - a group's end, lost sequences by group end and by a misplaced sync, a missing sync, the
-       first group after the start with its bracket starting from a load (R1)
+       first group after the start with its bracket starting from a load (R1), a group start
+       during a run, estimates that close no bracket, misplaced syncs before a group without
+       errors, and a sequence lost because its first symbol came before its header took effect,
+       with the group's next header taking effect two slots after the loss
    * - ``test=workload``
      - ``in_service``
      - the sustained workload at one symbol per 9 cycles, prints ``FIGURE cycles_per_symbol N``
@@ -1802,8 +1806,8 @@ RTL. Each tracking case writes its own ``TRACK_STEP`` in ``registers.hex``.
      - Covers
    * - ``test=base_cases``
      - ``short_preecho``, ``seg6``, ``seg1024``, ``in_service``, ``group_end_lost``,
-       ``first_group``, ``flags_spacing``, the directed ``group_in_run`` and ``early_load``, and
-       ``track_off``
+       ``first_group``, ``flags_spacing``, the directed ``group_in_run`` and ``early_load``,
+       ``step_in_use``, ``sync_burst``, the directed ``lost_after_run``, and ``track_off``
      - every base case with tracking off, bit-exact with the base revision, ``early_load`` after
        ``group_in_run`` with a decision history that a restart must clear, and ``TRACK_STEP``
        written as 0 through the tracking bench. It holds the base's runs ``test=short``,

@@ -339,3 +339,63 @@ not run again on either revision.
 
 Note that on an undecided answer ABC writes the unsolved miter (``sm01.aig``) into the folder it
 was started from, which is the top of the repository, and ``prove_pdr.sh`` leaves it there.
+
+Header after a sequence lost to a late header
+---------------------------------------------
+
+A one-line fault of the trainer control passed every test: in ``rtl/dfe_trainer_control.v``,
+line 191, ``next_effect_wait = 2'd2;`` replaced by an empty statement. The line sits in the branch
+that loses a sequence whose first symbol came before its header took effect. Without it the wait
+for the next header counts down to 0 and never reaches 1, so the next header never takes effect
+and the trainer stays in fetching until the next group start. The specification (section Burst
+trainer, subsection Run control) asks for the next header two slots after the loss. No case
+reached the branch: the coverage of the bench before the change listed line 188 of the file
+(``else if (first_passed)``) as a branch never taken.
+
+The directed case ``lost_after_run`` (``tests/cases/directed/gen_directed.py``) reaches it. It is
+``group_in_run`` with the first group two segments shorter (46), so the run of that group's last
+sequence, at segment 42, ends after the second group's first sequence has begun. That sequence's
+header takes effect 56 slots after its first symbol, the sequence is lost, and the header of the
+group's sequence at segment 18 must take effect two slots later for that sequence to be trained.
+The model gives 4 trained and 1 lost. A scratch run of the model with its loss branch changed to
+set no next header, as the fault does, gave 3 trained, and 128 outputs differed in
+``out_training``. The case plays
+last in the base run ``test=lost`` and, in the final revision's bench, in ``test=base_cases``
+before ``track_off``.
+
+The second group starts six segments after the first group's last sequence, closer than the table
+limits allow across a group boundary (section Known-symbol table). For such a table the
+specification leaves the estimates and their timing open, but the bench compares every output
+with the model all the same, so this case checks more than the specification promises for its
+second group. The first group is within the limits. The other directed cases regenerate byte for
+byte.
+
+Runs, on the working tree with the case:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - Result
+   * - ``make bench``
+     - passed, 16 of 16 items; coverage 98.4% of lines (1,280 of 1,301) and 97.7% of branches
+       (564 of 577), against 98.0% (1,275) and 97.6% (563) from the same command on a checkout
+       of a8b407f; line 188 of the trainer control is no longer listed
+   * - ``make mutants``
+     - passed, 27 of 30 and 18 of 20, the same survivors as release 1.7 (15, 16 and 22; 105 and
+       110). The fault above is not among the draw's mutants
+   * - ``make final-bench``, ``make guard-bench``
+     - passed, 16 of 16 items each
+   * - base testbench, ``+test=lost``, on a copy of the RTL with the fault
+     - failed: ``lost_after_run`` with 128 output mismatches and ``SEQ_COUNT`` reading
+       0x00010003 against 0x00010004, 129 failures in all; every earlier case of the run passed.
+       The same run on an unchanged copy passed
+   * - final revision's testbench, ``+test=base_cases``, on a copy of the patched RTL with the
+       fault
+     - failed: ``lost_after_run`` with 128 output mismatches, 129 failures; the same run on an
+       unchanged copy passed, 13 cases played
+
+The two runs on copies with the fault were made by hand with the simulator, on the RTL of the
+design description, the testbench and the kit's cell and memory models, and are not part of
+``make test``.

@@ -645,6 +645,10 @@ module mangaba_dfe_tb;
         // Estimates that close no bracket, and misplaced syncs before a group without errors
         run_case("step_in_use");
         run_case("sync_burst");
+
+        // A run that ends after the next group's first sequence has begun: that sequence is lost,
+        // and the next header takes effect two slots later, so the group's next sequence is trained
+        run_case("directed/lost_after_run");
     endtask
 
     // core_reset: rst_n alone in mid-traffic, then a restart against the model

@@ -26,6 +26,19 @@ CASE_LIST = [
                    seg_length=64, groups=[48, 24], preroll=0, train_step=7,
                    sequences=[(2, 0, 128), (18, 0, 128), (42, 0, 128)],
                    channel={-3: 0.15, 0: 1.0, 4: 0.25}, noise=1.0, spacing="random", seed=22),
+    # The first group is two segments shorter than in group_in_run, so its last sequence's run
+    # ends after the next group's first sequence has begun, and that sequence's header takes
+    # effect 56 slots after its first symbol: the sequence is lost, and the next header must
+    # still take effect two slots after the loss for the group's sequence 18 to be trained. The
+    # second group starts 6 segments after the first group's last sequence, closer than the table
+    # limits allow across a group boundary, and its outputs are compared with the model all the same
+    gen_cases.Case("directed/lost_after_run",
+                   "A group start so late in the run of the previous group's last sequence that the "
+                   "new group's first sequence has begun when the run ends: that sequence is lost "
+                   "and the next one of the group is trained.",
+                   seg_length=64, groups=[46, 48], preroll=0, train_step=7,
+                   sequences=[(2, 0, 128), (18, 0, 128), (42, 0, 128)],
+                   channel={-3: 0.15, 0: 1.0, 4: 0.25}, noise=1.0, spacing="random", seed=24),
     # Traffic for BIST entry next to a prefetch slot: the bracket loads at output segment 1 and
     # adds in segments 2 to 17, and every slot is 9 cycles long
     gen_cases.Case("directed/bist_brackets",
